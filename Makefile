@@ -1,0 +1,22 @@
+# Rockrose-SRR build entry points. Tool-specific commands live in tools/*.mk.
+
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+THREADS ?= 4
+
+include tools/sim.mk
+include tools/impl.mk
+include mk/bench.mk
+include mk/model.mk
+include mk/flow.mk
+include mk/checks.mk
+
+.PHONY: help
+help:
+	@echo "make bench      testbench runs on RTL (simulator and Verilator)"
+	@echo "make model      Murphi models of bank ownership and the update pipeline"
+	@echo "make synth      synthesis of srr_partition and srr_top"
+	@echo "make place      floorplan and placement of both levels"
+	@echo "make checks     floorplan, scan and withdrawn-macro checks"
+	@echo "make ci         what .ci/run runs"
