@@ -1,0 +1,225 @@
+============================
+Rockrose-SRR design review
+============================
+
+The architecture was reviewed against the requirements before design work
+began, by readers who had no part in it. They worked concrete cases through it
+and reported only faults they could show. Rows 1 to 26 are the findings of that
+review and rows 27 to 31 those of the second review, held after the
+architecture changed. The fixes are in *Rockrose-SRR specification* and
+*Rockrose-SRR interface*.
+
+Bench runs are named by their plusarg, models by their name under
+``make model``, and flow runs and checks by their make target. "Planned" marks
+a check that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Slots 0 and 1 hit one bin two cycles apart. The second read lands on the
+       edge of the first write, the whole word is undefined, and forwarding by
+       half takes the other half from it.
+     - serious
+     - Forwarding by word address, each stage carries the whole word, youngest
+       match wins. The SRAM model returns random data on a colliding read.
+     - ``hazards`` (gaps 1 to 3), ``update_pipeline``
+   * - 2
+     - 40 shots all detected by code 30 give a ratio of 1 there and 0/0 after
+       it, which the divider turns into a plateau of maximum values.
+     - serious
+     - ``open = max(N - seen, 0)``, count 0 gives 0, count at or above open gives
+       the top code and marks saturation, the divider sees neither.
+     - ``coates``
+   * - 3
+     - A noisy return (52, 61, 58, 60, 49) gives two local maxima two bins
+       apart and hides a real second return.
+     - serious
+     - A peak is the largest within W bins on either side, the second lies more
+       than W bins from the first.
+     - ``coates``
+   * - 4
+     - After power-up or a core reset the first zones add into stale counts, and
+       a gate simulation starts every bin at 65,535.
+     - serious
+     - All words of the four macros are written to zero after reset, with
+       ``ts_ready`` low.
+     - ``resets``, gate simulation from all-ones memory (planned)
+   * - 5
+     - The drain goal of 1,024 cycles fails with one lane, and a one-lane drain
+       that clears on the first read loses slot 1.
+     - serious
+     - Goal ``drain_cycles x lanes`` at most 2,048. One lane reads each macro
+       twice and clears on the second pass.
+     - ``smoke``, ``workload``, one-lane run (planned)
+   * - 6
+     - The turned macros' Metal4 supply bars run parallel to Metal5, so no via
+       lands and the macro supplies stay open.
+     - serious
+     - Macro grid from TopMetal1 with a strap inside the VDD band at the pin
+       edge.
+     - ``make place``, early sign-off in ``make ci``
+   * - 7
+     - 3,800 scan flops and 20,000 other cells fill 75% of the partition's free
+       area once placed.
+     - serious
+     - Flops held near 10% of cells (two quotient bits per stage, sideband from
+       counters). Outline fixed after the first full-size synthesis.
+     - ``make synth``, ``make place``, ``make checks``
+   * - 8
+     - With the relabel macros in a south strip the top's free area is
+       1.44 mm2 for 0.39 mm2 of cells (27%).
+     - serious
+     - First reported as a miss with its derivation, then removed by the
+       floorplan of row 28.
+     - ``make place``, ``make checks``
+   * - 9
+     - A long hold on ``pt_ready`` stops the drain and the swap, and later shots
+       and timestamps land in the wrong zone.
+     - serious
+     - A zone whose bank is not free is skipped, counted and emitted as no-data
+       points.
+     - ``hold``
+   * - 10
+     - A synchronous reset behind a closed clock gate leaves flops unreset, and
+       ``pt_valid`` is unknown after reset.
+     - serious
+     - Every flop has an asynchronously asserted, synchronously released reset
+       on its reset pin.
+     - four-state reset simulation (planned), ``random``
+   * - 11
+     - ``tc_*`` passed one more flop than the timestamps, so hits after a
+       sub-phase change went to the old sub-phase.
+     - minor
+     - A second timestamp register matches the two ``tc_*`` flops.
+     - ``hazards``
+   * - 12
+     - The zone change needed a gap in the timestamps that the readout does not
+       give.
+     - minor
+     - The banks are separate macros and swap in the cycle of the zone start.
+     - ``hazards``
+   * - 13
+     - Update latency and drain rate cannot be seen at the ports.
+     - minor
+     - The SRAM model posts each access to a trace that the bench reads.
+     - ``workload``, ``smoke``
+   * - 14
+     - The drain figure was off by one.
+     - minor
+     - ``drain_cycles`` counts from the first drain read to the last.
+     - ``smoke``
+   * - 15
+     - A spare register before the read was taken to deepen forwarding.
+     - minor
+     - Forwarding is two updates deep, as the read timing needs.
+     - ``update_pipeline``, ``hazards``
+   * - 16
+     - The logarithm needs about 8.7 ns in one stage against 7.8 ns available.
+     - minor
+     - Two stages.
+     - ``coates``, ``make synth``
+   * - 17
+     - The 1P read margin was overstated, and hold into the macro inputs was
+       not counted.
+     - minor
+     - Budget of about 1.0 ns with setup, hold buffers in the area allowance.
+     - ``make ci``, ``make signoff``
+   * - 18
+     - The skew between ``clk`` and ``axi_clk`` had no bound, and a one-cycle
+       core event could fall between two ``axi_clk`` edges.
+     - minor
+     - Skew allowance as source latency, one-cycle status held as a level or
+       sticky bit.
+     - ``axi``, ``make signoff`` (hold at the fast corner)
+   * - 19
+     - An AXI reset alone changed the configuration at an arbitrary core cycle,
+       and unmapped accesses had no response.
+     - minor
+     - Settings change at zone starts, unmapped accesses answer SLVERR with zero
+       data.
+     - ``axi``, ``resets``
+   * - 20
+     - A timestamp of a pixel outside the zone was counted into a zone pixel.
+     - minor
+     - The tile is compared, mismatches are dropped and counted.
+     - ``hazards``
+   * - 21
+     - The last rows of a frame never became final, and a start in mid-frame
+       used stale window rows.
+     - minor
+     - Rows 92 to 95 become final at zone 719, rows carry valid bits, frames
+       start at zone 0.
+     - ``relabel``, ``resets``
+   * - 22
+     - In shift the reset synchronizers cleared the chains.
+     - minor
+     - Reset synchronizers bypassed in test (row 30), no chain ends on a first
+       stage.
+     - scan shift simulation (planned)
+   * - 23
+     - The withdrawn-macro check also matched the top's 1P 1,024 x 32 macros.
+     - minor
+     - The check matches the full macro name.
+     - ``make checks``, run once on a netlist with the withdrawn macro
+   * - 24
+     - Pins lay under the relabel macros, the partition clock pin was on the
+       north edge, and the strip had 23 um to spare.
+     - minor
+     - Top core pins beside the macros, partition ``clk`` on the south edge,
+       then the floorplan of row 28.
+     - ``make checks``
+   * - 25
+     - CI laid out the two levels one after the other, about 45 minutes.
+     - minor
+     - The partition's LEF and Liberty are committed with their generator so
+       both levels lay out side by side.
+     - ``make ci``
+   * - 26
+     - The locked cell ceilings are twice the estimates.
+     - minor
+     - Not changed. They catch a runaway synthesis, and area is held by the
+       utilization and outline targets.
+     - ``make synth``
+   * - 27
+     - The last open shot turns one stray photon into the strongest, saturated
+       return (60 shots, 57 counts at code 40, single counts at 60, 80 and 100,
+       so open equals count at code 100).
+     - serious
+     - Programmed minimum of open shots (``MIN_OPEN``, default 8). Below it a
+       bin's corrected value is 0 and cannot mark saturation.
+     - ``coates``
+   * - 28
+     - The top's 62% was given up although a floorplan with the relabel macros
+       in a wide middle channel reaches it.
+     - serious
+     - Adopted: middle channel of about 355 um, south strip of about 59 um,
+       outline of about 3,667 x 1,667 um.
+     - ``make place``, ``make checks``
+   * - 29
+     - An AXI reset alone can load a corrupt configuration into the core, and a
+       core reset alone can corrupt a status read.
+     - serious
+     - Commit rule. The core's settings commit three cycles after the staging
+       load unless the AXI reset was seen, and a status read returns 0 when the
+       core reset was seen.
+     - ``resets``, ``reset_min``, ``axi``
+   * - 30
+     - Scan capture can reset the design from a scanned synchronizer flop.
+     - serious
+     - ``scan_mode`` makes each reset synchronizer pass its raw reset pin
+       through shift and capture.
+     - scan shift and capture simulation (planned)
+   * - 31
+     - A configuration change can take effect in the middle of a pixel's drain,
+       and relabel settings can change within a neighbor search.
+     - minor
+     - Lane settings latched at drain start, relabel settings at the first
+       point of each frame.
+     - ``axi``, ``random``
