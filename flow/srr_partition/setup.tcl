@@ -1,0 +1,38 @@
+# OUTLINE
+# The core is a whole number of sites (0.48 um) and rows (3.78 um), inside a
+# margin of two sites and one row that keeps the rails and straps within the
+# die. The outline is derived from the synthesized cell area in the run
+# record of the first full-size synthesis.
+set core_sites 1567
+set core_rows 397
+set core_margin_x 0.96
+set core_margin_y 3.78
+set die_width [expr {$core_sites * 0.48 + 2 * $core_margin_x}]
+set die_height [expr {$core_rows * 3.78 + 2 * $core_margin_y}]
+set utilization_target 0.62
+
+# HISTOGRAM MACROS
+set histogram_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_halo_x 10.0                ;# on the pin edge, room for pin access and hold cells
+set macro_halo_y 5.0
+set macro_stack_gap 10.0
+
+# PINS
+set north_ports {ts_* tc_*}
+set south_ports {clk rst_n res_* cfg_* sts_* scan_*}
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+
+# LAYERS
+set signal_layers Metal2-Metal5
+set grid_pin_layer TopMetal1
+
+# SCAN
+set scan_chains 4
+
+# HARDENED BLOCKS
+set blocks {}
+
+# PLACEMENT
+set placement_density 0.70
+set synchronizer_first_stages {*.meta*}

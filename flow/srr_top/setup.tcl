@@ -1,0 +1,51 @@
+# OUTLINE
+# A 2.2:1 rectangle as high as a partition with the north margin and the
+# south strip. The outline is derived in the run record of the first
+# full-size synthesis.
+set core_sites 7221
+set core_rows 415
+set core_margin_x 0.96
+set core_margin_y 3.78
+set die_width [expr {$core_sites * 0.48 + 2 * $core_margin_x}]
+set die_height [expr {$core_rows * 3.78 + 2 * $core_margin_y}]
+set utilization_target 0.62
+
+# PARTITIONS
+set partition_cell srr_partition
+set partition_margin 10.0            ;# from the north, west and east edges
+set partition_channel 20.0           ;# between u_part0 and u_part1, and u_part2 and u_part3
+set block_halo_x 5.0
+set block_halo_y 5.0
+set south_strip 58.0                 ;# die edge to the partitions' south edge
+
+# RELABEL MACROS
+# Turned a quarter and stacked at the head of the middle channel, with the pin
+# edge east towards a column of the relabel logic.
+set window_macro RM_IHPSG13_1P_1024x32_c2_bm_bist
+set window_gap 10.0                  ;# to u_part1
+set window_stack_gap 10.0
+set window_pin_column 40.0           ;# least room east of the pins
+set macro_halo_x 10.0
+set macro_halo_y 5.0
+
+# PINS
+set west_ports {s_axi_* axi_clk axi_rst_n}
+set north_middle_ports {tc_* ts_ready}
+set south_middle_ports {clk rst_n pt_*}
+set south_ports {scan_*}
+set pin_layers_vertical {Metal4}
+set pin_layers_horizontal {Metal3 Metal5}
+
+# LAYERS
+set signal_layers Metal2-TopMetal1
+set grid_pin_layer TopMetal2
+
+# SCAN
+set scan_chains 20
+set synchronizer_first_stages {*.meta*}
+
+# PLACEMENT
+set placement_density 0.70
+
+# HARDENED BLOCKS
+set blocks {srr_partition}
