@@ -11,6 +11,7 @@ include mk/bench.mk
 include mk/model.mk
 include mk/flow.mk
 include mk/checks.mk
+-include mk/signoff_scripts.mk
 
 .PHONY: help
 help:

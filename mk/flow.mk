@@ -9,15 +9,18 @@ RTL_FILES = $(ROOT)/rtl/srr_pkg.sv $(filter-out %/srr_pkg.sv,$(sort $(wildcard $
 # Placement is timed in the functional mode.
 flow_sdc = $(ROOT)/flow/constraints/$(1)_func.sdc
 
+CORNERS := slow typ fast
+views_of = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+
 black_boxes_srr_partition :=
 black_boxes_srr_top := srr_partition
 block_views_srr_partition :=
-block_views_srr_top := $(BUILD)/srr_partition/views/srr_partition.lef $(BUILD)/srr_partition/views/srr_partition_slow.lib
+block_views_srr_top := $(call views_of,srr_partition)
 
 layout_env = FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1) FLOW_VIEWS=$(TECH_VIEWS) \
     FLOW_SDC=$(call flow_sdc,$(1)) FLOW_BLOCK_DIR=$(BUILD)
 
-.PHONY: tech synth place outline check-withdrawn-case FORCE
+.PHONY: tech synth place route gds views handoff images outline check-withdrawn-case FORCE
 FORCE:
 
 # A stage whose later checks fail, the withdrawn-macro check among them,
@@ -101,11 +104,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top places against the partition's views from its placed database.
-$(eval $(call stage_rules,srr_partition,3_4_views,abstract.tcl,\
-    $(BUILD)/srr_partition/3_3_place.odb $(ROOT)/flow/common/abstract.tcl))
-$(block_views_srr_top): $(BUILD)/srr_partition/3_4_views.odb
-
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
 # Both outlines from the two levels' synthesized counts; the sites and rows
@@ -113,4 +111,88 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 outline: $(BUILD)/srr_partition/1_synth.v $(BUILD)/srr_top/1_synth.v
 	tclsh $(ROOT)/flow/common/outline.tcl $(BUILD)/srr_partition/synth_counts.txt \
 	    $(BUILD)/srr_top/synth_counts.txt $(FLOW_BUILD)/tech/views.mk
+
+# CLOCK TREE TO GDS
+# $(1) level
+ROUTE_COMMON := $(ROOT)/flow/common/corners.tcl $(ROOT)/flow/common/stage_report.tcl
+define route_rules
+$(eval $(call stage_rules,$(1),4_1_cts,cts.tcl,\
+    $(BUILD)/$(1)/3_3_place.odb $(ROOT)/flow/common/cts.tcl $(ROOT)/flow/common/hold_margin.tcl \
+    $(ROUTE_COMMON) $(ROOT)/flow/$(1)/clock.tcl))
+$(eval $(call stage_rules,$(1),5_1_grt,global_route.tcl,\
+    $(BUILD)/$(1)/4_1_cts.odb $(ROOT)/flow/common/global_route.tcl $(ROOT)/flow/common/hold_margin.tcl \
+    $(ROUTE_COMMON) $(ROOT)/flow/$(1)/route.tcl))
+$(eval $(call stage_rules,$(1),5_2_route,detail_route.tcl,\
+    $(BUILD)/$(1)/5_1_grt.odb $(ROOT)/flow/common/detail_route.tcl $(ROUTE_COMMON) $(ROOT)/flow/$(1)/route.tcl))
+$(eval $(call stage_rules,$(1),5_3_eco,eco.tcl,\
+    $(BUILD)/$(1)/5_2_route.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/hold_margin.tcl \
+    $(ROUTE_COMMON) $(ROOT)/flow/$(1)/route.tcl $(ROOT)/flow/$(1)/eco.tcl))
+$(eval $(call stage_rules,$(1),final,final.tcl,\
+    $(BUILD)/$(1)/5_3_eco.odb $(ROOT)/flow/common/final.tcl $(ROUTE_COMMON) $(ROOT)/flow/$(1)/route.tcl))
+
+# The GDS merges the final DEF with the layouts of the cells, the macros
+# and the hardened blocks.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/stream_gds.py $(TECH_VIEWS) \
+        $(foreach block,$(black_boxes_$(1)),$(BUILD)/$(block)/final.gds)
+	klayout -zz -r $(ROOT)/flow/common/stream_gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd gds=$$@ \
+	    -rd views=$(FLOW_BUILD)/tech/views.mk \
+	    -rd block_lefs="$(filter %.lef,$(block_views_$(1)))" \
+	    -rd block_layouts="$(foreach block,$(black_boxes_$(1)),$(BUILD)/$(block)/final.gds)" \
+	    > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	$(CHECK_WITHDRAWN) $$@
+
+# VIEWS
+# Each timing view is written in a session of its own, with one corner
+# loaded; the abstract comes with the slow one.
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/views.tcl
+	@mkdir -p $(BUILD)/$(1)/views
+	FLOW_CORNER=$$* $(call layout_env,$(1)) $(PNR) $(ROOT)/flow/common/views.tcl \
+	    > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
+
+# PICTURE
+# Cells and macros without the wires, small enough for the README.
+$(FLOW_BUILD)/images/$(1)_routed.png: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/picture.tcl
+	@mkdir -p $(FLOW_BUILD)/images
+	FLOW_VIEWS=$(TECH_VIEWS) FLOW_BLOCK_LEF="$(filter %.lef,$(block_views_$(1)))" \
+	    FLOW_PICTURE_DEF=$(BUILD)/$(1)/final.def FLOW_PICTURE=$$@ FLOW_PICTURE_WIDTH=$(picture_width_$(1)) \
+	    FLOW_PICTURE_LAYERS=false QT_QPA_PLATFORM=offscreen \
+	    openroad -exit $(ROOT)/flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture_routed.log 2>&1
+	@test -s $$@
+	@test $$$$(stat -c %s $$@) -lt 300000 || { echo "$$@ is over 300 KB"; exit 1; }
+
+# HAND-OFF
+$(BUILD)/handoff/$(1)/.done: $(BUILD)/$(1)/final.gds $(call views_of,$(1)) \
+        $(ROOT)/flow/constraints/$(1)_func.sdc $(ROOT)/flow/constraints/$(1)_shift.sdc
+	rm -rf $(BUILD)/handoff/$(1)
+	mkdir -p $(BUILD)/handoff/$(1)
+	cp $(BUILD)/$(1)/final.gds $(BUILD)/handoff/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/final.v $(BUILD)/handoff/$(1)/$(1).v
+	cp $(BUILD)/$(1)/final.spef $(BUILD)/handoff/$(1)/$(1).spef
+	cp $(call views_of,$(1)) $(BUILD)/handoff/$(1)/
+	cp $(ROOT)/flow/constraints/$(1)_func.sdc $(ROOT)/flow/constraints/$(1)_shift.sdc $(BUILD)/handoff/$(1)/
+	touch $$@
+
+.PHONY: route-$(1) gds-$(1) views-$(1) handoff-$(1)
+route-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+views-$(1): $(call views_of,$(1))
+handoff-$(1): $(BUILD)/handoff/$(1)/.done
+endef
+
+picture_width_srr_partition := 350
+picture_width_srr_top := 1000
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+# The top is laid out against the views of the routed partition. The views
+# that it reads are rebuilt with make views.
 place: $(foreach level,$(LEVELS),place-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
+views: views-srr_partition
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# Pictures of the routed levels for the documents.
+images: $(foreach level,$(LEVELS),$(FLOW_BUILD)/images/$(level)_routed.png)
+	mkdir -p $(ROOT)/doc/images
+	cp $^ $(ROOT)/doc/images/

@@ -7,3 +7,9 @@ run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 003c,srr_top,placed,0.553,0.000,-0.415,0.0996,-,144593,23.8,"relabel macros at the head, sliver rows kept"
 004,srr_partition,placed,0.594,0.000,-0.502,0.0985,-,295424,56.1,"first full-size placement, outline 754.08 x 1508.22"
 004,srr_top,placed,1.020,0.000,-0.413,0.0984,-,144591,23.8,"first full-size placement (relabel macros at the head, sliver rows dropped), outline 3468.00 x 1576.26"
+005a,srr_partition,routed,1.124,0.000,0.079,0,0,313566,59.6,"first route, signals on Metal2 to Metal5; global overflow 0 after padding on the AND-OR cells"
+005b,srr_partition,routed,1.086,0.000,0.079,0,0,312561,59.4,"signals on Metal2 to Metal4, Metal5 left to the top; after tree and repair 311442 um2, 59.2%"
+006a,srr_top,global_route,0.908,0.000,0.057,22513,-,155365,25.6,"58 um south strip, partition abstract closing whole layers: east-west nets overflow the strip"
+006b,srr_top,global_route,-,-,-,3311,-,-,-,"58 um strip, abstract with shapes and Metal5 free over the partitions, Metal3 adjustment 0.15"
+006c,srr_top,global_route,-,-,-,1177,-,-,-,"110 um strip: first route 4, then hold buffers of the repair on global routes overflow the north margin"
+006d,srr_top,routed,0.884,0.000,0.033,3,0,156697,16.0,"110 um strip, no repair on global routes, hold closed in the ECO; after tree and repair 155521 um2, 15.9%"

@@ -1,9 +1,10 @@
 # OUTLINE
 # A 2.2:1 rectangle as high as a partition with the north margin and the
-# south strip. The outline is derived in the run record of the first
-# full-size synthesis.
-set core_sites 7221
-set core_rows 415
+# south strip, derived as in the run record of the first full-size
+# synthesis. The strip is 110 um rather than 58, so that the nets between
+# the partitions and the middle channel find room east-west (run 006).
+set core_sites 7464
+set core_rows 429
 set core_margin_x 0.96
 set core_margin_y 3.78
 set die_width [expr {$core_sites * 0.48 + 2 * $core_margin_x}]
@@ -16,7 +17,7 @@ set partition_margin 10.0            ;# from the north, west and east edges
 set partition_channel 20.0           ;# between u_part0 and u_part1, and u_part2 and u_part3
 set block_halo_x 5.0
 set block_halo_y 5.0
-set south_strip 58.0                 ;# die edge to the partitions' south edge
+set south_strip 110.0                ;# die edge to the partitions' south edge
 
 # RELABEL MACROS
 # Turned a quarter and stacked at the head of the middle channel, with the pin

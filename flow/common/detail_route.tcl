@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] session.tcl]
+source $flow_root/common/corners.tcl
+source $flow_root/common/stage_report.tcl
+open_stage_corners 5_1_grt
+read_constraints_after_tree
+source $flow_root/$level/route.tcl
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/reports/5_2_route_drc.rpt -verbose 1
+check_antennas -report_file $stage_dir/reports/5_2_antennas.rpt
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage 5_2_route
+
+extract_parasitics -for_timing -ext_model_file $rc_rules
+stage_report 5_2_route

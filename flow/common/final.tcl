@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] session.tcl]
+source $flow_root/common/corners.tcl
+source $flow_root/common/stage_report.tcl
+open_stage_corners 5_3_eco
+read_constraints_after_tree
+source $flow_root/$level/route.tcl
+
+# CHECKS
+check_placement
+detailed_route -check_only -output_drc $stage_dir/reports/final_drc.rpt
+set antennas [check_antennas -report_file $stage_dir/reports/final_antennas.rpt]
+
+# OUTPUTS
+write_db $stage_dir/final.odb
+write_def $stage_dir/final.def
+write_verilog $stage_dir/final.v
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $stage_dir/final.spef
+read_spef $stage_dir/final.spef
+stage_report final
+
+set handle [open $stage_dir/reports/final_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $handle]]
+close $handle
+set handle [open $stage_dir/reports/final_summary.txt a]
+puts $handle "router_violations $markers"
+puts $handle "antenna_violations $antennas"
+close $handle
+puts "final: router_violations $markers"
+puts "final: antenna_violations $antennas"

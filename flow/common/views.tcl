@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] session.tcl]
+set corner $::env(FLOW_CORNER)
+set views $stage_dir/views
+file mkdir $views
+
+# One corner a session: with several loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top.
+read_db $stage_dir/final.odb
+read_liberty [set cell_lib_$corner]
+foreach lib [set macro_lib_$corner] { read_liberty $lib }
+
+# CONSTRAINTS
+# The driving cells name the slow library and would count into every arc
+# of the view, so the view is written from a copy without them.
+set handle [open $::env(FLOW_SDC)]
+set lines [lmap line [split [read $handle] \n] { if {[string match set_driving_cell* [string trim $line]]} continue; set line }]
+close $handle
+set view_sdc $views/${level}_$corner.sdc
+set handle [open $view_sdc w]
+puts $handle [join $lines \n]
+close $handle
+
+source $platform_dir/setRC.tcl
+read_spef $stage_dir/final.spef
+set clock_tree_built 1
+read_sdc $view_sdc
+
+# VIEWS
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+# The abstract keeps the block's shapes, not whole layers, so that the
+# level above can route between its straps.
+if {$corner eq "slow"} {
+    write_abstract_lef $views/$level.lef
+}

@@ -1,0 +1,15 @@
+# LAYERS
+# Signals go up to TopMetal1; TopMetal2 holds the power straps alone.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3-TopMetal1 0.15
+
+set top_routing_layer TopMetal1
+
+# REPAIR
+# No repair on global routes: the hold buffers that it put on the
+# timestamp inputs landed in the 10 um north margin and overflowed it
+# (1,177 tracks). The few hold misses left are closed in the ECO on
+# extracted wires.
+set repair_on_global_routes 0
