@@ -1,0 +1,78 @@
+CHECK_PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CI_OUT := $(BUILD)/signoff-ci
+PLACED_STAGE := 3_3_place
+CHECK_FLOORPLAN := $(CHECK_PYTHON) $(ROOT)/scripts/check_floorplan.py
+
+placed_def = $(BUILD)/$(1)/$(PLACED_STAGE).def
+block_args_srr_partition :=
+block_args_srr_top := --lef $(BUILD)/srr_partition/views/srr_partition.lef \
+    --block srr_partition=$(call placed_def,srr_partition)
+
+.PHONY: checks check-floorplan check-floorplan-cases ci
+.PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level) ci-design-$(level) ci-early-$(level) ci-layout-$(level))
+
+# FLOORPLAN AND SCAN
+define floorplan_rules
+check-floorplan-$(1):
+	$(CHECK_FLOORPLAN) --level $(1) --def $(call placed_def,$(1)) --views $(TECH_VIEWS) \
+	    --settings $(ROOT)/flow/$(1)/setup.tcl --pending $(ROOT)/signoff/pending $(block_args_$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call floorplan_rules,$(level))))
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# Each bad case must fail on the item that its name gives; the good ones pass.
+FLOORPLAN_CASE_LEF := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+    --lef $(ROOT)/tests/cases/fp_cells.lef
+check-floorplan-cases:
+	@set -e; cd $(ROOT)/tests/cases; \
+	for level in srr_partition srr_top; do \
+	    $(CHECK_FLOORPLAN) --level $$level --def fp_good_$$level.def --settings fp_settings_$$level.tcl \
+	        $(FLOORPLAN_CASE_LEF) --block srr_partition=fp_good_srr_partition.def --pending /dev/null \
+	        > $(BUILD)/fp_good_$$level.log || { cat $(BUILD)/fp_good_$$level.log; \
+	        echo "check-floorplan-cases: the good $$level case fails"; exit 1; }; \
+	done; \
+	for case in fp_bad_*.def; do \
+	    name=$${case#fp_bad_}; name=$${name%.def}; level=$${name%%.*}; item=$$(echo $${name#*.} | tr + /); \
+	    if $(CHECK_FLOORPLAN) --level $$level --def $$case --settings fp_settings_$$level.tcl \
+	        $(FLOORPLAN_CASE_LEF) --block srr_partition=fp_good_srr_partition.def --pending /dev/null \
+	        > $(BUILD)/$$case.log; then \
+	        echo "check-floorplan-cases: $$case passes"; exit 1; fi; \
+	    grep -q "^FAIL  $$item" $(BUILD)/$$case.log || { cat $(BUILD)/$$case.log; \
+	        echo "check-floorplan-cases: $$case does not fail $$item"; exit 1; }; \
+	    echo "$$case fails $$item, as it must"; \
+	done
+
+checks: check-floorplan-cases check-withdrawn-case check-floorplan
+
+# CONTINUOUS INTEGRATION
+define ci_rules
+ci-design-$(1):
+	$(SIGNOFF) run $(ROOT)/signoff/$(1).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$(1)
+
+ci-early-$(1):
+	$(SIGNOFF) run $(ROOT)/signoff/$(1).toml --early $(call placed_def,$(1)) -j $(SIGNOFF_JOBS) \
+	    --out $(CI_OUT)/$(1)-early
+
+ci-layout-$(1):
+	$(SIGNOFF) run $(ROOT)/signoff/$(1).toml --only placement,macros,grid -D layout=$(call placed_def,$(1)) \
+	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$(1)-layout
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
+
+CI_STEPS := $(foreach level,$(LEVELS),ci-design-$(level)) place \
+    $(foreach level,$(LEVELS),ci-early-$(level) ci-layout-$(level)) checks
+
+# Every step runs even after one fails, and the last line counts them.
+ci:
+	@cd $(ROOT); passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

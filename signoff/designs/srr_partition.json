@@ -1,0 +1,65 @@
+{
+  "top": "srr_partition",
+  "files": [
+    "rtl/srr_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/ts_ingress.sv",
+    "rtl/bank_ctrl.sv",
+    "rtl/hist_bank.sv",
+    "rtl/lane_divider.sv",
+    "rtl/lane_log.sv",
+    "rtl/lane_filter.sv",
+    "rtl/lane_peaks.sv",
+    "rtl/corr_lane.sv",
+    "rtl/result_out.sv",
+    "rtl/srr_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 9.259, "target_ns": 9.259}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "srr_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/signal_sync.sv",
+      "rtl/sram_1p_1024x32.sv",
+      "rtl/tc_ingress.sv",
+      "rtl/ready_join.sv",
+      "rtl/result_collect.sv",
+      "rtl/relabel.sv",
+      "rtl/point_out.sv",
+      "rtl/cfg_commit.sv",
+      "rtl/core_status.sv",
+      "rtl/axi_regs.sv",
+      "rtl/srr_top.sv",
+      "tb/sram_trace_pkg.sv",
+      "tb/srr_ref_pkg.sv",
+      "tb/srr_tb.sv"
+    ],
+    "inc": ["tb"],
+    "data": [],
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=smoke",
+      "+test=hazards",
+      "+test=coates",
+      "+test=workload",
+      "+test=hold",
+      "+test=relabel",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=axi",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/srr_model.py",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/srr_partition/setup.tcl", "sdc": ["flow/constraints/srr_partition_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
