@@ -1,0 +1,163 @@
+include $(ROOT)/tools/checks.mk
+
+CHECK_PYTHON ?= python3
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_LEVELS := srr_partition srr_top
+PARTITION_INSTANCES := u_part0 u_part1 u_part2 u_part3
+
+# MODELS
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS := $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v
+MACRO_MODELS := $(ROOT)/tb/sram_trace_pkg.sv $(ROOT)/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv \
+    $(ROOT)/tb/models/RM_IHPSG13_1P_1024x32_c2_bm_bist.sv
+
+# FINAL VIEWS
+# The router's flow leaves each level's final netlist and its extracted
+# parasitics beside the final layout. One extraction serves both corners
+# unless a corner's SPEF is named here.
+final_netlist = $(BUILD)/$(1)/final.v
+FINAL_SPEF_srr_partition_slow ?= $(BUILD)/srr_partition/final.spef
+FINAL_SPEF_srr_partition_fast ?= $(BUILD)/srr_partition/final.spef
+FINAL_SPEF_srr_top_slow ?= $(BUILD)/srr_top/final.spef
+FINAL_SPEF_srr_top_fast ?= $(BUILD)/srr_top/final.spef
+final_spefs = $(foreach level,$(CHECK_LEVELS),$(foreach corner,slow fast,$(level):$(corner)=$(FINAL_SPEF_$(level)_$(corner))))
+
+# LAYOUT NETLISTS
+# Until a level has its final netlist, the scan shift, the reset check and
+# flat timing take a netlist written from its placed layout.
+layout_stage = $(if $(wildcard $(call final_netlist,$(1))),final,3_3_place)
+layout_netlist = $(if $(wildcard $(call final_netlist,$(1))),$(call final_netlist,$(1)),$(CHECKS_BUILD)/netlists/$(1)_3_3_place.v)
+block_lef_srr_partition :=
+block_lef_srr_top := $(BUILD)/srr_partition/views/srr_partition.lef
+
+define placed_netlist_rule
+$(CHECKS_BUILD)/netlists/$(1)_3_3_place.v: $(BUILD)/$(1)/3_3_place.def $(ROOT)/scripts/scan_shift_netlist.tcl
+	@mkdir -p $$(@D)
+	CHECK_VIEWS=$(TECH_VIEWS) CHECK_BLOCK_LEF="$(block_lef_$(1))" CHECK_DEF=$$< CHECK_NETLIST=$$@ \
+	    $(subst {script},$(ROOT)/scripts/scan_shift_netlist.tcl,$(LAYOUT_READER)) \
+	    > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call placed_netlist_rule,$(level))))
+
+.PHONY: signoff-scripts signoff-scripts-cases scan-shift reset-xcheck flat-timing clock-report
+.PHONY: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
+.PHONY: reset-xcheck-rtl reset-xcheck-synthesized reset-xcheck-layout
+.PHONY: check-scan-shift-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case
+
+# SCAN SHIFT
+# At the top every chain that passes a partition instance is as long as its
+# own flops and the partition's chain together.
+scan_shift_block_srr_partition :=
+scan_shift_block_srr_top := --block-netlist $(call layout_netlist,srr_partition) \
+    --block-chains $(BUILD)/srr_partition/reports/scan_chains.txt
+
+define scan_shift_rule
+scan-shift-$(1): $(call layout_netlist,$(1)) $(if $(scan_shift_block_$(1)),$(call layout_netlist,srr_partition))
+	$(CHECK_PYTHON) $(ROOT)/scripts/scan_shift.py --level $(1) --stage "$(call layout_stage,$(1)) netlist" \
+	    --netlist $(call layout_netlist,$(1)) --chains $(BUILD)/$(1)/reports/scan_chains.txt \
+	    $(scan_shift_block_$(1)) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	    --bench $(ROOT)/scripts/scan_shift_tb.sv --simulator '$(GATE_SIM)' --work $(CHECKS_BUILD)/scan_shift
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_shift_rule,$(level))))
+
+scan-shift: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
+
+# RESET X-CHECK
+reset_xcheck = $(CHECK_PYTHON) $(ROOT)/scripts/reset_xcheck.py --bench $(ROOT)/scripts/reset_xcheck_tb.sv \
+    --work $(CHECKS_BUILD)/reset_xcheck
+
+reset-xcheck-rtl:
+	$(reset_xcheck) --label rtl --simulator '$(RTL_SIM)' --files $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
+	    --inputs "srr_top RTL"
+
+reset-xcheck-synthesized:
+	$(reset_xcheck) --label synthesized --simulator '$(GATE_SIM)' --files $(CELL_MODELS) $(MACRO_MODELS) \
+	    $(BUILD)/srr_partition/1_synth.v $(BUILD)/srr_top/1_synth.v --inputs "synthesized netlists"
+
+reset-xcheck-layout: $(foreach level,$(CHECK_LEVELS),$(call layout_netlist,$(level)))
+	$(reset_xcheck) --label layout --simulator '$(GATE_SIM)' --files $(CELL_MODELS) $(MACRO_MODELS) $^ \
+	    --inputs "netlists of srr_partition $(call layout_stage,srr_partition) and srr_top $(call layout_stage,srr_top)"
+
+reset-xcheck: reset-xcheck-rtl reset-xcheck-synthesized reset-xcheck-layout
+
+# FLAT TIMING
+flat_timing = $(CHECK_PYTHON) $(ROOT)/scripts/flat_timing.py --views $(TECH_VIEWS) \
+    --final $(call final_netlist,srr_partition) $(call final_netlist,srr_top) --final-spef $(final_spefs) \
+    --layout $(call layout_netlist,srr_partition) $(call layout_netlist,srr_top) \
+    --layout-stages $(foreach level,$(CHECK_LEVELS),$(level)=$(call layout_stage,$(level))) \
+    --instances $(PARTITION_INSTANCES) --timer '$(TIMER)' --script $(ROOT)/scripts/flat_timing.tcl
+
+flat-timing: $(foreach level,$(CHECK_LEVELS),$(call layout_netlist,$(level)))
+	$(flat_timing) --work $(CHECKS_BUILD)/flat_timing \
+	    --sdc func=$(ROOT)/flow/constraints/srr_top_func.sdc shift=$(ROOT)/flow/constraints/srr_top_shift.sdc
+
+# CLOCK REPORT
+# Measured on the final layouts only: the partition alone, and the top flat
+# with the partition's netlist and parasitics in every instance.
+clock_report = $(CHECK_PYTHON) $(ROOT)/scripts/clock_report.py --views $(TECH_VIEWS) \
+    --instances $(PARTITION_INSTANCES) --timer '$(TIMER)' --script $(ROOT)/scripts/clock_report.tcl
+
+clock-report:
+	$(clock_report) --work $(CHECKS_BUILD)/clock_report \
+	    --netlist $(foreach level,$(CHECK_LEVELS),$(level)=$(call final_netlist,$(level))) --spef $(final_spefs) \
+	    --sdc $(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(level):$(mode)=$(ROOT)/flow/constraints/$(level)_$(mode).sdc))
+
+# ALL SCRIPTS
+# Every script runs even after one fails, and the last line names the failures.
+SIGNOFF_SCRIPT_STEPS := $(foreach level,$(CHECK_LEVELS),scan-shift-$(level)) \
+    reset-xcheck-rtl reset-xcheck-synthesized reset-xcheck-layout flat-timing clock-report
+
+signoff-scripts:
+	@failed=; \
+	for step in $(SIGNOFF_SCRIPT_STEPS); do \
+	    $(MAKE) --no-print-directory -s $$step || failed="$$failed $$step"; \
+	done; \
+	echo "signoff scripts failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# BAD INPUTS
+# Each script must fail on its case under tests/cases, for the case's reason.
+CASES_BUILD := $(CHECKS_BUILD)/cases
+expect_failure = if $(1) > $(CASES_BUILD)/$(2).log 2>&1; then \
+        cat $(CASES_BUILD)/$(2).log; echo "$(2): the script passed its bad input"; exit 1; fi; \
+    grep -q $(3) $(CASES_BUILD)/$(2).log || { cat $(CASES_BUILD)/$(2).log; \
+        echo "$(2): the script failed for another reason"; exit 1; }; \
+    tail -1 $(CASES_BUILD)/$(2).log; echo "$(2): fails on its bad input, as it must"
+
+# a partition netlist with one scan input cut
+check-scan-shift-case: $(call layout_netlist,srr_partition)
+	@mkdir -p $(CASES_BUILD)
+	sed -f $(ROOT)/tests/cases/check_scan_shift_cut.sed $< > $(CASES_BUILD)/srr_partition_cut.v
+	@cmp -s $< $(CASES_BUILD)/srr_partition_cut.v && { echo "check-scan-shift-case: nothing was cut"; exit 1; } || true
+	@$(call expect_failure,$(CHECK_PYTHON) $(ROOT)/scripts/scan_shift.py --level srr_partition \
+	    --stage "$(call layout_stage,srr_partition) netlist with one scan input cut" \
+	    --netlist $(CASES_BUILD)/srr_partition_cut.v --chains $(BUILD)/srr_partition/reports/scan_chains.txt \
+	    --models $(CELL_MODELS) $(MACRO_MODELS) --bench $(ROOT)/scripts/scan_shift_tb.sv \
+	    --simulator '$(GATE_SIM)' --work $(CASES_BUILD)/scan_shift,check-scan-shift-case,"passes no pattern")
+
+# the AXI registers with the reset of one flop removed
+check-reset-xcheck-case:
+	@mkdir -p $(CASES_BUILD)
+	patch -s -o $(CASES_BUILD)/axi_regs.sv $(ROOT)/rtl/axi_regs.sv $(ROOT)/tests/cases/check_reset_xcheck_aw_full.patch
+	@$(call expect_failure,$(reset_xcheck) --label rtl_aw_full_without_reset --simulator '$(RTL_SIM)' \
+	    --files $(CELL_MODELS) $(MACRO_MODELS) $(filter-out %/axi_regs.sv,$(RTL_FILES)) $(CASES_BUILD)/axi_regs.sv \
+	    --work $(CASES_BUILD)/reset_xcheck,check-reset-xcheck-case,"s_axi_awready unknown")
+
+# the top's functional constraints with the core period tightened
+check-flat-timing-case: $(foreach level,$(CHECK_LEVELS),$(call layout_netlist,$(level)))
+	@mkdir -p $(CASES_BUILD)
+	sed -f $(ROOT)/tests/cases/check_flat_timing_period.sed $(ROOT)/flow/constraints/srr_top_func.sdc \
+	    > $(CASES_BUILD)/srr_top_func_tight.sdc
+	@cmp -s $(ROOT)/flow/constraints/srr_top_func.sdc $(CASES_BUILD)/srr_top_func_tight.sdc && \
+	    { echo "check-flat-timing-case: the period was not changed"; exit 1; } || true
+	@$(call expect_failure,$(flat_timing) --work $(CASES_BUILD)/flat_timing --corners slow \
+	    --sdc func=$(CASES_BUILD)/srr_top_func_tight.sdc,check-flat-timing-case,"negative slack in setup func/slow")
+
+# a clock-path slew limit of 20 ps on the partition
+check-clock-report-case: $(call layout_netlist,srr_partition)
+	@mkdir -p $(CASES_BUILD)
+	@$(call expect_failure,$(clock_report) --work $(CASES_BUILD)/clock_report --corners slow --no-parasitics \
+	    --layout "$(call layout_stage,srr_partition) layout" --netlist srr_partition=$< \
+	    --sdc srr_partition:func=$(ROOT)/tests/cases/check_clock_report_slew.sdc,check-clock-report-case,"over the slew limit")
+
+signoff-scripts-cases: check-scan-shift-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case
