@@ -52,6 +52,11 @@ output_ns = [0.0, 14.0]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
+# The partition is tested where it stands, so the top's memories run in its bench.
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x32_c2_bm_bist.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
