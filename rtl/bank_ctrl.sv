@@ -116,6 +116,8 @@ module bank_ctrl
   logic                   read_east;
   logic                   pass_clears;
   logic                   settings_clk;
+  logic                   job_start_d1;
+  logic                   job_start_d2;
 
   // LANE FEED
   logic                   feed_valid1;
@@ -279,9 +281,23 @@ module bank_ctrl
   assign lane_shots = bank_shots[job_bank];
 
   // LANE SETTINGS, HELD FOR THE WHOLE JOB
+  // The settings are taken two cycles after the job starts, because the top
+  // commits the settings of a zone start three cycles after that zone start,
+  // one cycle later than a drain can begin. The first bin reaches a lane
+  // five cycles after the job starts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_start_d1 <= 1'b0;
+      job_start_d2 <= 1'b0;
+    end else begin
+      job_start_d1 <= job_start;
+      job_start_d2 <= job_start_d1;
+    end
+  end
+
   clock_gate u_settings_gate (
     .clk       (clk),
-    .enable    (job_start),
+    .enable    (job_start_d2),
     .scan_en   (scan_en),
     .gated_clk (settings_clk)
   );
