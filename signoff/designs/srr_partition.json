@@ -17,9 +17,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.259, "target_ns": 9.259}
+    {
+      "port": "clk",
+      "period_ns": 9.259,
+      "target_ns": 9.259
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "srr_tb",
     "files": [
@@ -39,8 +47,12 @@
       "tb/srr_ref_pkg.sv",
       "tb/srr_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/lane_cases.txt"
+    ],
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=smoke",
@@ -50,16 +62,26 @@
       "+test=hold",
       "+test=relabel",
       "+test=resets",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
       "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/srr_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/srr_partition/setup.tcl", "sdc": ["flow/constraints/srr_partition_func.sdc"]},
+  "flow": {
+    "config": "flow/srr_partition/setup.tcl",
+    "sdc": [
+      "flow/constraints/srr_partition_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

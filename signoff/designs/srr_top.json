@@ -29,12 +29,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.259, "target_ns": 9.259},
-    {"port": "axi_clk", "period_ns": 18.518, "target_ns": 18.518}
+    {
+      "port": "clk",
+      "period_ns": 9.259,
+      "target_ns": 9.259
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 18.518,
+      "target_ns": 18.518
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "srr_tb",
@@ -43,8 +59,12 @@
       "tb/srr_ref_pkg.sv",
       "tb/srr_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/lane_cases.txt"
+    ],
     "plusargs": [
       "+test=smoke",
       "+test=hazards",
@@ -53,7 +73,7 @@
       "+test=hold",
       "+test=relabel",
       "+test=resets",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
       "+test=random +seed=1"
     ]
@@ -66,7 +86,15 @@
     "srr_partition"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/srr_top/setup.tcl", "sdc": ["flow/constraints/srr_top_func.sdc"]},
+  "flow": {
+    "config": "flow/srr_top/setup.tcl",
+    "sdc": [
+      "flow/constraints/srr_top_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
