@@ -44,11 +44,29 @@ model = ["tb/models/RM_IHPSG13_1P_1024x32_c2_bm_bist.sv"]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
+# The top is laid out against the partition's committed views, which must
+# equal those of the routed partition.
 [[macro]]
 name = "srr_partition"
-lef = "build/srr_partition/views/srr_partition.lef"
+lef = "views/srr_partition.lef"
 gds = "build/srr_partition/final.gds"
-lib = { slow = "build/srr_partition/views/srr_partition_slow.lib", typical = "build/srr_partition/views/srr_partition_typ.lib", fast = "build/srr_partition/views/srr_partition_fast.lib" }
+lib = { slow = "views/srr_partition_slow.lib", typical = "views/srr_partition_typ.lib", fast = "views/srr_partition_fast.lib" }
+
+[[rebuilt]]
+committed = "views/srr_partition.lef"
+built = "build/srr_partition/views/srr_partition.lef"
+
+[[rebuilt]]
+committed = "views/srr_partition_slow.lib"
+built = "build/srr_partition/views/srr_partition_slow.lib"
+
+[[rebuilt]]
+committed = "views/srr_partition_typ.lib"
+built = "build/srr_partition/views/srr_partition_typ.lib"
+
+[[rebuilt]]
+committed = "views/srr_partition_fast.lib"
+built = "build/srr_partition/views/srr_partition_fast.lib"
 
 # SCAN
 [[inserted]]
@@ -56,6 +74,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after synthesis"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored (Rockrose-SRR interface, AXI4-Lite registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no writable register has a field in the top byte, so its data and strobe are not stored"
 
 # CROSSINGS
 # Each raw reset pin is also sampled by a two-flop synchronizer in the other
