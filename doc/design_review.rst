@@ -9,9 +9,14 @@ review and rows 27 to 31 those of the second review, held after the
 architecture changed. The fixes are in *Rockrose-SRR specification* and
 *Rockrose-SRR interface*.
 
-Bench runs are named by their plusarg, models by their name under
-``make model``, and flow runs and checks by their make target. "Planned" marks
-a check that does not exist yet.
+Bench runs are named by their plusarg, Murphi models by their name under
+``make model``, checks by their make target, and layout runs by their number in
+the run records. ``make checks`` holds the floorplan and scan check with its
+cases and the withdrawn-macro check case, and ``make signoff-scripts`` the
+scan shift, the four-state reset check, flat timing and the clock report.
+"Planned" marks a check that does not exist yet. No level has passed sign-off
+yet, so ``make signoff`` stands for a check that is configured and not yet
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -50,61 +55,71 @@ a check that does not exist yet.
      - serious
      - All words of the four macros are written to zero after reset, with
        ``ts_ready`` low.
-     - ``resets``, gate simulation from all-ones memory (planned)
+     - every bench run (the SRAM model starts from random contents),
+       ``resets``, ``reset_min``, gate simulation from all-ones memory
+       (planned)
    * - 5
      - The drain goal of 1,024 cycles fails with one lane, and a one-lane drain
        that clears on the first read loses slot 1.
      - serious
      - Goal ``drain_cycles x lanes`` at most 2,048. One lane reads each macro
        twice and clears on the second pass.
-     - ``smoke``, ``workload``, one-lane run (planned)
+     - ``smoke``, ``workload``, both models at ``LANES = 1`` and 2, one-lane
+       bench run (planned)
    * - 6
      - The turned macros' Metal4 supply bars run parallel to Metal5, so no via
        lands and the macro supplies stay open.
      - serious
      - Macro grid from TopMetal1 with a strap inside the VDD band at the pin
        edge.
-     - ``make place``, early sign-off in ``make ci``
+     - the grid step of ``make place`` (run 001), early sign-off in
+       ``make ci``, IR drop in ``make signoff``
    * - 7
      - 3,800 scan flops and 20,000 other cells fill 75% of the partition's free
        area once placed.
      - serious
      - Flops held near 10% of cells (two quotient bits per stage, sideband from
        counters). Outline fixed after the first full-size synthesis.
-     - ``make synth``, ``make place``, ``make checks``
+     - runs 002, 004 and 005b (15,039 cells, 17% flops, 59.2% after the tree
+       and repair), ``make checks``
    * - 8
      - With the relabel macros in a south strip the top's free area is
        1.44 mm2 for 0.39 mm2 of cells (27%).
      - serious
-     - First reported as a miss with its derivation, then removed by the
-       floorplan of row 28.
-     - ``make place``, ``make checks``
+     - First reported as a miss with its derivation, then the floorplan of
+       row 28. The top still misses 62% as built (15.9%, run 006d), because
+       its own logic is about 4,400 cells and not 20,000. The miss is open,
+       with its derivation in the specification, section "Top utilization".
+     - ``make checks`` (reports the miss), runs 002 and 006
    * - 9
      - A long hold on ``pt_ready`` stops the drain and the swap, and later shots
        and timestamps land in the wrong zone.
      - serious
      - A zone whose bank is not free is skipped, counted and emitted as no-data
        points.
-     - ``hold``
+     - ``hold`` (skips, no-data points, ``EVENTS``), ``axi`` (zone starts in
+       consecutive cycles)
    * - 10
      - A synchronous reset behind a closed clock gate leaves flops unreset, and
        ``pt_valid`` is unknown after reset.
      - serious
      - Every flop has an asynchronously asserted, synchronously released reset
        on its reset pin.
-     - four-state reset simulation (planned), ``random``
+     - four-state reset check in ``make signoff-scripts`` (RTL, synthesized
+       and final netlists), ``resets``, ``random``
    * - 11
      - ``tc_*`` passed one more flop than the timestamps, so hits after a
        sub-phase change went to the old sub-phase.
      - minor
      - A second timestamp register matches the two ``tc_*`` flops.
-     - ``hazards``
+     - ``hazards`` (hits in adjacent cycles across sub-phase changes)
    * - 12
      - The zone change needed a gap in the timestamps that the readout does not
        give.
      - minor
      - The banks are separate macros and swap in the cycle of the zone start.
-     - ``hazards``
+     - ``hazards`` (hits in the zone-start cycle and the last cycles),
+       ``workload`` (no ``ts_ready`` stall)
    * - 13
      - Update latency and drain rate cannot be seen at the ports.
      - minor
@@ -114,7 +129,7 @@ a check that does not exist yet.
      - The drain figure was off by one.
      - minor
      - ``drain_cycles`` counts from the first drain read to the last.
-     - ``smoke``
+     - ``workload``, ``smoke``
    * - 15
      - A spare register before the read was taken to deepen forwarding.
      - minor
@@ -124,69 +139,74 @@ a check that does not exist yet.
      - The logarithm needs about 8.7 ns in one stage against 7.8 ns available.
      - minor
      - Two stages.
-     - ``coates``, ``make synth``
+     - ``coates``, runs 004 and 005b (+1.086 ns setup at the slow corner)
    * - 17
      - The 1P read margin was overstated, and hold into the macro inputs was
        not counted.
      - minor
      - Budget of about 1.0 ns with setup, hold buffers in the area allowance.
-     - ``make ci``, ``make signoff``
+     - runs 003, 005b and 006d, ``make signoff``
    * - 18
      - The skew between ``clk`` and ``axi_clk`` had no bound, and a one-cycle
        core event could fall between two ``axi_clk`` edges.
      - minor
      - Skew allowance as source latency, one-cycle status held as a level or
        sticky bit.
-     - ``axi``, ``make signoff`` (hold at the fast corner)
+     - ``axi`` (events on both edge parities stay sticky), flat timing in
+       ``make signoff-scripts`` (fails at present), ``make signoff``
    * - 19
      - An AXI reset alone changed the configuration at an arbitrary core cycle,
        and unmapped accesses had no response.
      - minor
      - Settings change at zone starts, unmapped accesses answer SLVERR with zero
        data.
-     - ``axi``, ``resets``
+     - ``axi`` (unmapped addresses), ``resets``, ``reset_min`` (AXI reset at
+       each offset around a zone start)
    * - 20
      - A timestamp of a pixel outside the zone was counted into a zone pixel.
      - minor
      - The tile is compared, mismatches are dropped and counted.
-     - ``hazards``
+     - ``hazards`` (pixels outside the tile, ``DROPPED_p``)
    * - 21
      - The last rows of a frame never became final, and a start in mid-frame
        used stale window rows.
      - minor
      - Rows 92 to 95 become final at zone 719, rows carry valid bits, frames
        start at zone 0.
-     - ``relabel``, ``resets``
+     - ``resets`` (frames restart at zone 0 after a reset in mid-frame).
+       No run reaches rows 92 to 95 (planned, listed open).
    * - 22
      - In shift the reset synchronizers cleared the chains.
      - minor
      - Reset synchronizers bypassed in test (row 30), no chain ends on a first
        stage.
-     - scan shift simulation (planned)
+     - scan shift through every chain in ``make signoff-scripts`` (final
+       netlists)
    * - 23
      - The withdrawn-macro check also matched the top's 1P 1,024 x 32 macros.
      - minor
      - The check matches the full macro name.
-     - ``make checks``, run once on a netlist with the withdrawn macro
+     - ``make checks`` (a netlist that holds the withdrawn macro fails, one
+       with the similar 1P macro passes)
    * - 24
      - Pins lay under the relabel macros, the partition clock pin was on the
        north edge, and the strip had 23 um to spare.
      - minor
      - Top core pins beside the macros, partition ``clk`` on the south edge,
-       then the floorplan of row 28.
-     - ``make checks``
+       then the floorplan of row 28 and a 110 um strip.
+     - ``make checks`` (pin sides), run 006
    * - 25
      - CI laid out the two levels one after the other, about 45 minutes.
      - minor
      - The partition's LEF and Liberty are committed with their generator so
        both levels lay out side by side.
-     - ``make ci``
+     - ``make ci``, ``make views-commit``
    * - 26
      - The locked cell ceilings are twice the estimates.
      - minor
      - Not changed. They catch a runaway synthesis, and area is held by the
        utilization and outline targets.
-     - ``make synth``
+     - run 002
    * - 27
      - The last open shot turns one stray photon into the strongest, saturated
        return (60 shots, 57 counts at code 40, single counts at 60, 80 and 100,
@@ -194,14 +214,16 @@ a check that does not exist yet.
      - serious
      - Programmed minimum of open shots (``MIN_OPEN``, default 8). Below it a
        bin's corrected value is 0 and cannot mark saturation.
-     - ``coates``
+     - ``coates`` (lane case ``stray_last_photon``)
    * - 28
      - The top's 62% was given up although a floorplan with the relabel macros
        in a wide middle channel reaches it.
      - serious
-     - Adopted: middle channel of about 355 um, south strip of about 59 um,
-       outline of about 3,667 x 1,667 um.
-     - ``make place``, ``make checks``
+     - Adopted. Derived from the first synthesis as a middle channel of
+       391.68 um and a 58 um strip (run 002). The strip was then widened to
+       110 um for routing, which gave 3,584.64 x 1,629.18 um and a channel of
+       508.32 um (run 006). The top's 62% is still missed (row 8).
+     - runs 002, 003 and 006, ``make checks``
    * - 29
      - An AXI reset alone can load a corrupt configuration into the core, and a
        core reset alone can corrupt a status read.
@@ -215,11 +237,13 @@ a check that does not exist yet.
      - serious
      - ``scan_mode`` makes each reset synchronizer pass its raw reset pin
        through shift and capture.
-     - scan shift and capture simulation (planned)
+     - scan shift through every chain with ``scan_mode`` high in
+       ``make signoff-scripts``, capture simulation (planned)
    * - 31
      - A configuration change can take effect in the middle of a pixel's drain,
        and relabel settings can change within a neighbor search.
      - minor
      - Lane settings latched at drain start, relabel settings at the first
        point of each frame.
-     - ``axi``, ``random``
+     - ``coates`` (settings change every zone), ``reset_min``. No case changes
+       the relabel settings within a frame (planned).

@@ -3,9 +3,9 @@ Rockrose-SRR integration notes
 =================================
 
 Rockrose-SRR turns the TDC timestamps of a 120 x 96 SPAD array into one 64-bit
-point per pixel. It is delivered as the hard block ``srr_top``, about
-3,667 x 1,667 um, which holds four placed instances of the hard partition
-``srr_partition`` and two relabel macros. The TDC readout is its northern
+point per pixel. It is delivered as the hard block ``srr_top``,
+3,584.64 x 1,629.18 um (5.84 mm2), which holds four placed instances of the hard
+partition ``srr_partition`` and two relabel macros. The TDC readout is its northern
 neighbor. Points leave on the south edge and AXI4-Lite enters on the west edge.
 The ports and their protocols are specified in *Rockrose-SRR interface*.
 
@@ -32,9 +32,11 @@ Clocks
 The chip must generate ``axi_clk`` from ``clk`` by division by two, rising with
 every other rising edge of ``clk``. The block treats the two as synchronous and
 crosses between them without synchronizers, so they must not come from
-independent sources. The rising edges of the two at the block's pins may differ
-by at most 0.3 ns either way, and the block's SDC models this as source latency
-on ``axi_clk``. The AXI ports are constrained against ``axi_clk`` itself.
+independent sources. The rising edges of the two at the block's ``clk`` and
+``axi_clk`` pins may differ by at most 0.3 ns either way. The chip's clock
+tree must hold this skew, and the block's SDC models it as source latency on
+``axi_clk`` (early -0.3 ns, late +0.3 ns). The AXI ports are constrained
+against ``axi_clk`` itself.
 
 Both clocks must run while either reset is asserted.
 
@@ -57,8 +59,8 @@ its own. They may be released in either order.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles (74 ns)
 
-After ``rst_n`` rises, the block clears its histograms for about 520 cycles
-with ``ts_ready`` low. The derivation of the lengths and the effect of each reset
+After ``rst_n`` rises, the block clears its histograms with ``ts_ready`` low,
+which rises at the 516th ``clk`` edge. The derivation of the lengths and the effect of each reset
 alone are in *Rockrose-SRR interface*, section "Resets".
 
 Scan
@@ -76,7 +78,8 @@ Scan
    * - ``scan_mode``
      - high through shift and capture, 0 in mission mode
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
-     - 20 chains, 16 through the partitions and 4 through the top's own flops
+     - 20 chains, 16 through a partition and on through some of the top's
+       own flops, and 4 through the top's own flops alone
 
 In shift, ``scan_clk`` drives both ``clk`` and ``axi_clk``, and the scan ports
 have 12 ns of external delay in and out. While ``scan_mode`` is high the reset
@@ -108,9 +111,9 @@ Point stream
 ``pt_valid``, ``pt_data[63:0]`` and ``pt_ready`` sit on the south edge below the
 middle channel, with an output delay of 4.6 ns and an input delay of 4.6 ns
 for ``pt_ready``. On average the receiver must take 16 points per zone, 11,520
-per frame. The block absorbs a hold on ``pt_ready`` of about one tile row
-(37,500 cycles at the shortest zone). A longer hold makes it skip zones, whose
-pixels still leave as points flagged as no data.
+per frame. The block absorbs a hold on ``pt_ready`` of about 12 to 15 zones
+(30,000 to 37,500 cycles at the shortest zone). A longer hold makes it skip
+zones, whose pixels still leave as points flagged as no data.
 
 AXI4-Lite
 =========
@@ -131,8 +134,9 @@ Power and layers
 ================
 
 The block's power grid is on TopMetal2, and its supply pins are on that layer.
-Inside the block, signals use Metal1 to TopMetal1. The block uses all
-routing layers within its outline, so chip wires go around it.
+Inside the block, signals use Metal2 to TopMetal1 (Metal1 only at the cells'
+pins). The block uses all routing layers within its outline, so chip wires go
+around it.
 
 The static IR-drop limit of 3% per rail is used up inside the block, 2.0% in
 the partitions and 1.0% at the top, measured from the block's supply pins. The
@@ -141,28 +145,49 @@ chip must deliver the nominal supply at those pins.
 Hand-off views
 ==============
 
-``make handoff`` builds the views for both levels from a clean checkout and
-writes them to ``build/handoff/srr_top/`` and ``build/handoff/srr_partition/``.
-The views are generated and not kept in the repository.
+``make handoff`` builds the views of both levels from a clean checkout and
+writes them to ``build/handoff/srr_top/`` and ``build/handoff/srr_partition/``,
+one folder per level. The views are generated and not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the layout, merged with the kit's standard cells and SRAM macros
-   * - LEF
-     - the abstract, with pins, obstructions and the supply pins on TopMetal2
-   * - Liberty
-     - the timing model of the ports at the slow and fast corners
-   * - netlist
-     - the final Verilog netlist, with the kit's cells and macros as leaf cells
-   * - SPEF
-     - the extracted parasitics at each corner
-   * - SDC
+   * - ``<level>.gds``
+     - the layout, merged with the kit's standard cells and SRAM macros, and
+       at the top with the partition's own GDS
+   * - ``<level>.lef``
+     - the abstract, with pins and the block's own shapes as obstructions.
+       The supply pins are on TopMetal2 at the top and on TopMetal1 in the
+       partition.
+   * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - the timing model of the ports at the slow (1.08 V, 125 C), typical and
+       fast corners, each written in a session with its corner alone
+   * - ``<level>.v``
+     - the final netlist, with the kit's cells and macros as leaf cells. The
+       top's netlist holds the four partition instances as leaf cells, so a
+       flat netlist takes the partition's netlist too.
+   * - ``<level>.spef``
+     - the parasitics of the final layout, one extraction with the kit's RC
+       rules, which serves every corner. The top's SPEF stops at the
+       partitions' pins.
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - the constraints of modes ``func`` and ``shift``
 
+The LEF and the three Liberty views of the routed partition are also kept
+under ``views/`` in the repository, each with a first line that names the
+make targets that write and copy it (``make views`` and
+``make views-commit``). The top's layout flow reads these, so that both levels
+can be laid out side by side. They must be copied again whenever the
+partition's layout changes.
+
+The Liberty views are written from the constraints without their driving
+cells, so that the slow library does not count into every arc. Neither level
+is signed off yet, so the views come from the best routed databases and are
+not a release.
+
 No view instantiates the withdrawn two-port 1,024 x 32 macro
-(``RM_IHPSG13_2P_1024x32_c2_bm_bist``).
+(``RM_IHPSG13_2P_1024x32_c2_bm_bist``). The GDS step checks each merged
+layout for it and stops when one holds it.

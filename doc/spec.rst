@@ -81,12 +81,19 @@ leaves only about 3 ns of the cycle. A second register stage follows. The
 partition pins, so both streams are two registers deep when they meet.
 
 The pixel number carries the row in bits [11:5] and the column within the
-partition (0 to 29) in bits [4:0]. For zone ``z`` the tile is
-``tile_row = z / 15`` and ``tile_col = z % 15``. A timestamp belongs to the zone
-when ``row[6:1] == tile_row`` and ``col[4:1] == tile_col``. Other timestamps are
-dropped and counted in ``sts_dropped``. The slot within the tile is
-``{row[0], col[0]}``, so slots 0 and 1 are the even row and slots 2 and 3 the
-odd row.
+partition (0 to 29) in bits [4:0]. Zone ``z`` covers tile row ``z / 15`` and tile
+column ``z % 15``. We do not divide ``tc_zone`` in the decode cycle. Instead the
+second register stage computes the zone of the pixel,
+``row[6:1] * 15 + col[4:1]``, and a flag for columns 30 and 31, which belong to
+no tile. The decode cycle then compares that zone with the current one. The
+slot within the tile is ``{row[0], col[0]}``, so slots 0 and 1 are the even row
+and slots 2 and 3 the odd row.
+
+A timestamp whose pixel lies outside the current zone's tile is dropped and
+counted in ``sts_dropped``. This also holds while a zone is skipped, when the
+timestamps of the zone's own tile are discarded without being counted.
+Timestamps accepted after the clear but before the first zone start are
+discarded and not counted, because no zone is current yet.
 
 Update pipeline
 ---------------
@@ -103,9 +110,10 @@ the partition pins, which is the cycle of the handshake at the top's pins.
    * - 0
      - the pin flops capture the timestamp and the global ready
    * - 1
-     - second register, aligned with the ``tc_*`` pin flops
+     - second register, aligned with the ``tc_*`` pin flops, computes the
+       pixel's zone and the flag for columns 30 and 31
    * - 2
-     - accept (valid and ready as captured), zone check, decode, drive
+     - accept (valid and ready as captured), zone comparison, decode, drive
        ``B_ADDR`` and ``B_REN`` of the target macro, sampled at the end of the
        cycle
    * - 3
@@ -130,8 +138,11 @@ written on that very edge). We handle this with word forwarding:
 
 - every stage in flight carries its whole 32-bit word, its own half incremented
   and the other half as read or forwarded
-- forwarding compares word addresses, two updates deep
-- a matching update takes both halves from the youngest match
+- an update takes the whole word written at the last clock edge if that write
+  has its word address, else the word written at the edge before if that one
+  matches, else the word read from the macro
+- cycles without a write count as edges, so an update never forwards from a
+  write older than two cycles
 - the write mask covers only the changed half
 
 The outcome for each spacing of two hits is tabulated in *Rockrose-SRR
@@ -147,47 +158,93 @@ Bank 0 is the north pair of macros (``u_hist0`` west, ``u_hist2`` east) and bank
 macro of a bank and slots 2 and 3 the east macro. Each bank has four
 16-bit saturating shot counters, one per sub-phase.
 
-At a zone start the partition swaps banks in the same cycle when the other bank
-is drained, so ``ts_ready`` stays high through normal zone changes. A timestamp
-presented at the top's pins in the cycle of ``tc_zone_start`` or later belongs to
-the new zone, and so does a shot. The sub-phase of a timestamp is the
-``tc_subphase`` presented in the same cycle. Updates still in flight finish in
-the old bank, and its drain starts once they are written and the new settings
-are committed (see "Lane settings" below).
+A timestamp presented at the top's pins in the cycle of ``tc_zone_start`` or
+later belongs to the new zone, and so does a shot. The sub-phase of a timestamp
+is the ``tc_subphase`` presented in the same cycle. ``bank_ctrl`` decides each
+zone start in the decode cycle, two cycles after the pins:
 
-When the other bank is not yet drained at a zone start, we have an overrun. It
-happens only when the point stream has been held up. The partition then skips
-the new zone. It accepts and discards that zone's timestamps and shots, counts
-the zone in ``sts_skipped``, and later emits the zone's four pixels as results
-flagged as no data, in zone order. Every frame therefore still has 11,520
-points. The next zone start is checked again in the same way.
+- A new zone goes to the bank that did not take the last accepted zone, if
+  that bank is drained. The banks then swap in the same cycle, so ``ts_ready``
+  stays high through normal zone changes. Updates already in flight finish in
+  the old bank.
+- Otherwise the zone is skipped (an overrun, see below).
+- The first zone start after the clear opens bank 0.
+
+A bank counts as drained from the cycle after its last lane result, because
+the lanes read its shot counts until then. That is later than the cycle after
+its last clear, which is the earliest point at which the bank ownership model
+allows the bank to take a new zone. A zone start decoded in the cycle of the
+last lane result finds the bank busy and skips the zone. With two lanes a
+bank is drained about 1,042 cycles after its drain starts.
+
+The shot counters of a bank restart when the bank takes a zone, counting a
+shot of that very cycle. They count only into the accumulating bank, so a
+skipped zone's shots are discarded, and they are cleared by reset. A bank's
+counts stay frozen from its swap until its last lane result.
+
+Overrun
+-------
+
+An overrun happens only when the point stream has been held up. The partition
+then skips the new zone. It accepts and discards that zone's timestamps and
+shots, counts the zone in ``sts_skipped``, and later emits the zone's four
+pixels as results flagged as no data. Every frame therefore still has 11,520
+points.
+
+- The bank that holds the zone before the skip keeps it and counts the zones
+  skipped after it, up to 1,023. Longer runs of skipped zones saturate at
+  1,023 and the rest give no results.
+- That bank goes to the drain only at the next zone start that finds the other
+  bank drained, and not before.
+- The drain sequencer copies the count when the bank's drain starts. The
+  no-data results follow right after the results of the bank's own zone.
+- The skipped zones are tagged with the zone before them plus one, modulo 720.
+  This assumes that ``tc_zone`` steps by one. Zones out of order are handled at
+  the top (see "Result collection").
+- Each later zone start is checked in the same way.
+
+Clear after reset
+-----------------
 
 After the core reset is released, ``bank_ctrl`` writes zero to all 512 words of
-the four macros in parallel. This takes about 520 cycles, during which
-``ts_ready_out`` is low and ``sts_clearing`` is high. Both banks are then
-drained and accumulation starts at the first zone start after the clear. The
-clear also repairs any word that a reset in the middle of a write left
+the four macros in parallel, during which ``ts_ready_out`` is low and
+``sts_clearing`` is high. ``ts_ready`` at the top's pin rises 514 cycles after
+the edge that releases the synchronized core reset (512 writes, the
+partition's ready flop and the top's ready flop). Zone starts and
+shots during the clear are ignored and give no results. Both banks then count
+as drained, and accumulation starts at the first zone start after the clear.
+The clear also repairs any word that a reset in the middle of a write left
 corrupt.
 
 Drain
 -----
 
 The drain reads one word per cycle from the draining bank, the west macro first
-and then the east one, and clears each word on port A the cycle after it reads
-it. The read and the clear of one cycle always address different words, so the
-drain does not collide with itself.
+and then the east one. A word read on port B in cycle ``t`` is registered at
+the macro pins at the end of ``t + 1`` and cleared on port A in cycle ``t + 1``,
+so the read and the clear of a word never share an edge. Lane 0 receives the
+word's low half in cycle ``t + 3`` and lane 1 the high half one cycle later, so
+the two lanes' results leave in slot order without a buffer.
 
 - With two lanes, lane 0 takes the low half (slot 0, then slot 2) and lane 1
-  the high half (slot 1, then slot 3). 2,048 bins take 1,024 read cycles.
+  the high half (slot 1, then slot 3). 2,048 bins take 1,024 read cycles in two
+  passes of 512.
 - With one lane, each macro is read twice, slot 0 then slot 1 for the west
   macro and slot 2 then slot 3 for the east one, and words are cleared on the
-  second pass. 2,048 bins take 2,048 read cycles.
+  second pass. 2,048 bins take 2,048 read cycles in four passes.
 
-A pixel's 512 bins enter its lane in 512 consecutive cycles. The drain of a
-pixel starts only when its result has a guaranteed place (a credit or a free
-entry in ``result_out``), so a drain does not stop in the middle of a pixel. The
-testbench's ``drain_cycles`` counts the cycles from the first drain read of a
-bank to the last one, both included.
+The first drain read of a bank comes in a cycle in which no update of that
+macro is in its cycle 3 or 4. The drain job starts no earlier than three cycles after
+the zone start at the top's pins, and the last update of the closed zone is
+written at the end of that cycle. When both banks wait for the drain, the one
+with the older zone drains first. In this design only one bank can wait at a
+time, because a bank waits only after a swap.
+
+A pixel's 512 bins enter its lane in 512 consecutive cycles. Each drain pass
+starts only when the partition holds a credit for each of its ``LANES`` pixels,
+and reserves them at its start, so a pass never stops in the middle of a
+pixel. The testbench's ``drain_cycles`` counts the cycles from the first drain
+read of a bank to the last one, both included.
 
 Correction arithmetic
 ---------------------
@@ -269,7 +326,7 @@ The filter is a box of ``W`` bins over the corrected series in address order,
 ``F[a] = C[a-W+1] + ... + C[a]`` with bins before 0 counted as 0 and
 ``W = cfg_filter_width + 1`` (1 to 8). ``F`` has 19 bits. The intensity series is
 ``P[a] = min(F[a] >> 5, 16383)`` (14 bits), and the peaks are found on ``P``.
-Because the bins interleave the four sub-phases, ``W = 4`` spans one TDC code.
+``W`` counts interleaved bins, so ``W = 4`` spans one TDC code.
 
 Peaks
 -----
@@ -277,7 +334,10 @@ Peaks
 Bin ``a`` is a candidate when ``P[a] > 0``, ``P[a] > P[b]`` for every ``b`` in
 ``[a-W, a-1]`` and ``P[a] >= P[b]`` for every ``b`` in ``[a+1, a+W]``, with ``b``
 limited to 0 .. 511. Two candidates are therefore always more than ``W`` bins
-apart, and a ripple of one return cannot be a second peak.
+apart, and a ripple within ``W`` bins of a peak cannot be a second peak. A
+ripple farther away can. With ``W = 4`` a ripple two codes (8 bins) from the
+first peak is a candidate and becomes the second peak (lane case
+``ripple_two_codes_w4``). This is the specified behavior.
 
 - The first peak is the candidate with the largest ``P``, the earliest bin on a
   tie.
@@ -308,22 +368,36 @@ Lane settings
 -------------
 
 The filter width, saturation level and minimum of open shots are latched by
-``bank_ctrl`` in the first cycle of a bank's drain and held until its last
+``bank_ctrl`` two cycles after a drain job starts and held until its last
 result, so a configuration change cannot take effect within a pixel or between
-the pixels of one zone. The drain of the bank that a zone start closes begins
-no earlier than the fifth cycle after that zone start at the top's pins, after
-``cfg_active`` has taken the values committed at that zone start. When credits
-delay a drain, it takes the values committed at the latest zone start before
-it.
+the pixels of one zone. For a zone start at the top's pins in cycle ``z``, the
+drain of the bank that it closes starts no earlier than cycle ``z + 3``, the
+top commits the settings of that zone start at the end of cycle ``z + 4``
+(three cycles after its channel flop), and the lanes take them at the end of
+cycle ``z + 5``. Taking them in the drain's first cycle would use the settings
+of the zone start before. When credits delay a drain, it takes the values
+committed at the latest zone start before it.
 
 Results
 -------
 
 ``result_out`` sends one result per pixel, in zone order and in slot order 0 to
-3 within a zone, only while it holds a credit. The top grants four credits per
-partition after reset and returns one for each result it has taken out of its
-buffer. A skipped zone gives four no-data results with zero peaks and all other
-flags clear. The port-level protocol is in *Rockrose-SRR interface*, section
+3 within a zone. With two lanes, slots 0 and 1 leave in consecutive cycles at
+the end of the west macro's pass, and slots 2 and 3 about 512 cycles later at
+the end of the east macro's pass. The no-data results of skipped zones follow.
+
+The top grants four credits per partition after reset and returns one for
+each result it has taken out of its buffer. A drain pass reserves ``LANES``
+credits at its start (two, or one with one lane), and each no-data result
+takes one credit as it is sent. The credit grant must therefore be at least
+``LANES``. With one credit and two lanes the bank ownership model deadlocks.
+The partition counts its credits in three bits, so the top must never return
+more credits than it has received results.
+
+The result's pixel is formed from the zone tag. Its tile row ``zone / 15`` is
+computed as ``(zone * 2185) >> 15``, which is exact for zones below 960. A
+skipped zone gives four no-data results with zero peaks and all other flags
+clear. The port-level protocol is in *Rockrose-SRR interface*, section
 "Results and credits".
 
 Top
@@ -368,31 +442,41 @@ timestamp.
 Result collection
 -----------------
 
-``result_collect`` holds four results per partition, the number of credits.
-It writes each result into the window at address
-``(row mod 8) * 120 + column``, with the global column ``30p + col`` for
-partition ``p``. Macro A takes the first peak and the saturated, no-data and
-second-peak flags (26 bits), and macro B takes the second peak (23 bits). Each
-row has a valid bit for the current frame.
+``result_collect`` holds four results per partition, the number of credits,
+and makes the column global (``30p + col`` for partition ``p``) as a result
+enters. It reads them out four from each partition in turn, ``u_part0`` to
+``u_part3``. Each partition sends exactly four results per zone in slot order,
+so this order is the zone order. The top takes the zone from this order and
+from the pixel, and does not use ``res_zone``.
 
-The top follows the zone sequence. It starts a frame at the results of zone 0
-and emits points only for frames that started at zone 0, so after a reset in
-the middle of a frame the results up to the next zone 0 are taken (their credits
-return) and discarded. If a result's zone is not the next one in sequence, which
-happens only when the timing controller breaks the zone order, the frame in
-progress is abandoned, its remaining points are not emitted and ``EVENTS[4]`` is
-set.
+Each result is written into the window at address
+``(row mod 8) * 120 + column``. Macro A takes the first peak and the saturated,
+no-data and second-peak flags (26 bits), and macro B takes the second peak
+(23 bits).
+
+The top follows the zone sequence at the first result of each zone:
+
+- A frame opens only at zone 0, so after a reset in the middle of a frame the
+  results up to the next zone 0 are taken (their credits return) and
+  discarded.
+- A zone that is not the next one in sequence abandons the open frame. Its
+  remaining points are not emitted, ``EVENTS[4]`` is set, and the result is
+  then looked at again, so a zone 0 opens a new frame at once. An early zone 0
+  therefore also drops the rest of an earlier frame still being output.
+- This happens only when the timing controller breaks the zone order.
 
 Relabel window and rule
 -----------------------
 
-The window holds eight rows of 120 pixels (960 of the 1,024 words). When tile
-row ``t`` is complete (zones ``15t`` to ``15t + 14`` from all four partitions),
-rows ``2t`` and ``2t + 1`` are present, so rows ``2t - 2`` and ``2t - 1`` are final.
-Rows 92 to 95 become final when zone 719 is complete. Final rows are relabeled
-and emitted in raster order. The eight rows cover the six rows that a pair of
-final rows needs (two above and two below) and the two rows that the next tile
-row writes.
+The window holds eight rows of 120 pixels (960 of the 1,024 words) as four
+pairs of rows, one pair per tile row. Each pair has a valid bit (written and
+still needed) and a final bit (may be emitted). When tile row ``t`` is
+complete, rows ``2t`` and ``2t + 1`` are present, so pair ``t - 1`` (rows
+``2t - 2`` and ``2t - 1``) is final. Rows 92 to 95 become final when zone 719 is
+complete. A pair is released once the pair after it has been emitted, and the
+last two pairs of a frame together. The writer stalls before it overwrites a
+pair that is still valid, so it runs at most one tile row ahead of the rows
+being emitted.
 
 For a pixel ``P`` that is not saturated, not no-data and has a second peak, the
 top looks for a pixel ``S`` at a Chebyshev distance of 1 or 2 inside the array
@@ -404,8 +488,14 @@ that is saturated and not no-data, and for which both hold:
 When such an ``S`` exists, ``P``'s first and second peaks are swapped and its
 relabeled flag is set. Neighbors beyond the array edge do not exist. A
 saturated pixel is not relabeled, so the order in which pixels are relabeled
-does not matter. The tolerance and fraction are latched at the first point of
-each output frame, so one frame uses one pair of settings.
+does not matter. The tolerance and fraction are latched when point (0, 0) of
+a frame is loaded, so one frame uses one pair of settings.
+
+Writes from ``result_collect`` take the macro port first, and the engine's
+reads wait for a free cycle. A point takes five cycles, or 33 when it needs the
+neighbor scan (25 positions, one read each for those inside the array). A
+frame with every point scanned takes about 392,000 cycles, 22% of the
+1.8 million cycles of a frame at the shortest exposure.
 
 Point stream
 ------------
@@ -434,12 +524,16 @@ value that the other domain samples, so both directions follow a commit rule.
   register at the address handshake, and the response comes three
   ``axi_clk`` cycles later. If ``core_reset_seen`` (the same synchronizer and
   stretch on the raw ``rst_n`` in the AXI domain) is set in any of those
-  cycles, the core fields read as 0.
+  cycles, the read returns 0, and ``STATUS`` returns 0x2 (in reset, with the
+  clear bit forced to 0).
 
-Status that the core raises for a single cycle is held as a level or a sticky
-bit in the core, because ``axi_clk`` samples only every other core edge. The
-register map and the exact timing are in *Rockrose-SRR interface*, sections
-"Register map" and "AXI4-Lite".
+The core holds each event (a skip, an abandoned frame) for two core cycles,
+because ``axi_clk`` samples only every other core edge, and ``axi_regs`` keeps
+it as a sticky bit in ``EVENTS``. ``EVENTS`` is therefore an AXI-domain
+register. A skip is seen as a change of bit 0 of the partition's skip count,
+so skips after that count saturates raise no event. The register map and the
+exact timing are in *Rockrose-SRR interface*, sections "Register map" and
+"AXI4-Lite".
 
 Clocking
 ========
@@ -503,9 +597,11 @@ Scan and clock gating
 
 The design has full scan in mode ``shift``, with ``scan_clk`` on both clock pins
 and ``scan_en`` high. The top has 20 chains. Each partition has four
-(``scan_in[3:0]``, ``scan_out[3:0]``), so the four partitions hold 16 of the top's
-chains and the top's own flops form the other four. Chains are stitched by the
-flow. ``scan_out`` is tied to 0 in the RTL.
+(``scan_in[3:0]``, ``scan_out[3:0]``). At the top each of the 16 partition
+chains continues through 83 or 84 of the top's own core flops, and the other
+four chains hold the rest of the top's flops, two for the AXI domain and two
+for the core (run 004). Every chain holds one clock domain. Chains are
+stitched by the flow, and ``scan_out`` is tied to 0 in the RTL.
 
 ``scan_mode`` is high through shift and capture and low in ``func``, where the
 SDC holds it by case analysis. While it is high, each ``reset_sync`` passes its
@@ -528,7 +624,9 @@ Floorplan
 
 Utilization is the standard-cell area after clock tree synthesis and repair
 over the core area less the macros, with the partitions counted as macros at
-the top. The target is 62% at both levels.
+the top. The target is 62% at both levels. Both outlines were derived from the
+first full-size synthesis (run 002), and the top's south strip was widened
+after its first global route (run 006). Run numbers refer to the run records.
 
 Partition outline
 -----------------
@@ -539,38 +637,48 @@ Partition outline
 
    * - Item
      - Value
-   * - outline
-     - about 813 x 1,598 um, 1.299 mm2
+   * - synthesized logic (run 002)
+     - 15,039 cells, 2,587 flops (17.2%), 243,467 um2
+   * - with scan flops (run 002)
+     - 281,163 um2
+   * - projected after tree and repair
+     - 281,163 x 1.175 = 330,367 um2
    * - macros
      - four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um),
-       0.603 mm2
-   * - free area
-     - 0.697 mm2
-   * - cell area at 62%
-     - 0.432 mm2, 18 um2 per cell at 24,000 cells
+       602,601 um2
+   * - outline (run 002)
+     - 754.08 x 1,508.22 um, 1.137 mm2
+   * - core less macros
+     - 752.16 x 1,500.66 - 602,601 = 526,137 um2
    * - center column
-     - 813 - 2 x 219.77 = 373 um wide
-   * - height beside the macro stacks
-     - 1,598 - 2 x 685.49 = 227 um
+     - 754.08 - 2 x 0.96 - 2 x 219.77 = 312.62 um between the pin edges
+   * - north and south of the macro stacks
+     - (1,508.22 - 2 x 685.49 - 10) / 2 = 63.62 um each
+
+The outline holds the projected cells at 62% beside the four macros,
+330,367 / 0.62 + 602,601 = 1,135,451 um2. Rounded up to 1,567 sites and 397
+rows inside margins of two sites and one row, it is 754.08 x 1,508.22 um, and
+the projection then gave 61.8%. The height follows from the top's aspect (see
+"Top outline").
 
 The four macros are turned a quarter, so each is 219.77 um wide and 685.49 um
-tall, and two are stacked on the west edge and two on the east edge. Their pin
-edges (a long edge, with all signal pins on Metal2) face the center column. The
-ingress and ``bank_ctrl`` sit at the north end of the center column below the
-``ts_*`` and ``tc_*`` pins, the lanes and ``result_out`` at the south end above
-the ``res_*``, ``cfg_*`` and ``sts_*`` pins, and each ``hist_bank`` along its
-macro's pin edge. The address pins sit in the middle of the edge and the two
-16-bit halves at either end, so each half's incrementer is placed at its end.
+tall, and two are stacked on the west edge and two on the east edge, 10 um
+apart. Their pin edges (a long edge, with all signal pins on Metal2) face the
+center column. The ingress and ``bank_ctrl`` sit at the north end of the
+center column below the ``ts_*`` and ``tc_*`` pins, the lanes and
+``result_out`` at the south end above the ``res_*``, ``cfg_*`` and ``sts_*``
+pins, and each ``hist_bank`` along its macro's pin edge. The address pins sit in
+the middle of the edge and the two 16-bit halves at either end, so each half's
+incrementer is placed at its end.
 
-The area closes only with the flops held near 10% of the cells. A scan flop
-(``sg13g2_sdfrbpq_1``) is 63.5 um2 and other cells average about 10 um2. At
-24,000 cells that gives 2,400 x 63.5 + 21,600 x 10 = 0.368 mm2 after synthesis,
-and the clock tree and repair add 15 to 20%, which gives 0.42 to 0.44 mm2, or
-61 to 63%. With 3,800 flops, as a first estimate had, the placed area would be
-about 0.51 mm2 (75%). That is why the divider makes two quotient bits per stage
-and the lanes regenerate their sideband from counters. The hold buffers into
-the macro inputs (a few hundred per partition) are part of the 15 to 20%. The
-outline is fixed after the first full-size synthesis.
+As built, the partition holds 295,424 um2 of cells after placement (56.1%,
+run 004) and 311,442 um2 after the tree and repair (59.2%, run 005b). That is
+2.8 points under the target, because the tree and repair added 10.8% to the
+scan-inserted area and not the 17.5% of the projection. Only a smaller
+outline derived from the measured growth would close it, so it stands as a
+miss of the partition. The flops are 17% of the cells rather than the 10%
+first assumed, but the cell count is well under the estimate, so the cells
+fit the outline.
 
 Top outline
 -----------
@@ -581,60 +689,88 @@ Top outline
 
    * - Item
      - Value
-   * - outline
-     - about 3,667 x 1,667 um (2.2:1), 6.11 mm2
+   * - own logic (run 002)
+     - 4,422 cells, 1,656 flops, 108,134 um2
+   * - outline (run 006)
+     - 3,584.64 x 1,629.18 um (2.200:1), 5.840 mm2
    * - partitions
-     - 4 x 1.299 = 5.197 mm2, 10 um from the north edge
+     - 4 x 1.137 = 4.549 mm2, 10 um from the north, west and east edges
    * - relabel macros
-     - two ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` (416.64 x 336.46 um), 0.280 mm2
-   * - free area
-     - 6.113 - 5.197 - 0.280 = 0.636 mm2
-   * - own cells
-     - about 20,000 cells, about 0.39 mm2 placed, 61% of the free area
+     - two ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` (416.64 x 336.46 um),
+       0.280 mm2
    * - plain channels
      - 20 um between ``u_part0`` and ``u_part1`` and between ``u_part2`` and
        ``u_part3``
    * - middle channel
-     - about 355 um between ``u_part1`` and ``u_part2``
+     - 508.32 um between ``u_part1`` and ``u_part2``
    * - south strip
-     - about 59 um below the partitions
-   * - west and east margins
-     - 10 um each, as at the north edge
+     - 110.96 um below the partitions
+   * - free area
+     - 3,582.72 x 1,621.62 - 4 x 1,137,318 - 280,365 = 980,171 um2
 
-The outline is derived from the utilization target. The top's own cells need
-0.39 / 0.62 = 0.629 mm2 of free area. With the partitions and the relabel
-macros the core must then be 5.197 + 0.280 + 0.629 = 6.106 mm2, and a 2.2:1
-rectangle of that area is 3,665 x 1,666 um, which we round to 3,667 x 1,667 um.
-The width splits as 2 x 10 + 4 x 813 + 2 x 20 + 355 = 3,667 um and the height
-as 10 + 1,598 + 59 = 1,667 um.
+The height is the north margin, a partition and the south strip,
+10 + 1,508.22 + 110.96 = 1,629.18 um. The width is 2.2 times that, 3,584.20 um,
+rounded up to whole sites, 3,584.64 um. It splits as
+2 x 10 + 4 x 754.08 + 2 x 20 + 508.32 um, so the middle channel takes what the
+aspect leaves. The outline is under the 7 mm2 limit.
 
-The relabel macros sit in the middle channel, stacked, so the south strip no
-longer has to be as tall as a macro. An earlier floorplan put them in a south
-strip of about 380 um, where the top's free area grew to 1.44 mm2 and the
-utilization fell to 27%. Each macro is turned a quarter (R90, 336.46 um wide and
-416.64 um tall) so that its pin edge faces east, and both are stacked at the
-south end of the channel against its west side. Beside the macros the channel
-has about 18 um left, to be shared between the gap to ``u_part1`` and the band
-east of the pins that holds the read-data flops and the input drivers, which
-the 1.0 ns read budget needs close to the pins. This band is the tightest point
-of the floorplan. Widening the channel at a fixed 2.2:1 aspect costs about 3
-points of utilization per 10 um. ``tc_ingress`` and the ready join sit at the
-north end of the channel under their pins, and ``result_collect`` and
-``relabel`` between them and the macros. The 20 um plain
-channels meet the requirement of 40 um at most. The south strip holds
-``point_out`` and the port logic below the middle channel and ``axi_regs`` at its
-west end.
+Run 002 derived the outline with a 58 um strip, which gave 3,468.00 x 1,576.26
+um (5.466 mm2) and a middle channel of 391.68 um, the least that holds the
+turned relabel macros, a 10 um gap and a 40 um pin column. The partition
+height was then chosen so that the aspect left exactly that channel. When
+the strip grew to 110 um (run 006) the partitions kept their outline, the top
+grew by 52.92 um in height and 116.64 um in width, and the middle channel took
+the extra width.
 
-The strip's height comes from the outline and not from its wiring, so we
-check its routing early. East-west top signals can only use Metal3 and Metal5
-there (TopMetal1 runs north-south and TopMetal2 carries power), about 280
-tracks in 59 um. At its busiest cut, west of the middle channel, the strip
-carries the results and credits of ``u_part0`` and ``u_part1`` (146 wires), the
-shared ``cfg_*`` bus (33), the status of ``u_part2`` and ``u_part3`` on its way to
-``axi_regs`` (66), the configuration registers on their way to ``cfg_stage`` (50)
-and the top's own status (about 25), about 320 wires in all. The first top
-routing decides whether the strip must grow. Each 10 um of strip height adds
-0.037 mm2 of free area and costs about 3 points of utilization.
+The relabel macros are turned a quarter (R90, 336.46 um wide and 416.64 um
+tall) so that their pin edges face east, and are stacked at the north end of
+the middle channel, level with the partitions' tops, 10 um from ``u_part1``.
+That leaves the south half of the channel, next to the result and point pins,
+to the logic, and gave the best slack of the four arrangements placed
+(run 003). East of the macros the channel has 161.86 um for the read-data
+flops and the input drivers, which the 1.0 ns read budget needs close to the
+pins. ``tc_ingress`` and the ready join sit at the north end of the channel
+under their pins, ``result_collect``, ``relabel`` and ``point_out`` in its
+south half, and ``axi_regs`` at the west end of the south strip. The 20 um
+plain channels meet the requirement of 40 um at most. Rows narrower than
+20 um in the side margins and plain channels are dropped, because no supply
+strap reaches them.
+
+Top utilization
+---------------
+
+The top misses the 62% target, and we cannot meet it without adding logic,
+which the requirements forbid. Its own logic synthesized to 4,422 cells
+(run 002), about a fifth of the estimate of 20,000, and holds
+155,521 um2 of cells after the tree and repair (run 006d). That is 15.9% of
+the free area of 980,171 um2. At 62% the free area would need 607,706 um2 of
+cells, about four times what the top has.
+
+The free area is not set by the top's cells. The partitions stand side by
+side along the north edge, the aspect is fixed at 2.2:1, the middle channel
+must hold the relabel macros, and the strip must carry the wires that run
+east-west (see "South strip"). Even the smallest outline, that of run 002,
+projected 24.4%. The miss stays open with this derivation as its reason.
+
+South strip
+-----------
+
+The strip carries the nets between the partitions' south edges and the middle
+channel and the west end. East-west top signals in the strip use Metal3 and
+Metal5 (TopMetal1 runs north-south and TopMetal2 carries power). Counting the
+nets whose pins lie on both sides of a north-south line gave 156 to 339 nets
+(run 006).
+
+- With a 58 um strip and a partition abstract that closed every used layer,
+  the first global route overflowed by 22,513 tracks (run 006a).
+- With the partitions' signals held to Metal2 to Metal4 and an abstract with
+  the partitions' own shapes, the top crosses the partitions east-west on
+  Metal5 between their grid straps. The overflow fell to 3,311 (run 006b).
+- A 110 um strip leaves 105.96 um beside the 5 um partition halo, which holds
+  252 tracks per horizontal layer at 0.42 um pitch, or about 428 on Metal3
+  and Metal5 after the 15% held back for detailed routing. The global route
+  then left 3 tracks over the adjusted capacity, and detailed routing closed
+  them with no violation (run 006d).
 
 Pins
 ----
@@ -646,10 +782,11 @@ Pins
    * - Edge
      - Pins
    * - top north
-     - ``tsN_*`` above partition N, ``ts_ready`` and ``tc_*`` above the middle
-       channel
+     - ``tsN_*`` above partition N, within the span of its timestamp pins,
+       ``ts_ready`` and ``tc_*`` above the middle channel
    * - top south
-     - ``pt_*``, ``clk``, ``rst_n``, ``scan_*`` below the middle channel
+     - ``pt_*``, ``clk``, ``rst_n`` below the middle channel, ``scan_*`` below
+       ``u_part0`` and ``u_part1``
    * - top west
      - ``s_axi_*``, ``axi_clk``, ``axi_rst_n``
    * - partition north
@@ -659,24 +796,36 @@ Pins
      - ``clk``, ``rst_n``, ``res_*``, ``cfg_*``, ``sts_*``, ``scan_*``, below the
        center column
 
-No top pin lies under a macro.
+Pins on the north and south edges are on Metal4, and the top's west pins on
+Metal3 and Metal5. No top pin lies under a macro.
 
 Layers and power
 ----------------
 
-Partition signals use Metal1 to Metal5. The partition grid is on Metal5
-(horizontal in this kit) and TopMetal1 (vertical), with the supply pins on
-TopMetal1. Once a macro is turned, its Metal4 supply bars run east-west,
-parallel to Metal5, so no Metal5 via can land on them. We reach them from
-TopMetal1 through a macro grid, with a TopMetal1 strap inside the VDD band at
-the pin edge (47 um wide on the 2P macro, 38.8 um on the 1P macro) and further
-straps over the array bars.
+Partition signals use Metal2 to Metal4, and Metal1 only to reach the cells'
+pins. Metal5 carries the partition's grid straps alone, so the top can cross
+the partitions east-west on Metal5 between them (runs 005b and 006b). The
+first partition route, with signals up to Metal5, put 54 mm of signal wire on
+Metal5 (run 005a).
 
-The top routes signals on Metal1 to TopMetal1 and carries its power on
-TopMetal2, joined to the partitions' TopMetal1 pins. The relabel macros get the
-same macro grid as the partition's macros. Where two TopMetal2 lines run side
-by side for more than 50 um and one of them is wider than 5 um, they are kept
-5 um apart, in straps and rings too.
+The partition grid has Metal1 rails, Metal5 straps (2.2 um wide, 37.8 um
+pitch) and TopMetal1 straps (5 um wide) with the supply pins on TopMetal1.
+Once a macro is turned, its Metal4 supply bars run east-west, parallel to
+Metal5, so no Metal5 via can land on them, and most VDD bars end 47 um from
+the pin edge. The rails and the Metal5 straps both join TopMetal1, whose
+straps run on over the macros, and the macro grid adds only the vias from
+Metal4 to TopMetal1. The TopMetal1 pitch is stretched until a VDD strap runs
+down the middle of the VDD band in both macro columns (51.38 um in the built
+outline, run 005). The grid step stops when a macro's band holds no whole
+VDD strap (run 001).
+
+The top routes signals on Metal2 to TopMetal1 and carries its power on
+TopMetal2 straps 10 um wide and 10 um apart, which cross the partitions'
+TopMetal1 pins. TopMetal1 straps join the top's rails to TopMetal2 outside the
+partitions. The relabel macros get the same macro grid as the partition's
+macros. Where two TopMetal2 lines run side by side for more than 50 um and
+one of them is wider than 5 um, they are kept 5 um apart, in straps and rings
+too.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add, with 2.0% inside a partition and 1.0% at the top.
@@ -708,7 +857,7 @@ setup uncertainty. All figures are at the slow corner (1.08 V, 125 C).
        to the partitions
      - one cycle across about 1.5 mm
    * - core to AXI and AXI to core (configuration, status)
-     - 9.259 - 0.28 - 0.3 = 8.68 ns, across up to about 3 mm (status of
+     - 9.259 - 0.28 - 0.3 = 8.68 ns, across up to about 3.2 mm (status of
        ``u_part3`` to ``axi_regs``)
    * - point flops to ``pt_*`` pins, ``pt_ready`` pin to flop
      - 9.259 - 4.6 - 0.28 = 4.38 ns
@@ -759,84 +908,114 @@ Throughput
 
 The shortest zone exposure is 2,500 cycles (60 frames per second, 720 zones a
 frame, 108 MHz). Within it a partition must drain the previous zone's 2,048
-bins.
+bins and free the bank.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Step, cycles after the zone start
+   * - Step, cycles after the zone start at the top's pins
      - ``LANES = 2``
      - ``LANES = 1``
-   * - in-flight updates written, settings committed
+   * - last update of the closed zone written, drain job starts
+     - 3
+     - 3
+   * - lane settings taken
      - 5
      - 5
    * - drain reads
      - 1,024
      - 2,048
-   * - bank free after the last clear
-     - about 1,030
-     - about 2,054
+   * - bank drained (after its last lane result)
+     - about 1,045
+     - about 2,069
    * - margin to the next zone start
-     - about 1,470
-     - about 446
+     - about 1,455
+     - about 431
 
-The lane latency (at most 40 cycles) and the four result transfers overlap the
-next zone and do not hold the bank. The targets that the workload run measures
-are ``drain_cycles x lanes`` at most 2,048, an update latency of at most five
-cycles, no ``ts_ready`` stall after the start-up clear, and no skipped zone with
-the point stream always ready.
+The targets that the workload run measures are ``drain_cycles x lanes`` at most
+2,048, an update latency of at most five cycles, no ``ts_ready`` stall after the
+start-up clear, and no skipped zone with the point stream always ready.
 
 The top receives 16 results per zone, one per 156 cycles on average, and emits
-the same number of points. A neighbor search on a single-port macro reads up to
-24 neighbors' first peaks and the pixel's own words, about 26 accesses, and a
-search that slides along the row needs only the five new words of the next
-column. Either fits the budget of 156 cycles per point. Final rows come in
-pairs, 240 points per tile row of 15 zones (37,500 cycles), so one pair must be
-relabeled before the next pair becomes final.
+the same number of points. A point takes at most 33 cycles of the relabel
+engine (see "Relabel window and rule"), well within 156. Final rows come in
+pairs, 240 points per tile row of 15 zones (37,500 cycles at the shortest
+exposure), and the writer runs one tile row ahead of the pair being emitted.
 
-A hold on ``pt_ready`` is absorbed by the window for about one tile row (15
-zones, 37,500 cycles at the shortest exposure), plus the zone waiting in each
-partition's second bank. A longer hold leads to skipped zones, which leave as
+A hold on ``pt_ready`` is absorbed for about 12 to 15 zones, depending on where
+in the frame it begins. A longer hold leads to skipped zones, which leave as
 no-data points, and not to wrong points.
 
 Sizing parameter
 ================
 
-``LANES`` in ``srr_pkg`` sets the correction lanes per partition, 1 or 2,
-planned at 2. A lane is about 9,000 cells, so a partition is about 24,000 cells
-with two lanes and about 15,000 with one. With one lane the drain takes 2,048
-cycles and still fits the shortest exposure. The parameter is chosen once after
-the trial synthesis, and the top instantiates the partition without parameter
-overrides.
+``LANES`` in ``srr_pkg`` sets the correction lanes per partition, 1 or 2. The
+top instantiates the partition without parameter overrides. We keep
+``LANES = 2``. The first full-size synthesis gave 15,039 cells per partition
+(run 002), already well under the estimate of 24,000, and one lane would give
+about 9,500. Two lanes keep the drain at 1,024 cycles and a margin of about
+1,455 cycles to the shortest zone, where one lane leaves about 431.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Level
-     - Cells
+     - Estimate (cells)
+     - Synthesized (run 002)
    * - partition, ``LANES = 2``
      - about 24,000
+     - 15,039
    * - top, its own
      - about 20,000
+     - 4,422
    * - all
      - about 116,000 and 18 macros
+     - 64,578 and 18 macros
 
 Protocol models
 ===============
 
-Two Murphi models run with ``make model``, at the smallest size at which
-requests collide.
+Two Murphi models run with ``make model``, at both lane counts and at the
+smallest size at which requests collide. Each rule that they rest on is
+stated above, and a seeded fault for each shows that the other reading fails.
 
-- ``bank_ownership`` holds the two banks and the messages between ingress,
-  drain, clear and skip (zone start, drain done, reset). A message that a state
-  does not expect is an error. It checks that no bank is accumulated and
-  drained at once, that no zone is lost or emitted twice, and that the banks
-  do not deadlock.
-- ``update_pipeline`` holds the update pipeline cycle by cycle with its
-  forwarding registers, a nondeterministic value for a colliding read, and the
-  drain's read and clear. It checks that each accepted hit is counted once in
-  its half of the word.
+- ``bank_ownership`` is a message model of one partition: the clear after
+  reset, accumulation, updates in flight, the drain pixel by pixel under
+  result credits, and skipped zones. A message that a state does not expect
+  is an error. It checks that a bank is never accumulated and drained at once
+  or drained before its updates are written, that stale or skipped data never
+  reaches a result, that results leave in zone and slot order with the no-data
+  flag exactly on skipped zones, that credits are conserved, and that every
+  waiting bank drains and every result is delivered.
+- ``update_pipeline`` is a cycle model of one ``hist_bank``: the decode, the
+  read, forwarding and the masked write, the clear after reset, and the
+  drain's read and clear. A colliding read returns an arbitrary value. It
+  checks every update write against the macro word plus one, every drained
+  word against the timestamps of its zone, and that no colliding read data is
+  used.
 
-Each counterexample becomes a testbench case.
+The rules, and where they stand: forwarding (section "Update pipeline"), the
+first drain read, the older waiting bank and the credits per pass ("Drain"),
+the drained bank, the bank for a new zone and the shot counters ("Banks and
+ping-pong"), zone starts during the clear ("Clear after reset"), and the
+no-data results of skipped zones ("Overrun").
+
+What the models leave out:
+
+- The ownership model has no timing and one partition. A zone holds two
+  pixels of one word, six zone starts per reset bound the skip counts, and
+  the counter width for a long hold is not checked. The top's collection, the
+  tile check, the settings and the point stream are not modeled.
+- Each model allows one reset per run, in any state.
+- The pipeline model drops the pin flops and the channel flop, which are equal
+  delays on both paths, and never has zone starts in consecutive cycles. Four
+  timestamps per zone on this macro reach saturation on one half only.
+
+The bench repeats the counterexamples of forwarding one write deep, forwarding
+by half, the older write winning (run ``hazards``), skipped-zone data and
+no-data order (``hold``) and stale shot counts (``coates``). No directed bench
+case yet sweeps a zone start across the last clear of a drain or presents a
+zone start during the clear after reset, and no elaboration check holds the
+credit grant to at least ``LANES``.
