@@ -11,7 +11,8 @@ include mk/bench.mk
 include mk/model.mk
 include mk/flow.mk
 include mk/checks.mk
--include mk/signoff_scripts.mk
+include mk/signoff_scripts.mk
+include mk/signoff.mk
 
 .PHONY: help
 help:
@@ -20,4 +21,5 @@ help:
 	@echo "make synth      synthesis of srr_partition and srr_top"
 	@echo "make place      floorplan and placement of both levels"
 	@echo "make checks     floorplan, scan and withdrawn-macro checks"
+	@echo "make signoff    every level to GDS, the sign-off command and the own scripts"
 	@echo "make ci         what .ci/run runs"
