@@ -7,7 +7,7 @@ CHECK_FLOORPLAN := $(CHECK_PYTHON) $(ROOT)/scripts/check_floorplan.py
 
 placed_def = $(BUILD)/$(1)/$(PLACED_STAGE).def
 block_args_srr_partition :=
-block_args_srr_top := --lef $(BUILD)/srr_partition/views/srr_partition.lef \
+block_args_srr_top := --lef $(COMMITTED_VIEWS)/srr_partition.lef \
     --block srr_partition=$(call placed_def,srr_partition)
 
 .PHONY: checks check-floorplan check-floorplan-cases ci
@@ -47,6 +47,31 @@ check-floorplan-cases:
 
 checks: check-floorplan-cases check-withdrawn-case check-floorplan
 
+# ROUTED LEVELS
+# The flow's final reports of each level: unrouted nets, router markers,
+# global-route overflow and slack in every scene.
+ROUTE_GATE := tclsh $(ROOT)/flow/common/route_gate.tcl
+route_gate = $(ROUTE_GATE) $(1) $(2) $(BUILD)/$(1)/logs/5_1_grt.log $(ROOT)/signoff/pending
+
+.PHONY: $(foreach level,$(LEVELS),route-gate-$(level)) check-route-gate-case
+define route_gate_rules
+route-gate-$(1):
+	$(call route_gate,$(1),$(BUILD)/$(1)/reports/final_summary.txt)
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_gate_rules,$(level))))
+
+# The partition's summary with three router markers must fail.
+check-route-gate-case:
+	@mkdir -p $(BUILD)/checks/cases
+	sed 's/^router_violations .*/router_violations 3/' $(BUILD)/srr_partition/reports/final_summary.txt \
+	    > $(BUILD)/checks/cases/route_gate_summary.txt
+	@if $(call route_gate,srr_partition,$(BUILD)/checks/cases/route_gate_summary.txt) \
+	    > $(BUILD)/checks/cases/route_gate.log; then \
+	    cat $(BUILD)/checks/cases/route_gate.log; echo "check-route-gate-case: the gate passed its bad input"; exit 1; fi
+	@grep -q "^FAIL  *route_gate/srr_partition/router_violations" $(BUILD)/checks/cases/route_gate.log || \
+	    { cat $(BUILD)/checks/cases/route_gate.log; echo "check-route-gate-case: the gate failed for another reason"; exit 1; }
+	@echo "check-route-gate-case: fails on three router markers, as it must"
+
 # CONTINUOUS INTEGRATION
 define ci_rules
 ci-design-$(1):
@@ -62,8 +87,11 @@ ci-layout-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 
-CI_STEPS := $(foreach level,$(LEVELS),ci-design-$(level)) place \
-    $(foreach level,$(LEVELS),ci-early-$(level) ci-layout-$(level)) checks
+# The flow runs at full size through detailed routing at both levels, and
+# the last netlist of each is then proved equal to the RTL.
+CI_STEPS := $(foreach level,$(LEVELS),ci-design-$(level)) route \
+    $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
+    checks check-route-gate-case
 
 # Every step runs even after one fails, and the last line counts them.
 ci:
@@ -76,3 +104,5 @@ ci:
 	echo "failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+include $(ROOT)/tools/equiv.mk

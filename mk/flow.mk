@@ -12,13 +12,18 @@ flow_sdc = $(ROOT)/flow/constraints/$(1)_func.sdc
 CORNERS := slow typ fast
 views_of = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 
+# The top is laid out against the partition's views as committed, so that
+# both levels can be laid out side by side.
+COMMITTED_VIEWS := $(ROOT)/views
+committed_views_of = $(COMMITTED_VIEWS)/$(1).lef $(foreach corner,$(CORNERS),$(COMMITTED_VIEWS)/$(1)_$(corner).lib)
+
 black_boxes_srr_partition :=
 black_boxes_srr_top := srr_partition
 block_views_srr_partition :=
-block_views_srr_top := $(call views_of,srr_partition)
+block_views_srr_top := $(call committed_views_of,srr_partition)
 
 layout_env = FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1) FLOW_VIEWS=$(TECH_VIEWS) \
-    FLOW_SDC=$(call flow_sdc,$(1)) FLOW_BLOCK_DIR=$(BUILD)
+    FLOW_SDC=$(call flow_sdc,$(1)) FLOW_BLOCK_VIEWS=$(COMMITTED_VIEWS)
 
 .PHONY: tech synth place route gds views handoff images outline check-withdrawn-case FORCE
 FORCE:
@@ -113,22 +118,25 @@ outline: $(BUILD)/srr_partition/1_synth.v $(BUILD)/srr_top/1_synth.v
 	    $(BUILD)/srr_top/synth_counts.txt $(FLOW_BUILD)/tech/views.mk
 
 # CLOCK TREE TO GDS
+# From the tree on, the shift mode is timed and repaired beside the
+# functional one.
 # $(1) level
 ROUTE_COMMON := $(ROOT)/flow/common/corners.tcl $(ROOT)/flow/common/stage_report.tcl
+route_common = $(ROUTE_COMMON) $(ROOT)/flow/constraints/$(1)_shift.sdc
 define route_rules
 $(eval $(call stage_rules,$(1),4_1_cts,cts.tcl,\
     $(BUILD)/$(1)/3_3_place.odb $(ROOT)/flow/common/cts.tcl $(ROOT)/flow/common/hold_margin.tcl \
-    $(ROUTE_COMMON) $(ROOT)/flow/$(1)/clock.tcl))
+    $(call route_common,$(1)) $(ROOT)/flow/$(1)/clock.tcl))
 $(eval $(call stage_rules,$(1),5_1_grt,global_route.tcl,\
     $(BUILD)/$(1)/4_1_cts.odb $(ROOT)/flow/common/global_route.tcl $(ROOT)/flow/common/hold_margin.tcl \
-    $(ROUTE_COMMON) $(ROOT)/flow/$(1)/route.tcl))
+    $(call route_common,$(1)) $(ROOT)/flow/$(1)/route.tcl))
 $(eval $(call stage_rules,$(1),5_2_route,detail_route.tcl,\
-    $(BUILD)/$(1)/5_1_grt.odb $(ROOT)/flow/common/detail_route.tcl $(ROUTE_COMMON) $(ROOT)/flow/$(1)/route.tcl))
+    $(BUILD)/$(1)/5_1_grt.odb $(ROOT)/flow/common/detail_route.tcl $(call route_common,$(1)) $(ROOT)/flow/$(1)/route.tcl))
 $(eval $(call stage_rules,$(1),5_3_eco,eco.tcl,\
     $(BUILD)/$(1)/5_2_route.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/hold_margin.tcl \
-    $(ROUTE_COMMON) $(ROOT)/flow/$(1)/route.tcl $(ROOT)/flow/$(1)/eco.tcl))
+    $(call route_common,$(1)) $(ROOT)/flow/$(1)/route.tcl $(ROOT)/flow/$(1)/eco.tcl))
 $(eval $(call stage_rules,$(1),final,final.tcl,\
-    $(BUILD)/$(1)/5_3_eco.odb $(ROOT)/flow/common/final.tcl $(ROUTE_COMMON) $(ROOT)/flow/$(1)/route.tcl))
+    $(BUILD)/$(1)/5_3_eco.odb $(ROOT)/flow/common/final.tcl $(call route_common,$(1)) $(ROOT)/flow/$(1)/route.tcl))
 
 # The GDS merges the final DEF with the layouts of the cells, the macros
 # and the hardened blocks.
@@ -184,12 +192,22 @@ picture_width_srr_partition := 350
 picture_width_srr_top := 1000
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
-# The top is laid out against the views of the routed partition. The views
-# that it reads are rebuilt with make views.
 place: $(foreach level,$(LEVELS),place-$(level))
 route: $(foreach level,$(LEVELS),route-$(level))
 gds: $(foreach level,$(LEVELS),gds-$(level))
 views: views-srr_partition
+
+# COMMITTED VIEWS
+# The routed partition's views, copied under views/ for the top's flow and
+# for the hand-off. Each names on its first line the targets that write and
+# copy it.
+.PHONY: views-commit
+views-commit: $(call views_of,srr_partition)
+	mkdir -p $(COMMITTED_VIEWS)
+	@for view in $^; do \
+	    head -1 $$view | grep -q "make views-commit" || { echo "$$view does not name its targets"; exit 1; }; \
+	done
+	cp $^ $(COMMITTED_VIEWS)/
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # Pictures of the routed levels for the documents.

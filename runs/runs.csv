@@ -13,3 +13,6 @@ run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 006b,srr_top,global_route,-,-,-,3311,-,-,-,"58 um strip, abstract with shapes and Metal5 free over the partitions, Metal3 adjustment 0.15"
 006c,srr_top,global_route,-,-,-,1177,-,-,-,"110 um strip: first route 4, then hold buffers of the repair on global routes overflow the north margin"
 006d,srr_top,routed,0.884,0.000,0.033,3,0,156697,16.0,"110 um strip, no repair on global routes, hold closed in the ECO; after tree and repair 155521 um2, 15.9%"
+007a,srr_top,global_route,-,-,-,1166,-,-,-,"port buffers on every input: the buffers of the timestamp inputs find no row in the north margin and stand in the channels"
+007b,srr_partition,routed,0.696,0.000,0.095,0,0,312559,59.4,"port buffers, func and shift modes at both corners; WNS and hold over the four scenes"
+007b,srr_top,routed,0.592,0.000,0.052,9,0,156670,16.0,"port buffers, inputs into the partitions left to theirs, axi_clk balanced to core_clk, committed partition views"

@@ -1,41 +1,81 @@
-# From the clock tree on, every step times the slow and the fast corner
-# together, so that setup and hold are both repaired.
+# From the clock tree on, every step times the functional and the shift
+# mode at the slow and the fast corner, so that setup and hold are repaired
+# in all four scenes.
 set corners {slow fast}
+set modes {func shift}
+set scenes {}
+foreach mode $modes {
+    foreach corner $corners { lappend scenes ${mode}_$corner }
+}
+
+proc mode_sdc {mode} {
+    file join $::flow_root constraints ${::level}_$mode.sdc
+}
 
 proc read_corner_views {corners} {
-    define_corners {*}$corners
     foreach corner $corners {
-        read_liberty -corner $corner [set ::cell_lib_$corner]
-        foreach lib [set ::macro_lib_$corner] { read_liberty -corner $corner $lib }
+        set files [list [set ::cell_lib_$corner] {*}[set ::macro_lib_$corner]]
         foreach block $::blocks {
-            read_liberty -corner $corner $::env(FLOW_BLOCK_DIR)/$block/views/${block}_$corner.lib
+            lappend files $::env(FLOW_BLOCK_VIEWS)/${block}_$corner.lib
         }
+        foreach file $files { read_liberty $file }
+        dict set ::corner_libraries $corner $files
     }
+}
+
+proc read_mode_constraints {} {
+    foreach mode $::modes {
+        read_sdc -mode $mode [mode_sdc $mode]
+        set_mode $mode
+        set_timing_derate -early 0.95
+        set_timing_derate -late 1.05
+    }
+    set_mode func
+    source $::platform_dir/setRC.tcl
 }
 
 proc open_stage_corners {name} {
     read_db $::stage_dir/$name.odb
     read_corner_views $::corners
-    read_constraints
+    read_mode_constraints
+    foreach mode $::modes {
+        foreach corner $::corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libraries $corner]
+        }
+    }
+    set_mode func
 }
 
 # The port budgets count from the mean clock arrival once the tree stands,
 # so the constraints are read again after it.
 proc read_constraints_after_tree {} {
     set ::clock_tree_built 1
-    read_constraints
+    read_mode_constraints
+    add_output_hold_margins
 }
 
-# SLACK BY CORNER
-proc corner_slack {corner side} {
+# OpenSTA, which signs off, times hold at an output port from the launch
+# clock's early source latency to the late one at the reference register,
+# and credits none of the clock path that both share. The router's timer
+# takes that off as common path, so the flow adds it back as a hold time
+# outside the port.
+proc add_output_hold_margins {} {
+    set_mode func
+    foreach {clock ports margin} $::output_hold_margins {
+        set_output_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] [get_ports $ports]
+    }
+}
+
+# SLACK BY SCENE
+proc scene_slack {scene side} {
     set worst ""
     set total 0.0
-    foreach path_end [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
             -group_path_count 100000 -endpoint_path_count 1] {
         set slack [get_property $path_end slack]
         set total [expr {$total + $slack}]
     }
-    foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] {
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] {
         set slack [get_property $path_end slack]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }

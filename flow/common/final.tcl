@@ -10,6 +10,14 @@ check_placement
 detailed_route -check_only -output_drc $stage_dir/reports/final_drc.rpt
 set antennas [check_antennas -report_file $stage_dir/reports/final_antennas.rpt]
 
+# Signal nets with pins to join and no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [$net getWire] eq "NULL"} { incr unrouted }
+}
+
 # OUTPUTS
 write_db $stage_dir/final.odb
 write_def $stage_dir/final.def
@@ -26,6 +34,8 @@ close $handle
 set handle [open $stage_dir/reports/final_summary.txt a]
 puts $handle "router_violations $markers"
 puts $handle "antenna_violations $antennas"
+puts $handle "unrouted_nets $unrouted"
 close $handle
 puts "final: router_violations $markers"
 puts "final: antenna_violations $antennas"
+puts "final: unrouted_nets $unrouted"

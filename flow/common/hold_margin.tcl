@@ -1,4 +1,4 @@
-# Hold is repaired at the fast corner with a small margin everywhere, and
+# Hold is repaired in every scene with a small margin everywhere, and
 # with 0.1 ns more into the SRAMs, whose inputs missed sign-off with less.
 # The extra margin is an uncertainty on the macros' clock pins, so it stays
 # out of the constraints.
@@ -18,12 +18,17 @@ proc repair_timing_hold {} {
         }
     }
     set clock_pins [lsort -unique $clock_pins]
-    set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin}] $clock_pins
+    foreach mode $::modes {
+        set_mode $mode
+        set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin}] $clock_pins
+    }
+    set_mode func
 
-    # The scan enable is freed so that the shift paths into each flop's scan
-    # input get hold repair too.
-    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $::hold_margin
-    set_case_analysis 0 [get_ports scan_en]
-    unset_clock_uncertainty -hold $clock_pins
+
+    foreach mode $::modes {
+        set_mode $mode
+        unset_clock_uncertainty -hold $clock_pins
+    }
+    set_mode func
 }

@@ -5,9 +5,10 @@ file mkdir $stage_dir/reports
 source $::env(FLOW_VIEWS)
 source $flow_root/$level/setup.tcl
 
-# A hardened block is read from the views that its own flow wrote.
-set block_lef [lmap block $blocks { set _ $::env(FLOW_BLOCK_DIR)/$block/views/$block.lef }]
-set block_lib_slow [lmap block $blocks { set _ $::env(FLOW_BLOCK_DIR)/$block/views/${block}_slow.lib }]
+# A hardened block is read from its committed views, which its own flow
+# wrote.
+set block_lef [lmap block $blocks { set _ $::env(FLOW_BLOCK_VIEWS)/$block.lef }]
+set block_lib_slow [lmap block $blocks { set _ $::env(FLOW_BLOCK_VIEWS)/${block}_slow.lib }]
 
 # VIEWS
 proc read_physical_views {} {

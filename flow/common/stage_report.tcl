@@ -1,22 +1,28 @@
-# Timing at both corners, limits, area and the clock tree of a stage, as
+# Timing in every scene, limits, area and the clock tree of a stage, as
 # reports and a summary of key and value lines.
 proc stage_report {stage} {
     set reports $::stage_dir/reports
     set summary [dict create level $::level stage $stage]
 
     # TIMING
-    foreach corner $::corners {
-        lassign [corner_slack $corner max] wns tns
-        lassign [corner_slack $corner min] hold_wns hold_tns
-        dict set summary setup_wns_${corner}_ns [format %.3f $wns]
-        dict set summary setup_tns_${corner}_ns [format %.3f $tns]
-        dict set summary hold_wns_${corner}_ns [format %.3f $hold_wns]
-        dict set summary hold_tns_${corner}_ns [format %.3f $hold_tns]
-        report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew capacitance fanout} \
-            -digits 3 > $reports/${stage}_setup_$corner.rpt
-        report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {slew capacitance fanout} \
-            -digits 3 > $reports/${stage}_hold_$corner.rpt
+    set setup_wns ""
+    set hold_wns ""
+    foreach scene $::scenes {
+        lassign [scene_slack $scene max] wns tns
+        lassign [scene_slack $scene min] scene_hold_wns hold_tns
+        dict set summary setup_wns_${scene}_ns [format %.3f $wns]
+        dict set summary setup_tns_${scene}_ns [format %.3f $tns]
+        dict set summary hold_wns_${scene}_ns [format %.3f $scene_hold_wns]
+        dict set summary hold_tns_${scene}_ns [format %.3f $hold_tns]
+        if {$setup_wns eq "" || $wns < $setup_wns} { set setup_wns $wns }
+        if {$hold_wns eq "" || $scene_hold_wns < $hold_wns} { set hold_wns $scene_hold_wns }
+        report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew capacitance fanout} \
+            -digits 3 > $reports/${stage}_setup_$scene.rpt
+        report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew capacitance fanout} \
+            -digits 3 > $reports/${stage}_hold_$scene.rpt
     }
+    dict set summary setup_wns_ns [format %.3f $setup_wns]
+    dict set summary hold_wns_ns [format %.3f $hold_wns]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
     report_clock_skew -digits 3 > $reports/${stage}_clock.rpt
     report_clock_skew -hold -digits 3 >> $reports/${stage}_clock.rpt

@@ -32,3 +32,20 @@ write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef $views/$level.lef
 }
+
+# OWN FIRST LINE
+# The views are committed under views/ as they are, so each names the make
+# targets that write and copy it in place of the writer's own first line.
+set written [list $views/${level}_$corner.lib {/* } { */}]
+if {$corner eq "slow"} { lappend written $views/$level.lef {# } {} }
+foreach {path open close} $written {
+    set handle [open $path]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+    if {[string match *generated-by:* [lindex $lines 0]]} { set lines [lrange $lines 1 end] }
+    set handle [open $path w]
+    puts $handle "${open}Written by make views and copied under views/ by make views-commit; do not edit.$close"
+    puts $handle [join $lines \n]
+    close $handle
+}
+

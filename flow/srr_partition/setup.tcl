@@ -35,4 +35,8 @@ set blocks {}
 
 # PLACEMENT
 set placement_density 0.70
+set held_inputs {scan_en}            ;# under case analysis in the functional mode
 set synchronizer_first_stages {*.meta*}
+
+# OUTPUT HOLD
+set output_hold_margins {}

@@ -8,6 +8,30 @@ set_cts_config -sink_clustering_size 8 -buf_list $clock_buffers
 clock_tree_synthesis -sink_clustering_size 8 -buf_list $clock_buffers -max_skew 0.15
 report_cts -out_file $stage_dir/reports/4_1_cts_tree.rpt
 
+# AXI CLOCK
+# axi_clk is core_clk divided outside the block, and the two are timed
+# together. Its own tree drives only the AXI registers and would clock them
+# about 1.2 ns before the core registers, which the tree builder holds to the
+# partitions' insertion delay. Buffers at its root, kept from later repair,
+# bring its mean arrival to that of the top's core registers at the slow
+# corner.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set core_arrival [mean_clock_arrival core_clk func_slow]
+set axi_buffers {}
+while {[set axi_lag [expr {$core_arrival - [mean_clock_arrival axi_clk func_slow]}]] > 0.05} {
+    if {[llength $axi_buffers] == 40} { error "clock: axi_clk still [format %.3f $axi_lag] ns early after 40 buffers" }
+    set port_net [[[ord::get_db_block] findBTerm axi_clk] getNet]
+    lappend axi_buffers [insert_buffer -net [$port_net getName] -buffer_cell sg13g2_buf_4 \
+        -buffer_name axi_clk_delay -net_name axi_clk_delay]
+    estimate_parasitics -placement
+}
+foreach buffer $axi_buffers { set_dont_touch $buffer }
+foreach scene {func_slow func_fast} {
+    puts [format "clock: %s core_clk at %.3f ns, axi_clk at %.3f ns, %d buffers at the axi_clk root" $scene \
+        [mean_clock_arrival core_clk $scene] [mean_clock_arrival axi_clk $scene] [llength $axi_buffers]]
+}
+
 # RELABEL MACROS
 # Their read data is registered at the pins with about 1 ns to spare, so a
 # macro's clock pin must not come later than the flops that capture its
@@ -15,7 +39,7 @@ report_cts -out_file $stage_dir/reports/4_1_cts_tree.rpt
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 proc clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    with_output_to_variable text [list report_arrival -scene func_slow -digits 4 $pin]
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "clock: no core_clk arrival at [get_full_name $pin]"
     }

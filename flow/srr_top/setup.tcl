@@ -47,6 +47,16 @@ set synchronizer_first_stages {*.meta*}
 
 # PLACEMENT
 set placement_density 0.70
+set held_inputs {scan_en scan_mode}  ;# under case analysis in the functional mode
 
 # HARDENED BLOCKS
 set blocks {srr_partition}
+
+# OUTPUT HOLD
+# axi_clk's source latency spans 0.6 ns, which OpenSTA keeps on hold at its
+# output ports and the router's timer takes off. The outputs get it back as
+# an outside hold time, with 0.05 ns for the shared tree that OpenSTA does
+# not credit either.
+set output_hold_margins {
+    axi_clk {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid} 0.65
+}
