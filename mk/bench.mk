@@ -73,7 +73,7 @@ bench-sim: $(BENCH_SOURCES) $(BENCH_HEADERS)
 	  $(call sim_run,$(BENCH_BUILD)/files.f,$(BENCH_TOP),1,$$extra,$$args) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ $$status -eq 0 ] && [ "$$(grep -v -e "^poppy: " -e "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v -e "$(SIM_LOG_NOTE)" -e "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    printf 'PASS  %-60s %6.1f s\n' "$$run" $$seconds; \
 	  else \
 	    printf 'FAIL  %-60s %6.1f s\n' "$$run" $$seconds; failed=1; \

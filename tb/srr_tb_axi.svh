@@ -392,6 +392,19 @@
     return low;
   endfunction
 
+  // axi_rst_n is low at every core edge from clock_edge - earlier to clock_edge + after
+  function automatic bit axi_reset_covers(longint clock_edge, int earlier, int after);
+    for (int index = 0; index < axi_reset_edges.size(); index += 2) begin
+      longint asserted;
+      longint released;
+      asserted = axi_reset_edges[index];
+      released = (index + 1 < axi_reset_edges.size()) ? axi_reset_edges[index + 1] : clock_edge + after;
+      if (asserted < clock_edge - earlier && released >= clock_edge + after)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // AXI OPERATION QUEUE
   // Tests queue register accesses and keep clocking the core while they run.
   typedef enum {

@@ -356,6 +356,7 @@
   // block the commit, which keeps the settings committed before.
   function automatic void commit_zone(zone_record record);
     config_regs_t choices [$];
+    config_regs_t previous [$];
 
     for (longint clock_edge = record.start_edge - 2; clock_edge <= record.start_edge + 6; clock_edge++) begin
       config_regs_t regs;
@@ -368,12 +369,14 @@
       if (!found)
         choices.push_back(regs);
     end
-    if (axi_reset_near(record.start_edge, 6, 8)) begin
-      config_regs_t previous [$];
-      if (last_committed != null)
-        previous = last_committed.commit_choices;
-      else
-        previous.push_back(CONFIG_DEFAULTS);
+    if (last_committed != null && last_committed.serial > reset_serial)
+      previous = last_committed.commit_choices;
+    else
+      previous.push_back(CONFIG_DEFAULTS);
+    // an AXI reset low from before the zone start to the commit blocks it
+    if (axi_reset_covers(record.start_edge, 1, 3))
+      choices = previous;
+    else if (axi_reset_near(record.start_edge, 6, 8)) begin
       foreach (previous[index]) begin
         bit found;
         found = 1'b0;
@@ -629,10 +632,22 @@
       foreach (pending_updates[index]) begin
         update_entry entry;
         longint      key;
+        longint      previous_key;
+        bit          bank_possible;
         entry = pending_updates[index];
         key = longint'(entry.serial) * 4 + partition;
+        previous_key = key - 4;
+        // A zone with no write yet accumulates in the bank that the zone
+        // before it did not use, so a drain starting in the same cycle on that
+        // other bank is not taken for its read.
+        if (zone_bank.exists(key))
+          bank_possible = zone_bank[key] == bank;
+        else if (entry.serial - 1 > reset_serial && zone_bank.exists(previous_key))
+          bank_possible = zone_bank[previous_key] != bank;
+        else
+          bank_possible = 1'b1;
         if (entry.partition == partition && entry.side == side && entry.address == address &&
-            !entry.read_seen && entry.clock_edge + 2 == clock_edge && (!zone_bank.exists(key) || zone_bank[key] == bank)) begin
+            !entry.read_seen && entry.clock_edge + 2 == clock_edge && bank_possible) begin
           entry.read_seen = 1'b1;
           return;
         end

@@ -256,7 +256,82 @@
     end
   endfunction
 
-  localparam int COATES_BUDGET = 30000;
+  // LANE PATTERNS
+  // A return (code 60, every sub-phase) with two weaker single bins after it.
+  // The near one sees the return's last level at the far end of its W-level
+  // left window, so it is no peak, and the far one sees the near one's last
+  // level just outside that window, so it is the second peak. A left window
+  // one level shorter or longer changes the second peak. The return's last
+  // level has bit 6 set and the near one lies less than 64 below it, so a
+  // lost bit of a running maximum shows too.
+  function automatic int count_for_level(int open_shots, int min_open, int low, int high);
+    for (int count = 1; count < open_shots; count++) begin
+      bit marks;
+      int level;
+      level = correct_bin(count, open_shots, min_open, marks) >> 5;
+      if (level >= low && level <= high)
+        return count;
+      if (level > high)
+        break;
+    end
+    return 0;
+  endfunction
+
+  function automatic void window_edge_hits(int partition, int slot, int shots [4], lane_config_t settings);
+    int  width;
+    int  seen [4];
+    int  return_count [4];
+    int  near_address;
+    int  far_address;
+    int  near_count;
+    int  far_count;
+    int  return_level;
+    int  near_level;
+    bit  marks;
+
+    width = settings.width_m1 + 1;
+    for (int subphase = 0; subphase < 4; subphase++) begin
+      return_count[subphase] = count_for_level(shots[subphase], settings.min_open, 96, 111);
+      if (return_count[subphase] == 0)
+        return;
+      seen[subphase] = return_count[subphase];
+    end
+    return_level = correct_bin(return_count[3], shots[3], settings.min_open, marks) >> 5;
+
+    near_address = 60 * 4 + 2 + 2 * width;
+    near_count = count_for_level(shots[near_address % 4] - seen[near_address % 4], settings.min_open,
+                                 return_level - 40, return_level - 16);
+    if (near_count == 0)
+      return;
+    near_level = correct_bin(near_count, shots[near_address % 4] - seen[near_address % 4], settings.min_open,
+                             marks) >> 5;
+    seen[near_address % 4] += near_count;
+
+    far_address = near_address + 2 * width;
+    far_count = count_for_level(shots[far_address % 4] - seen[far_address % 4], settings.min_open,
+                                near_level / 3, near_level - 8);
+    if (far_count == 0)
+      return;
+
+    for (int subphase = 0; subphase < 4; subphase++)
+      add_hit(partition, slot, 60, subphase, return_count[subphase]);
+    add_hit(partition, slot, near_address / 4, near_address % 4, near_count);
+    add_hit(partition, slot, far_address / 4, far_address % 4, far_count);
+  endfunction
+
+  // Counts one and three below the open shots give quotients below 256 and
+  // below 1024, where the logarithm's mantissa takes its longest shifts.
+  function automatic void near_open_hits(int partition, int slot, int shots [4], int first_subphase);
+    int subphase;
+    subphase = first_subphase % 4;
+    add_hit(partition, slot, 30, subphase, shots[subphase] - 1);
+    subphase = (first_subphase + 1) % 4;
+    add_hit(partition, slot, 70, subphase, shots[subphase] - 3);
+    subphase = (first_subphase + 2) % 4;
+    add_hit(partition, slot, 100, subphase, shots[subphase] / 2);
+  endfunction
+
+  localparam int COATES_BUDGET = 46000;
 
   task automatic test_coates();
     lane_case cases [$];
@@ -309,6 +384,8 @@
       foreach (chosen[index].hits[hit])
         add_hit(0, 0, chosen[index].hits[hit].code, chosen[index].hits[hit].subphase, chosen[index].hits[hit].count);
       directed_hits(chosen[index].shots, chosen[index].settings);
+      window_edge_hits(0, 2, chosen[index].shots, chosen[index].settings);
+      window_edge_hits(2, 2, chosen[index].shots, chosen[index].settings);
       plan = plan_from_hits(zone, chosen[index].shots, fast_zone);
       // settings committed at the next zone start serve this zone's drain
       zone_ops.delete();
@@ -383,13 +460,19 @@
       play_zone(plan_standard(zone, fast_zone));
     end
     skip_zones(15, 45);
+    // foreign pixels also while zones are skipped, which count as dropped
+    mismatch_per_mille = 20;
     for (int zone = 60; zone < 68; zone++) begin
       if (zone == 65)
         pt_hold_until = -1;
       scene_random(200);
       play_zone(plan_standard(zone, fast_zone));
     end
-    end_traffic(68);
+    mismatch_per_mille = 0;
+    // A second run of back-to-back zone starts carries the no-data tags of
+    // one drain past zone 128, so the tag's upper bits step too.
+    skip_zones(68, 70);
+    end_traffic(138);
     queue_kind(OP_STATUS_QUIET);
     axi_wait_idle();
     skipped = 0;
@@ -473,6 +556,7 @@
     int cluster_rows [12] = '{0, 0, 1, 0, 1, 0, 1, 2, 3, 1, 0, 3};
     int cluster_columns [12] = '{0, 119, 29, 30, 59, 60, 89, 90, 14, 44, 100, 75};
     int shots [4] = '{40, 40, 40, 40};
+    int lane_shots [4] = '{280, 300, 290, 310};
 
     foreach (pixel_pattern[row, column])
       pixel_pattern[row][column] = PATTERN_NONE;
@@ -499,7 +583,16 @@
         end
       if (used)
         play_zone(plan_from_hits(zone, shots, fast_zone));
-      else begin
+      else if (zone < 15) begin
+        // a zone of the first tile row with no cluster carries lane patterns
+        for (int partition = 0; partition < PARTITIONS; partition++)
+          for (int slot = 0; slot < 4; slot++)
+            if ((slot / 2) == (zone % 2))
+              window_edge_hits(partition, slot, lane_shots, make_lane(3, 16383, 8));
+            else
+              near_open_hits(partition, slot, lane_shots, partition + slot);
+        play_zone(plan_from_hits(zone, lane_shots, fast_zone));
+      end else begin
         scene_clear();
         play_zone(plan_standard(zone, fast_zone));
       end
@@ -594,6 +687,30 @@
     queue_expect(ADDR_RELABEL, CONFIG_DEFAULTS.relabel);
     queue_kind(OP_STATUS_QUIET);
     axi_wait_idle();
+
+    // Core reset while a point waits with pt_ready low. Skipped zones make
+    // the first rows leave soon, and pt_valid must fall with the reset.
+    restart_frame(1);
+    skip_zones(1, 29);
+    scene_clear();
+    play_zone(plan_standard(30, 1));
+    pt_hold_until = 64'h7FFF_FFFF_FFFF;
+    begin
+      int waited;
+      waited = 0;
+      while (pt_valid !== 1'b1 && waited < 20000) begin
+        core_cycle();
+        waited++;
+      end
+      if (pt_valid !== 1'b1)
+        fail("no point came for the reset under a held pt_ready");
+    end
+    idle(3);
+    core_reset_pulse(CORE_RESET_MIN);
+    idle(2);
+    pt_hold_until = -1;
+    wait_ready();
+    idle(20);
   endtask
 
   task automatic axi_reset_in_traffic(int delay);
