@@ -184,7 +184,7 @@ module srr_tb;
     return random_below(100) < percent;
   endfunction
 
-  // SATURATING HELPERS
+  // SATURATING ARITHMETIC
   function automatic int saturate16(int value);
     return (value > COUNT_MAX) ? COUNT_MAX : value;
   endfunction

@@ -224,7 +224,7 @@
 
   int minimum_relabels = 0;
 
-  // RUN HELPERS
+  // RUN STEPS
   lane_config_t    run_lane;
   relabel_config_t run_relabel;
 

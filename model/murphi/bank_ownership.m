@@ -80,7 +80,7 @@ var
   expected_pixel : pixel_t;
   resets_left : 0..1;
 
--- HELPERS
+-- FUNCTIONS
 function in_flight_for(bank : bank_t) : boolean;
 begin
   for slot : slot_t do

@@ -75,7 +75,7 @@ var
   timestamps_left : 0..TIMESTAMPS;       -- for the zone that accumulates here
   resets_left : 0..1;
 
--- HELPERS
+-- FUNCTIONS
 function increment(count : count_t) : count_t;
 begin
   if count = COUNT_MAX then
