@@ -624,9 +624,11 @@ Floorplan
 
 Utilization is the standard-cell area after clock tree synthesis and repair
 over the core area less the macros, with the partitions counted as macros at
-the top. The target is 62% at both levels. Both outlines were derived from the
-first full-size synthesis (run 002), and the top's south strip was widened
-after its first global route (run 006). Run numbers refer to the run records.
+the top. The target is 62% at both levels. Both outlines were first derived
+from the first full-size synthesis (run 002). The top's south strip was
+widened after its first global route (run 006), and the partition's outline
+was derived again from the growth that its routed layout measured (run 009).
+Run numbers refer to the run records.
 
 Partition outline
 -----------------
@@ -639,27 +641,33 @@ Partition outline
      - Value
    * - synthesized logic (run 002)
      - 15,039 cells, 2,587 flops (17.2%), 243,467 um2
-   * - with scan flops (run 002)
-     - 281,163 um2
+   * - with scan flops
+     - 281,209 um2
+   * - growth from the tree, repair and ECO (run 007b)
+     - 312,559 / 281,209 = 1.111
    * - projected after tree and repair
-     - 281,163 x 1.175 = 330,367 um2
+     - 281,209 x 1.111 = 312,423 um2
    * - macros
      - four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um),
        602,601 um2
-   * - outline (run 002)
-     - 754.08 x 1,508.22 um, 1.137 mm2
+   * - outline (run 009)
+     - 760.32 x 1,459.08 um, 1.109 mm2
    * - core less macros
-     - 752.16 x 1,500.66 - 602,601 = 526,137 um2
+     - 758.40 x 1,451.52 - 602,601 = 498,231 um2
    * - center column
-     - 754.08 - 2 x 0.96 - 2 x 219.77 = 312.62 um between the pin edges
+     - 760.32 - 2 x 0.96 - 2 x 219.77 = 318.86 um between the pin edges
    * - north and south of the macro stacks
-     - (1,508.22 - 2 x 685.49 - 10) / 2 = 63.62 um each
+     - (1,459.08 - 2 x 685.49 - 10) / 2 = 39.05 um each
 
 The outline holds the projected cells at 62% beside the four macros,
-330,367 / 0.62 + 602,601 = 1,135,451 um2. Rounded up to 1,567 sites and 397
-rows inside margins of two sites and one row, it is 754.08 x 1,508.22 um, and
-the projection then gave 61.8%. The height follows from the top's aspect (see
-"Top outline").
+312,423 / 0.62 + 602,601 = 1,106,509 um2. Rounded up to 1,580 sites and 384
+rows inside margins of two sites and one row, it is 760.32 x 1,459.08 um. The
+height follows from the top's aspect (see "Top outline"), and
+``make outline`` prints the derivation.
+
+The first outline (run 002) projected the growth at 17.5% and was
+754.08 x 1,508.22 um. The tree and repair added 11.1% instead, so that
+layout held 59.4% (run 007b). The RTL and netlist are the same in both.
 
 The four macros are turned a quarter, so each is 219.77 um wide and 685.49 um
 tall, and two are stacked on the west edge and two on the east edge, 10 um
@@ -671,14 +679,10 @@ pins, and each ``hist_bank`` along its macro's pin edge. The address pins sit in
 the middle of the edge and the two 16-bit halves at either end, so each half's
 incrementer is placed at its end.
 
-As built, the partition holds 295,424 um2 of cells after placement (56.1%,
-run 004) and 311,442 um2 after the tree and repair (59.2%, run 005b). That is
-2.8 points under the target, because the tree and repair added 10.8% to the
-scan-inserted area and not the 17.5% of the projection. Only a smaller
-outline derived from the measured growth would close it, so it stands as a
-miss of the partition. The flops are 17% of the cells rather than the 10%
-first assumed, but the cell count is well under the estimate, so the cells
-fit the outline.
+As built, the partition holds 297,881 um2 of cells after placement (59.8%)
+and 310,101 um2 after the tree, repair and ECO (62.2%, run 009). The flops
+are 17% of the cells rather than the 10% first assumed, but the cell count is
+well under the estimate, so the cells fit the outline.
 
 Top outline
 -----------
@@ -694,7 +698,8 @@ Top outline
    * - outline (run 006)
      - 3,584.64 x 1,629.18 um (2.200:1), 5.840 mm2
    * - partitions
-     - 4 x 1.137 = 4.549 mm2, 10 um from the north, west and east edges
+     - 4 x 1.109 = 4.438 mm2, 20 um from the north edge and 10 um from the
+       west and east edges
    * - relabel macros
      - two ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` (416.64 x 336.46 um),
        0.280 mm2
@@ -702,39 +707,40 @@ Top outline
      - 20 um between ``u_part0`` and ``u_part1`` and between ``u_part2`` and
        ``u_part3``
    * - middle channel
-     - 508.32 um between ``u_part1`` and ``u_part2``
+     - 483.36 um between ``u_part1`` and ``u_part2``
    * - south strip
-     - 110.96 um below the partitions
+     - 150.10 um below the partitions
    * - free area
-     - 3,582.72 x 1,621.62 - 4 x 1,137,318 - 280,365 = 980,171 um2
+     - 3,582.72 x 1,621.62 - 4 x 1,109,375 - 280,365 = 1,091,945 um2
 
 The height is the north margin, a partition and the south strip,
-10 + 1,508.22 + 110.96 = 1,629.18 um. The width is 2.2 times that, 3,584.20 um,
-rounded up to whole sites, 3,584.64 um. It splits as
-2 x 10 + 4 x 754.08 + 2 x 20 + 508.32 um, so the middle channel takes what the
-aspect leaves. The outline is under the 7 mm2 limit.
+20 + 1,459.08 + 150.10 = 1,629.18 um. The width splits as
+2 x 10 + 4 x 760.32 + 2 x 20 + 483.36 = 3,584.64 um. The outline is under the
+7 mm2 limit.
 
 Run 002 derived the outline with a 58 um strip, which gave 3,468.00 x 1,576.26
 um (5.466 mm2) and a middle channel of 391.68 um, the least that holds the
-turned relabel macros, a 10 um gap and a 40 um pin column. The partition
-height was then chosen so that the aspect left exactly that channel. When
-the strip grew to 110 um (run 006) the partitions kept their outline, the top
-grew by 52.92 um in height and 116.64 um in width, and the middle channel took
-the extra width.
+turned relabel macros, a 10 um gap and a 40 um pin column. When the strip
+grew to 110 um (run 006) the partitions kept their outline, and the top grew
+to 3,584.64 x 1,629.18 um. When the partitions shrank (run 009),
+``make outline`` gave a top of 3,501.12 x 1,591.38 um with the middle
+channel at its least. The top kept its outline instead, so that the north
+margin could grow from 10 to 20 um and the strip from 110.96 to 150.10 um,
+which cleared the global-route overflow of run 007b (see "South strip").
 
 The relabel macros are turned a quarter (R90, 336.46 um wide and 416.64 um
 tall) so that their pin edges face east, and are stacked at the north end of
 the middle channel, level with the partitions' tops, 10 um from ``u_part1``.
 That leaves the south half of the channel, next to the result and point pins,
 to the logic, and gave the best slack of the four arrangements placed
-(run 003). East of the macros the channel has 161.86 um for the read-data
+(run 003). East of the macros the channel has 136.90 um for the read-data
 flops and the input drivers, which the 1.0 ns read budget needs close to the
 pins. ``tc_ingress`` and the ready join sit at the north end of the channel
 under their pins, ``result_collect``, ``relabel`` and ``point_out`` in its
-south half, and ``axi_regs`` at the west end of the south strip. The 20 um
-plain channels meet the requirement of 40 um at most. Rows narrower than
-20 um in the side margins and plain channels are dropped, because no supply
-strap reaches them.
+south half, and ``axi_regs`` in the south strip. The 20 um plain channels
+meet the requirement of 40 um at most. Rows narrower than 20 um in the side
+margins and plain channels are dropped, because no supply strap reaches
+them. The 20 um north margin holds the hold buffers of the timestamp inputs.
 
 Top utilization
 ---------------
@@ -742,9 +748,9 @@ Top utilization
 The top misses the 62% target, and we cannot meet it without adding logic,
 which the requirements forbid. Its own logic synthesized to 4,422 cells
 (run 002), about a fifth of the estimate of 20,000, and holds
-155,521 um2 of cells after the tree and repair (run 006d). That is 15.9% of
-the free area of 980,171 um2. At 62% the free area would need 607,706 um2 of
-cells, about four times what the top has.
+158,364 um2 of cells after the tree and repair (run 009). That is 14.5% of
+the free area of 1,091,945 um2. At 62% the free area would need 677,006 um2
+of cells, about four times what the top has.
 
 The free area is not set by the top's cells. The partitions stand side by
 side along the north edge, the aspect is fixed at 2.2:1, the middle channel
@@ -766,11 +772,11 @@ nets whose pins lie on both sides of a north-south line gave 156 to 339 nets
 - With the partitions' signals held to Metal2 to Metal4 and an abstract with
   the partitions' own shapes, the top crosses the partitions east-west on
   Metal5 between their grid straps. The overflow fell to 3,311 (run 006b).
-- A 110 um strip leaves 105.96 um beside the 5 um partition halo, which holds
-  252 tracks per horizontal layer at 0.42 um pitch, or about 428 on Metal3
-  and Metal5 after the 15% held back for detailed routing. The global route
-  then left 3 tracks over the adjusted capacity, and detailed routing closed
-  them with no violation (run 006d).
+- A 110 um strip left 3 tracks over the adjusted capacity (run 006d), and 9
+  once the AXI crossings had their hold buffers (run 007b).
+- With a 150 um strip, via stacks of at most four cuts across from Metal1 to
+  TopMetal1, a placement density of 0.50 and half of Metal2 held back, the
+  global route has no overflow (run 009e).
 
 Pins
 ----

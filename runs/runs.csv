@@ -16,3 +16,11 @@ run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 007a,srr_top,global_route,-,-,-,1166,-,-,-,"port buffers on every input: the buffers of the timestamp inputs find no row in the north margin and stand in the channels"
 007b,srr_partition,routed,0.696,0.000,0.095,0,0,312559,59.4,"port buffers, func and shift modes at both corners; WNS and hold over the four scenes"
 007b,srr_top,routed,0.592,0.000,0.052,9,0,156670,16.0,"port buffers, inputs into the partitions left to theirs, axi_clk balanced to core_clk, committed partition views"
+009a,srr_partition,routed,0.828,0.000,0.078,5,0,311369,62.5,"outline from the measured growth (760.32 x 1459.08); 5 tracks in the column under a TopMetal1 strap"
+009a,srr_top,routed,0.936,0.000,0.060,1,1,-,14.4,"north margin 20 um, strip 150.10 um, old partition views; 174 antenna violations after detailed routing"
+009b,srr_partition,routed,0.879,0.000,0.072,0,0,-,62.5,"via stacks from Metal1 to TopMetal1 at most four cuts across"
+009b,srr_top,routed,0.065,0.000,0.077,0,1,160255,14.7,"antenna rounds after detailed routing; 51 antenna violations after the ECO, spacing marker at u_part2/ts_pixel[5]"
+009c,srr_partition,routed,0.817,0.000,0.091,0,0,310101,62.2,"pins 1.5 um long; views committed"
+009c,srr_top,routed,0.961,0.000,0.083,2,0,157332,14.4,"antenna rounds in the ECO, ECO setup margin 0.05; overflow below u_part1 where the AXI logic packed"
+009d,srr_top,routed,0.970,0.000,0.057,1,0,-,14.5,"placement density 0.50; one track beside the relabel macros' pins"
+009e,srr_top,routed,0.967,0.000,0.051,0,0,158364,14.5,"Metal2 adjustment 0.5"

@@ -6,7 +6,7 @@ read_constraints_after_tree
 source $flow_root/$level/route.tcl
 
 # DETAILED ROUTE
-detailed_route -output_drc $stage_dir/reports/5_2_route_drc.rpt -verbose 1
+detailed_route_with_antennas $stage_dir/reports/5_2_route_drc.rpt
 check_antennas -report_file $stage_dir/reports/5_2_antennas.rpt
 
 # The database and DEF are written before extraction, which drops the

@@ -50,7 +50,7 @@ global_route -end_incremental
 
 # ROUTE
 if {[dict size $touched]} {
-    detailed_route -output_drc $stage_dir/reports/5_3_eco_drc.rpt -verbose 1
+    detailed_route_with_antennas $stage_dir/reports/5_3_eco_drc.rpt
 }
 check_antennas -report_file $stage_dir/reports/5_3_antennas.rpt
 

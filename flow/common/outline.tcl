@@ -1,8 +1,13 @@
 lassign $argv partition_counts top_counts views_mk
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 
-# Cell growth from the clock tree and repair, as in the area budget.
-set growth 0.175
+# Cell growth from the clock tree and repair over the scan netlist. The
+# area budget's 17.5% stands for the top. The partition takes what its
+# routed layout added in run 007b (312,559 um2 over 281,209 um2 of
+# synthesis and scan, 11.1%): with the budget's figure its outline came out
+# at 59.4% against the 62% target.
+set growth_srr_partition 0.111
+set growth_srr_top 0.175
 set ratio 2.2
 
 proc read_pairs {path} {
@@ -36,15 +41,15 @@ proc macro_size {name} {
     list $width $height
 }
 
-proc placed_area {counts} {
-    expr {([dict get $counts cell_area_um2] + [dict get $counts scan_growth_um2]) * (1 + $::growth)}
+proc placed_area {counts growth} {
+    expr {([dict get $counts cell_area_um2] + [dict get $counts scan_growth_um2]) * (1 + $growth)}
 }
 
 set partition [read_pairs $partition_counts]
 set top [read_pairs $top_counts]
 set part [setup_of srr_partition]
 set plan [setup_of srr_top]
-foreach name {partition_margin partition_channel window_gap window_pin_column south_strip utilization_target} {
+foreach name {partition_margin north_margin partition_channel window_gap window_pin_column south_strip utilization_target} {
     set $name [dict get $plan $name]
 }
 # Turned a quarter, a relabel macro is as wide as the kit's macro is tall.
@@ -52,7 +57,7 @@ lassign [macro_size [dict get $plan window_macro]] window_height window_width
 
 # PARTITION
 # Its cells at the target utilization, beside its four macros.
-set partition_cells [placed_area $partition]
+set partition_cells [placed_area $partition $growth_srr_partition]
 set partition_area [expr {$partition_cells / [dict get $part utilization_target] + [dict get $partition macro_area_um2]}]
 
 # TOP
@@ -61,10 +66,10 @@ set partition_area [expr {$partition_cells / [dict get $part utilization_target]
 # channels and the middle channel. First the top is sized so that its own
 # cells fill its free area at the target:
 #   ratio * height^2 = free + 4 * partition + relabel macros
-set top_cells [placed_area $top]
+set top_cells [placed_area $top $growth_srr_top]
 set top_needed [expr {$top_cells / $utilization_target}]
 set top_height [expr {sqrt(($top_needed + 4 * $partition_area + [dict get $top macro_area_um2]) / $ratio)}]
-set partition_height [expr {$top_height - $partition_margin - $south_strip}]
+set partition_height [expr {$top_height - $north_margin - $south_strip}]
 set partition_width [expr {$partition_area / $partition_height}]
 set middle [expr {$ratio * $top_height - 2 * $partition_margin - 2 * $partition_channel - 4 * $partition_width}]
 
@@ -75,11 +80,11 @@ set middle [expr {$ratio * $top_height - 2 * $partition_margin - 2 * $partition_
 set least [expr {$window_gap + $window_width + $window_pin_column}]
 if {$middle < $least} {
     set middle $least
-    set b [expr {$ratio * ($partition_margin + $south_strip) - 2 * $partition_margin - 2 * $partition_channel - $middle}]
+    set b [expr {$ratio * ($north_margin + $south_strip) - 2 * $partition_margin - 2 * $partition_channel - $middle}]
     set c [expr {-4 * $partition_area}]
     set partition_height [expr {(-$b + sqrt($b * $b - 4 * $ratio * $c)) / (2 * $ratio)}]
     set partition_width [expr {$partition_area / $partition_height}]
-    set top_height [expr {$partition_margin + $partition_height + $south_strip}]
+    set top_height [expr {$north_margin + $partition_height + $south_strip}]
 }
 set top_width [expr {$ratio * $top_height}]
 set top_free [expr {$top_width * $top_height - 4 * $partition_area - [dict get $top macro_area_um2]}]
@@ -93,14 +98,14 @@ set partition_sites [sites $partition_width [dict get $part core_margin_x]]
 set partition_rows [rows $partition_height [dict get $part core_margin_y]]
 set partition_die_width [expr {$partition_sites * 0.48 + 2 * [dict get $part core_margin_x]}]
 set partition_die_height [expr {$partition_rows * 3.78 + 2 * [dict get $part core_margin_y]}]
-set top_rows [rows [expr {$partition_margin + $partition_die_height + $south_strip}] [dict get $plan core_margin_y]]
+set top_rows [rows [expr {$north_margin + $partition_die_height + $south_strip}] [dict get $plan core_margin_y]]
 set top_die_height [expr {$top_rows * 3.78 + 2 * [dict get $plan core_margin_y]}]
 set top_sites [sites [expr {max($ratio * $top_die_height, \
     2 * $partition_margin + 2 * $partition_channel + 4 * $partition_die_width + $middle)}] [dict get $plan core_margin_x]]
 set top_die_width [expr {$top_sites * 0.48 + 2 * [dict get $plan core_margin_x]}]
 
 set lines {}
-lappend lines [format "partition placed cells     %9.0f um2 (synthesis and scan, +%.1f%%)" $partition_cells [expr {100 * $growth}]]
+lappend lines [format "partition placed cells     %9.0f um2 (synthesis and scan, +%.1f%%)" $partition_cells [expr {100 * $growth_srr_partition}]]
 lappend lines [format "partition outline          %9.0f um2 (cells at target, four macros)" $partition_area]
 lappend lines [format "partition                  %9.2f x %.2f um" $partition_width $partition_height]
 lappend lines [format "top placed cells           %9.0f um2" $top_cells]

@@ -53,6 +53,21 @@ proc save_stage {name} {
     write_def $::stage_dir/$name.def
 }
 
+# ROUTING
+# Diodes from global routing follow its estimate. Where the detailed
+# wiring breaks the ratio again (long Metal3 runs in the top's strip, and
+# nets that the ECO reroutes, run 009), diodes go in beside those gates and
+# the router runs again.
+proc detailed_route_with_antennas {drc_report} {
+    detailed_route -output_drc $drc_report -verbose 1
+    set rounds 0
+    while {[check_antennas] > 0 && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -ratio_margin 10
+        detailed_route -output_drc $drc_report -verbose 1
+        incr rounds
+    }
+}
+
 # QUERIES
 proc block_instances {pattern} {
     set found {}

@@ -70,5 +70,9 @@ foreach {edge patterns} [list top $north_ports bottom $south_ports] {
 foreach port [get_ports *] {
     if {[get_name $port] ni $placed_ports} { error "floorplan: port [get_name $port] has no planned edge" }
 }
+# Pins are 1.5 um long. The abstract shows the partition's own wire at a
+# pin's inner end as an obstruction, and with the usual short pins the
+# level above landed within spacing of it (run 009, ts_pixel[5] of u_part2).
+set_pin_length -hor_length 1.5 -ver_length 1.5
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -exclude left:* -exclude right:*

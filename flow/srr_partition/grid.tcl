@@ -36,7 +36,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -spacing 1.58 -pitch 37.8 -offset 9.45
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail meets a 5 um strap through a stack that would close ten
+# vertical tracks on Metal2 and Metal4. Four columns of cuts leave most of
+# them open where the north-south wiring crowds (run 009).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MACRO GRID

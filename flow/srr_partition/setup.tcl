@@ -1,10 +1,12 @@
 # OUTLINE
 # The core is a whole number of sites (0.48 um) and rows (3.78 um), inside a
 # margin of two sites and one row that keeps the rails and straps within the
-# die. The outline is derived from the synthesized cell area in the run
-# record of the first full-size synthesis.
-set core_sites 1567
-set core_rows 397
+# die. The outline comes from 'make outline': the synthesized cell area with
+# the growth that the routed layout of run 007b measured (11.1%), at the 62%
+# target. Run 002's outline (1,567 sites by 397 rows) used the budget's 17.5%
+# and came out at 59.4%.
+set core_sites 1580
+set core_rows 384
 set core_margin_x 0.96
 set core_margin_y 3.78
 set die_width [expr {$core_sites * 0.48 + 2 * $core_margin_x}]

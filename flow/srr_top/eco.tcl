@@ -1,5 +1,7 @@
 # LAST REPAIRS
 # On extracted wires: hold first, at the fast corner with the margins of
-# the earlier steps, then whatever setup that leaves.
+# the earlier steps, then setup with the earlier steps' margin. The AXI
+# read paths came out of detailed routing and its antenna rounds 0.9 ns
+# worse than at global route (run 009).
 repair_timing_hold
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin

@@ -15,7 +15,7 @@ if {[llength $partitions] != 4} { error "floorplan: expected 4 partitions, found
 set master [[lindex $partitions 0] getMaster]
 set partition_width [microns [$master getWidth]]
 set partition_height [microns [$master getHeight]]
-set partition_y [expr {$die_height - $partition_margin - $partition_height}]
+set partition_y [expr {$die_height - $north_margin - $partition_height}]
 set middle [expr {$die_width - 2 * $partition_margin - 4 * $partition_width - 2 * $partition_channel}]
 
 set x $partition_margin

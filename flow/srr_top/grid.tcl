@@ -30,7 +30,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 100.0 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail meets a 5 um strap through a stack that would close ten
+# vertical tracks on Metal2 and Metal4. Four columns of cuts leave most of
+# them open where the north-south wiring crowds (run 009).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # PARTITIONS

@@ -2,7 +2,11 @@
 # Signals go up to TopMetal1; TopMetal2 holds the power straps alone.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-set_global_routing_layer_adjustment Metal2 0.65
+# Metal2 keeps half its tracks. The 65% held back elsewhere buys detailed
+# routing speed where Metal2 crowds, but the top routes in under a minute,
+# and at 65% the column beside the relabel macros' pins was one track short
+# (run 009).
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3-TopMetal1 0.15
 
 set top_routing_layer TopMetal1

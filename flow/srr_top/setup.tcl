@@ -1,8 +1,12 @@
 # OUTLINE
 # A 2.2:1 rectangle as high as a partition with the north margin and the
-# south strip, derived as in the run record of the first full-size
-# synthesis. The strip is 110 um rather than 58, so that the nets between
-# the partitions and the middle channel find room east-west (run 006).
+# south strip, first derived in the run record of the first full-size
+# synthesis and widened for a 110 um strip (run 006). When the partitions
+# shrank to their 62% outline (run 009), 'make outline' gave a top of
+# 7,290 sites by 419 rows with the middle channel at its least; the top keeps
+# its earlier outline, so that the strip grows to 150.10 um and the middle
+# channel to 483.36 um, room for the hold buffers and buses that crowded the
+# 110 um strip in run 007b.
 set core_sites 7464
 set core_rows 429
 set core_margin_x 0.96
@@ -13,11 +17,12 @@ set utilization_target 0.62
 
 # PARTITIONS
 set partition_cell srr_partition
-set partition_margin 10.0            ;# from the north, west and east edges
+set partition_margin 10.0            ;# from the west and east edges
+set north_margin 20.0                ;# above the partitions: rows for the timestamps' hold buffers
 set partition_channel 20.0           ;# between u_part0 and u_part1, and u_part2 and u_part3
 set block_halo_x 5.0
 set block_halo_y 5.0
-set south_strip 110.0                ;# die edge to the partitions' south edge
+set south_strip 110.0                ;# least room from the die edge to the partitions' south edge
 
 # RELABEL MACROS
 # Turned a quarter and stacked at the head of the middle channel, with the pin
@@ -46,7 +51,10 @@ set scan_chains 20
 set synchronizer_first_stages {*.meta*}
 
 # PLACEMENT
-set placement_density 0.70
+# The top's cells fill a seventh of its free area, yet at 0.70 the placer
+# packed the AXI registers, the configuration commit and their hold buffers
+# below u_part1 to full rows, and global routing overflowed there (run 009).
+set placement_density 0.50
 set held_inputs {scan_en scan_mode}  ;# under case analysis in the functional mode
 
 # HARDENED BLOCKS
