@@ -823,6 +823,7 @@
   ts_event_t   ts_waiting [PARTITIONS][$];
   int          pt_ready_percent = 100;
   longint      pt_hold_until = -1;
+  bit          zone_start_held = 1'b0;  // tc_zone_start high outside the zone plans
   bit          ready_seen_after_reset = 1'b0;
   longint      core_reset_edge = 0;
 
@@ -892,7 +893,7 @@
     next_edge = edge_count + 1;
 
     // drive
-    tc_zone_start = drive_zone_start;
+    tc_zone_start = drive_zone_start || zone_start_held;
     tc_zone = 10'(drive_zone);
     tc_subphase = 2'(drive_subphase);
     tc_shot = drive_shot;

@@ -338,6 +338,7 @@
     lane_case chosen [$];
     int       zone;
     int       budget;
+    int       width_shots [4] = '{280, 300, 290, 310};
 
     budget = 0;
     skip_allowed = 1'b1;
@@ -394,6 +395,30 @@
       play_zone(plan);
       zone++;
     end
+
+    // one zone at each filter width, with window-edge patterns on one pixel
+    // of each lane in every partition
+    for (int width_m1 = 0; width_m1 < 8; width_m1++) begin
+      zone_plan     plan;
+      lane_config_t settings;
+      settings = make_lane(width_m1, 16383, 8);
+      hits_clear();
+      for (int partition = 0; partition < PARTITIONS; partition++)
+        for (int slot = 0; slot < 4; slot++)
+          if ((slot / 2) == (zone % 2))
+            window_edge_hits(partition, slot, width_shots, settings);
+      if (pixel_hits[1][2 * (zone % 2)].size() == 0)
+        fail($sformatf("no window-edge pattern at W %0d", width_m1 + 1));
+      plan = plan_from_hits(zone, width_shots, fast_zone);
+      zone_ops.delete();
+      zone_ops_offset = 40;
+      queue_settings_into_zone(settings, make_relabel(4, 32));
+      play_zone(plan);
+      zone++;
+    end
+    if (zone > 30)
+      fail($sformatf("coates zones reach zone %0d, past the rows that the run compares", zone - 1));
+
     // the remaining zones of tile rows 0 to 2 pass as skipped zones
     scene_clear();
     while (zone % 15 != 0) begin
@@ -711,6 +736,148 @@
     pt_hold_until = -1;
     wait_ready();
     idle(20);
+
+    settings_across_resets();
+    events_across_reset();
+  endtask
+
+  // Every pixel of the pattern gives a different result under each setting,
+  // so the points show which settings a drain took.
+  function automatic void check_settings_apart(int shots [4], lane_config_t choices [$]);
+    for (int partition = 0; partition < PARTITIONS; partition++)
+      for (int slot = 0; slot < 4; slot++) begin
+        histogram_t    counts;
+        pixel_result_t results [$];
+        if (pixel_hits[partition][slot].size() == 0)
+          continue;
+        counts = '{default: 0};
+        foreach (pixel_hits[partition][slot][index]) begin
+          int address;
+          address = pixel_hits[partition][slot][index].code * 4 + pixel_hits[partition][slot][index].subphase;
+          counts[address] = saturate16(counts[address] + pixel_hits[partition][slot][index].count);
+        end
+        foreach (choices[index])
+          results.push_back(lane(counts, shots, choices[index]));
+        foreach (results[first])
+          for (int second = first + 1; second < results.size(); second++)
+            if (same_result(results[first], results[second]))
+              fail($sformatf("partition %0d slot %0d: settings %0d and %0d give the same result %s", partition,
+                             slot, first, second, result_text(results[first])));
+      end
+  endfunction
+
+  // SETTINGS ACROSS RESETS
+  // A core reset alone brings the default settings, also with zone starts at
+  // the pins in reset and at the two edges before the synchronized reset
+  // releases. An AXI reset over the next two zone starts blocks both commits,
+  // so zone 0 drains with the defaults. Zone 2's start then commits new
+  // settings, and an AXI reset over zone 3's start keeps them for zone 2.
+  task automatic settings_across_resets();
+    lane_config_t    written;
+    lane_config_t    committed;
+    lane_config_t    choices [$];
+    relabel_config_t relabel;
+    zone_plan        plan;
+    int              shots [4] = '{100, 100, 100, 100};
+
+    written = make_lane(1, 16383, 8);
+    committed = make_lane(6, 16383, 4);
+    relabel = relabel_settings(CONFIG_DEFAULTS);
+    hits_clear();
+    for (int partition = 0; partition < PARTITIONS; partition++)
+      for (int slot = 0; slot < 4; slot++)
+        for (int subphase = 0; subphase < 4; subphase++) begin
+          add_hit(partition, slot, 20 + 10 * slot + 2 * partition, subphase, 24);
+          add_hit(partition, slot, 21 + 10 * slot + 2 * partition, subphase, 16);
+          add_hit(partition, slot, 50 + 10 * slot + 2 * partition, subphase, 6);
+        end
+    choices.push_back(lane_settings(CONFIG_DEFAULTS));
+    choices.push_back(written);
+    choices.push_back(committed);
+    check_settings_apart(shots, choices);
+
+    // core reset alone, with tc_zone_start high until the synchronized reset releases
+    queue_settings(written, relabel);
+    axi_wait_idle();
+    zone_start_held = 1'b1;
+    core_reset_pulse(CORE_RESET_MIN);
+    idle(2);
+    zone_start_held = 1'b0;
+    wait_ready();
+
+    // AXI reset from before zone 0 to after the start of zone 1
+    plan = plan_from_hits(0, shots, fast_zone);
+    fork
+      axi_reset_pulse((plan.length + 24) / 2);
+    join_none
+    idle(4);
+    play_zone(plan);
+    zone_ops.delete();
+    zone_ops_offset = 200;
+    queue_settings_into_zone(committed, relabel);
+    play_zone(plan_from_hits(1, shots, fast_zone));
+
+    // AXI reset over the start of zone 3
+    play_zone(plan_from_hits(2, shots, fast_zone));
+    fork
+      axi_reset_pulse(2 * AXI_RESET_MIN);
+    join_none
+    idle(4);
+    skip_zones(3, 27);
+    end_traffic(30);
+    zone_ops_offset = 60;
+  endtask
+
+  // EVENTS ACROSS A CORE RESET
+  // Zone starts in three consecutive cycles give a skip, and a core reset
+  // follows it at each offset, with the skip on both axi_clk phases. EVENTS
+  // keeps the skip only when an axi_clk edge sampled it before the reset, so
+  // a reset one cycle later that adds no axi_clk edge leaves the same result.
+  localparam int EVENT_OFFSETS = 8;
+
+  task automatic events_across_reset();
+    bit kept [2][EVENT_OFFSETS];
+    bit axi_edge [2][EVENT_OFFSETS];
+
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = 0; offset < EVENT_OFFSETS; offset++) begin
+        logic [31:0] data;
+        queue_write(ADDR_EVENTS, 32'h0000_001F);
+        axi_wait_idle();
+        wait_ready();
+        // the third zone start is sampled on an axi_clk edge in phase 1
+        if ((axi_clk === 1'b1) == (phase == 1))
+          idle(1);
+        scene_clear();
+        for (int zone = 0; zone < 3; zone++)
+          play_zone(plan_standard(zone, 1));
+        idle(offset);
+        axi_edge[phase][offset] = axi_clk === 1'b1;
+        core_reset_pulse(CORE_RESET_MIN);
+        read_register_while_idle(ADDR_EVENTS, data);
+        if (data[3:0] !== 4'h0 && data[3:0] !== 4'hF)
+          fail($sformatf("EVENTS reads 0x%08h after a core reset %0d cycles after a skip in all partitions",
+                         data, offset));
+        kept[phase][offset] = data[3:0] === 4'hF;
+      end
+    wait_ready();
+
+    for (int phase = 0; phase < 2; phase++) begin
+      string pattern;
+      pattern = "";
+      for (int offset = 0; offset < EVENT_OFFSETS; offset++) begin
+        pattern = {pattern, kept[phase][offset] ? "1" : "0"};
+        if (offset > 0 && !axi_edge[phase][offset] && kept[phase][offset] != kept[phase][offset - 1])
+          fail($sformatf("EVENTS %s a skip for a core reset %0d cycles after it and %s it for one a cycle earlier, with no axi_clk edge between",
+                         kept[phase][offset] ? "keeps" : "loses", offset,
+                         kept[phase][offset - 1] ? "keeps" : "loses"));
+      end
+      info($sformatf("skip kept across a core reset at offsets 0 to %0d, phase %0d: %s", EVENT_OFFSETS - 1, phase,
+                     pattern));
+      if (kept[phase][0] || !kept[phase][EVENT_OFFSETS - 1])
+        fail($sformatf("core resets at offsets 0 to %0d do not span the skip's event in phase %0d", EVENT_OFFSETS - 1,
+                       phase));
+    end
   endtask
 
   task automatic axi_reset_in_traffic(int delay);
