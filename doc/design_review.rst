@@ -79,15 +79,17 @@ passed.
        area once placed.
      - serious
      - Flops held near 10% of cells (two quotient bits per stage, sideband from
-       counters). Outline fixed after the first full-size synthesis.
-     - runs 002, 004 and 005b (15,039 cells, 17% flops, 59.2% after the tree
-       and repair), ``make checks``
+       counters). Outline fixed after the first full-size synthesis, then
+       derived again from the growth measured in the routed layout, since
+       the first outline held 59.4%.
+     - runs 002, 004, 007b and 009 (15,039 cells, 17% flops, 62.2% after the
+       tree and repair), ``make checks``
    * - 8
      - With the relabel macros in a south strip the top's free area is
        1.44 mm2 for 0.39 mm2 of cells (27%).
      - serious
      - First reported as a miss with its derivation, then the floorplan of
-       row 28. The top still misses 62% as built (15.9%, run 006d), because
+       row 28. The top still misses 62% as built (14.5%, run 009e), because
        its own logic is about 4,400 cells and not 20,000. The miss is open,
        with its derivation in the specification, section "Top utilization".
      - ``make checks`` (reports the miss), runs 002 and 006
@@ -222,8 +224,10 @@ passed.
      - Adopted. Derived from the first synthesis as a middle channel of
        391.68 um and a 58 um strip (run 002). The strip was then widened to
        110 um for routing, which gave 3,584.64 x 1,629.18 um and a channel of
-       508.32 um (run 006). The top's 62% is still missed (row 8).
-     - runs 002, 003 and 006, ``make checks``
+       508.32 um (run 006). The partitions then shrank to their 62% outline
+       and the top kept its own, so the channel is 483.36 um (run 009). The
+       top's 62% is still missed (row 8).
+     - runs 002, 003, 006 and 009, ``make checks``
    * - 29
      - An AXI reset alone can load a corrupt configuration into the core, and a
        core reset alone can corrupt a status read.
