@@ -24,3 +24,8 @@ run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 009c,srr_top,routed,0.961,0.000,0.083,2,0,157332,14.4,"antenna rounds in the ECO, ECO setup margin 0.05; overflow below u_part1 where the AXI logic packed"
 009d,srr_top,routed,0.970,0.000,0.057,1,0,-,14.5,"placement density 0.50; one track beside the relabel macros' pins"
 009e,srr_top,routed,0.967,0.000,0.051,0,0,158364,14.5,"Metal2 adjustment 0.5"
+010a,srr_top,routed,0.534,0.000,0.075,426,0,158691,14.5,"port buffers on every input, 20 um north margin: buffers moved up to 1000 um for want of rows"
+010b,srr_top,routed,0.981,0.000,0.087,4,7,-,-,"40 um north margin, 130 um strip: spacing markers at partition south pins"
+010c,srr_top,routed,0.567,0.000,0.080,312,0,-,-,"20 um margin, timestamp ports straight above their partition pins"
+010d,srr_top,routed,0.984,0.000,0.079,1,0,-,-,"30 um margin with the aligned ports"
+010e,srr_top,routed,0.992,0.000,0.078,0,0,158579,14.5,"Metal5 adjustment 0.05 at the top"

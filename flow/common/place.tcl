@@ -6,35 +6,14 @@ set_dont_use $repair_dont_use
 # Every port that switches gets a buffer between its pin and the logic.
 # buffer_ports leaves out clock inputs, which the tree buffers, and inputs
 # under case analysis, which get theirs here. An output's buffer drives the
-# wire beyond the pin too, which at a partition can cross the top.
+# wire beyond the pin too, which at a partition can cross the top. Inputs
+# that run straight into a partition keep theirs too: at the top they stand
+# in the rows of the 20 um north margin and of the south strip.
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
 foreach name $held_inputs {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name ${name}_port -net_name ${name}_port
-}
-
-# An input that runs straight into a hardened block keeps no buffer here,
-# since the block buffers it at its own pin. The margin above the blocks
-# holds no rows, so a buffer would stand far from both pins.
-set feedthrough_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-    set loads [[$bterm getNet] getITerms]
-    if {[llength $loads] != 1} continue
-    set buffer [[lindex $loads 0] getInst]
-    if {![get_property [get_cells [$buffer getName]] is_buffer]} continue
-    set output [[$buffer getFirstOutput] getNet]
-    set block_loads [lmap iterm [$output getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $blocks} { set iterm } else continue
-    }]
-    if {[llength $block_loads] && [llength $block_loads] == [llength [$output getITerms]] - 1} {
-        lappend feedthrough_buffers [$buffer getName]
-    }
-}
-if {[llength $feedthrough_buffers]} {
-    puts "place: [llength $feedthrough_buffers] inputs run straight into hardened blocks"
-    remove_buffers {*}$feedthrough_buffers
 }
 
 # REPAIR

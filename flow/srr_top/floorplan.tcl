@@ -71,8 +71,9 @@ foreach inst $windows {
 }
 
 # PINS
-# Each partition's timestamps enter above its own timestamp pins, so they
-# take the span of those pins on the partition's north edge.
+# Each partition's timestamps enter straight above its own timestamp pins,
+# so that the port buffers stand in line with both pins and the north
+# margin carries no east-west wiring for them (run 010).
 set placed_ports {}
 proc constrain {patterns region} {
     set names [lsort -unique [lmap port [get_ports $patterns] { get_name $port }]]
@@ -83,15 +84,15 @@ proc constrain {patterns region} {
 
 foreach inst $partitions {
     regexp {([0-3])$} [$inst getName] -> index
-    set low {}
-    set high {}
     foreach mterm [[$inst getMaster] getMTerms] {
-        if {![string match ts_* [$mterm getName]]} continue
+        if {![regexp {^ts_(pixel|code|valid)(.*)$} [$mterm getName] -> field bit]} continue
+        set port ts${index}_$field$bit
+        if {[get_ports -quiet $port] eq ""} { error "floorplan: no port $port for [$inst getName]/[$mterm getName]" }
         set box [$mterm getBBox]
-        lappend low [expr {$partition_x($index) + [microns [$box xMin]]}]
-        lappend high [expr {$partition_x($index) + [microns [$box xMax]]}]
+        set x [expr {$partition_x($index) + ([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+        place_pin -pin_name $port -layer Metal4 -location [list $x [expr {$die_height - 0.75}]] -pin_size {0.2 1.5}
+        lappend placed_ports $port
     }
-    constrain ts${index}_* top:[tcl::mathfunc::min {*}$low]-[tcl::mathfunc::max {*}$high]
 }
 constrain $north_middle_ports top:$middle_left-$middle_right
 constrain $south_middle_ports bottom:$middle_left-$middle_right

@@ -7,7 +7,13 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 # and at 65% the column beside the relabel macros' pins was one track short
 # (run 009).
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal3-Metal4 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# Metal5 carries the top's east-west nets over the partitions, where no cell
+# pin needs room, so little of it is held back (run 010: one track short
+# over the south-east corner of u_part1 at 0.15).
+set_global_routing_layer_adjustment Metal5 0.05
 
 set top_routing_layer TopMetal1
 

@@ -3,10 +3,10 @@
 # south strip, first derived in the run record of the first full-size
 # synthesis and widened for a 110 um strip (run 006). When the partitions
 # shrank to their 62% outline (run 009), 'make outline' gave a top of
-# 7,290 sites by 419 rows with the middle channel at its least; the top keeps
-# its earlier outline, so that the strip grows to 150.10 um and the middle
-# channel to 483.36 um, room for the hold buffers and buses that crowded the
-# 110 um strip in run 007b.
+# 7,290 sites by 419 rows with the middle channel at its least. The top
+# keeps its earlier outline instead, so that the north margin holds five
+# rows for the timestamps' port buffers (run 010), the strip grows to
+# 140.10 um and the middle channel to 483.36 um.
 set core_sites 7464
 set core_rows 429
 set core_margin_x 0.96
@@ -18,7 +18,7 @@ set utilization_target 0.62
 # PARTITIONS
 set partition_cell srr_partition
 set partition_margin 10.0            ;# from the west and east edges
-set north_margin 20.0                ;# above the partitions: rows for the timestamps' hold buffers
+set north_margin 30.0                ;# above the partitions: rows for the timestamps' port and hold buffers
 set partition_channel 20.0           ;# between u_part0 and u_part1, and u_part2 and u_part3
 set block_halo_x 5.0
 set block_halo_y 5.0
