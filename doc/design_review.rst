@@ -89,7 +89,7 @@ passed.
        1.44 mm2 for 0.39 mm2 of cells (27%).
      - serious
      - First reported as a miss with its derivation, then the floorplan of
-       row 28. The top still misses 62% as built (14.5%, run 009e), because
+       row 28. The top still misses 62% as built (14.5%, run 010e), because
        its own logic is about 4,400 cells and not 20,000. The miss is open,
        with its derivation in the specification, section "Top utilization".
      - ``make checks`` (reports the miss), runs 002 and 006

@@ -698,7 +698,7 @@ Top outline
    * - outline (run 006)
      - 3,584.64 x 1,629.18 um (2.200:1), 5.840 mm2
    * - partitions
-     - 4 x 1.109 = 4.438 mm2, 20 um from the north edge and 10 um from the
+     - 4 x 1.109 = 4.438 mm2, 30 um from the north edge and 10 um from the
        west and east edges
    * - relabel macros
      - two ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` (416.64 x 336.46 um),
@@ -709,12 +709,12 @@ Top outline
    * - middle channel
      - 483.36 um between ``u_part1`` and ``u_part2``
    * - south strip
-     - 150.10 um below the partitions
+     - 140.10 um below the partitions
    * - free area
      - 3,582.72 x 1,621.62 - 4 x 1,109,375 - 280,365 = 1,091,945 um2
 
 The height is the north margin, a partition and the south strip,
-20 + 1,459.08 + 150.10 = 1,629.18 um. The width splits as
+30 + 1,459.08 + 140.10 = 1,629.18 um. The width splits as
 2 x 10 + 4 x 760.32 + 2 x 20 + 483.36 = 3,584.64 um. The outline is under the
 7 mm2 limit.
 
@@ -725,8 +725,10 @@ grew to 110 um (run 006) the partitions kept their outline, and the top grew
 to 3,584.64 x 1,629.18 um. When the partitions shrank (run 009),
 ``make outline`` gave a top of 3,501.12 x 1,591.38 um with the middle
 channel at its least. The top kept its outline instead, so that the north
-margin could grow from 10 to 20 um and the strip from 110.96 to 150.10 um,
-which cleared the global-route overflow of run 007b (see "South strip").
+margin could grow from 10 to 30 um and the strip from 110.96 to 140.10 um.
+The margin then holds five rows for the port buffers and hold buffers of the
+timestamp inputs (run 010), and the strip no longer overflows (see "South
+strip").
 
 The relabel macros are turned a quarter (R90, 336.46 um wide and 416.64 um
 tall) so that their pin edges face east, and are stacked at the north end of
@@ -740,7 +742,8 @@ under their pins, ``result_collect``, ``relabel`` and ``point_out`` in its
 south half, and ``axi_regs`` in the south strip. The 20 um plain channels
 meet the requirement of 40 um at most. Rows narrower than 20 um in the side
 margins and plain channels are dropped, because no supply strap reaches
-them. The 20 um north margin holds the hold buffers of the timestamp inputs.
+them. Each timestamp port stands straight above its partition pin, and its
+port buffer and hold buffers stand in the north margin between the two.
 
 Top utilization
 ---------------
@@ -748,7 +751,7 @@ Top utilization
 The top misses the 62% target, and we cannot meet it without adding logic,
 which the requirements forbid. Its own logic synthesized to 4,422 cells
 (run 002), about a fifth of the estimate of 20,000, and holds
-158,364 um2 of cells after the tree and repair (run 009). That is 14.5% of
+158,579 um2 of cells after the tree and repair (run 010e). That is 14.5% of
 the free area of 1,091,945 um2. At 62% the free area would need 677,006 um2
 of cells, about four times what the top has.
 
@@ -776,7 +779,10 @@ nets whose pins lie on both sides of a north-south line gave 156 to 339 nets
   once the AXI crossings had their hold buffers (run 007b).
 - With a 150 um strip, via stacks of at most four cuts across from Metal1 to
   TopMetal1, a placement density of 0.50 and half of Metal2 held back, the
-  global route has no overflow (run 009e).
+  global route had no overflow (run 009e).
+- With a 140 um strip below a 30 um north margin, and 5% of Metal5 held back
+  for the nets that cross the partitions, it has none with port buffers on
+  every input (run 010e).
 
 Pins
 ----
@@ -979,6 +985,15 @@ about 9,500. Two lanes keep the drain at 1,024 cycles and a margin of about
    * - all
      - about 116,000 and 18 macros
      - 64,578 and 18 macros
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 0858151, in which ``bank_ctrl`` takes the lane
+settings two cycles after a drain starts. Every layout from run 007 on and
+every sign-off run from run 008 on is built from it. A later change under
+``rtl/`` needs a reason from a sign-off report, a review finding or a failing
+test, and the run record that follows it names the reason.
 
 Protocol models
 ===============
