@@ -14,9 +14,9 @@ Bench runs are named by their plusarg, Murphi models by their name under
 the run records. ``make checks`` holds the floorplan and scan check with its
 cases and the withdrawn-macro check case, and ``make signoff-scripts`` the
 scan shift, the four-state reset check, flat timing and the clock report.
-"Planned" marks a check that does not exist yet. No level has passed sign-off
-yet, so ``make signoff`` stands for a check that is configured and not yet
-passed.
+"Planned" marks a check that does not exist yet. The partition has passed
+sign-off and the top has not reached a verdict (run 011), so at the top
+``make signoff`` stands for a check that is configured and not yet passed.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ passed.
        1.44 mm2 for 0.39 mm2 of cells (27%).
      - serious
      - First reported as a miss with its derivation, then the floorplan of
-       row 28. The top still misses 62% as built (14.5%, run 010e), because
+       row 28. The top still misses 62% as built (14.5%, run 010f), because
        its own logic is about 4,400 cells and not 20,000. The miss is open,
        with its derivation in the specification, section "Top utilization".
      - ``make checks`` (reports the miss), runs 002 and 006

@@ -751,7 +751,7 @@ Top utilization
 The top misses the 62% target, and we cannot meet it without adding logic,
 which the requirements forbid. Its own logic synthesized to 4,422 cells
 (run 002), about a fifth of the estimate of 20,000, and holds
-158,579 um2 of cells after the tree and repair (run 010e). That is 14.5% of
+158,038 um2 of cells after the tree and repair (run 010f). That is 14.5% of
 the free area of 1,091,945 um2. At 62% the free area would need 677,006 um2
 of cells, about four times what the top has.
 

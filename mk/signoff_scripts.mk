@@ -161,3 +161,11 @@ check-clock-report-case: $(call layout_netlist,srr_partition)
 	    --sdc srr_partition:func=$(ROOT)/tests/cases/check_clock_report_slew.sdc,check-clock-report-case,"over the slew limit")
 
 signoff-scripts-cases: check-scan-shift-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case
+
+# DEEP-MODE DRC OF THE TOP
+# The kit's own runner, hierarchical, on the streamed top; it stands in for
+# the sign-off command's extra decks at the top (see signoff/pending).
+.PHONY: top-drc-deep
+top-drc-deep: $(BUILD)/srr_top/final.gds
+	$(CHECK_PYTHON) $(ROOT)/scripts/top_drc_deep.py --gds $< --topcell srr_top \
+	    --run-dir $(CHECKS_BUILD)/top_drc_deep --parts 4

@@ -53,3 +53,29 @@ merged obstructions overlap the inner part of some partition pins, so the
 top's router can break spacing there when it reaches a pin from inside its
 outer half. Run 009b met one such marker on a north pin. Layouts with no
 marker were reached, but the abstract itself is not fixed.
+
+Wide Metal5 over the partitions
+-------------------------------
+
+The top's sign-off run of run 010e passed every check that ended, electrical
+included, but the main DRC rules found four markers::
+
+    back.lyrdb: 'M5.e' x 4   (edge pairs 0.215 um apart at y 189.5 um, over u_part2)
+
+Rule M5.e asks 0.24 um beside Metal5 wider than 0.39 um over a run of 1 um.
+The shapes are the Metal5 pads of the via stacks under ``u_part2``'s
+TopMetal1 straps (4.61 x 4.04 um in its abstract) and the top's nets that
+cross the partition on Metal5. The router keeps only the least spacing,
+0.21 um, from a block's obstructions. The top's floorplan now repeats every
+Metal5 obstruction of the partitions of 0.39 um or more, 0.03 um larger on
+each side (6,036 shapes), so the router keeps 0.24 um from the real shapes.
+
+======  =============  =====  =====  =====  ========  ======  ========  =========  =====
+Run     Level          WNS    TNS    Hold   Overflow  Router  Antennas  Cells um2  Util.
+======  =============  =====  =====  =====  ========  ======  ========  =========  =====
+010f    srr_top        0.930  0      0.075  0         0       0         158,038    14.5%
+======  =============  =====  =====  =====  ========  ======  ========  =========  =====
+
+The kit's Metal5 rules (``scripts/top_drc_deep.py --table metaln``) report
+the four M5.e markers on the layout of run 010e and none on that of run
+010f.

@@ -115,13 +115,6 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "scan_mode passes the raw reset pins to every flop, and the tester holds them inactive while shifting"
 
-# DECKS
-# The kit's extra rules are left out at the top, as in a release run of a
-# design over 10,000 cells: a whole run of the top was stopped in them after
-# 4 h 40 min (run 008). The partition runs them.
-[decks]
-extra_rules = false
-
 # POWER
 [power]
 workload = "test=workload"
