@@ -4,15 +4,7 @@ set flow_root [file normalize [file join [file dirname [info script]] ..]]
 # The clock tree and timing repair add 15 to 20% to the placed cell area.
 set growth 0.175
 
-proc read_pairs {path} {
-    set pairs {}
-    set handle [open $path]
-    foreach line [split [read $handle] \n] {
-        if {[llength $line] == 2} { dict set pairs {*}$line }
-    }
-    close $handle
-    return $pairs
-}
+source [file join [file dirname [info script]] read_pairs.tcl]
 
 proc setup_of {name} {
     set child [interp create]

@@ -10,15 +10,7 @@ set growth_srr_partition 0.111
 set growth_srr_top 0.175
 set ratio 2.2
 
-proc read_pairs {path} {
-    set pairs {}
-    set handle [open $path]
-    foreach line [split [read $handle] \n] {
-        if {[llength $line] == 2} { dict set pairs {*}$line }
-    }
-    close $handle
-    return $pairs
-}
+source [file join [file dirname [info script]] read_pairs.tcl]
 
 proc setup_of {name} {
     set child [interp create]

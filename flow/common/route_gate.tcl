@@ -4,15 +4,7 @@
 # the item as route_gate/LEVEL/ITEM. A missing figure fails.
 lassign $argv level summary_file grt_log pending_file
 
-proc read_pairs {path} {
-    set pairs {}
-    set handle [open $path]
-    foreach line [split [read $handle] \n] {
-        if {[llength $line] == 2} { dict set pairs {*}$line }
-    }
-    close $handle
-    return $pairs
-}
+source [file join [file dirname [info script]] read_pairs.tcl]
 
 set summary [read_pairs $summary_file]
 set pending {}

@@ -1,14 +1,6 @@
 lassign $argv run level stage_dir note
 
-proc read_pairs {path} {
-    set pairs {}
-    set handle [open $path]
-    foreach line [split [read $handle] \n] {
-        if {[llength $line] == 2} { dict set pairs {*}$line }
-    }
-    close $handle
-    return $pairs
-}
+source [file join [file dirname [info script]] read_pairs.tcl]
 
 set summary [read_pairs $stage_dir/reports/placed_summary.txt]
 set handle [open $stage_dir/logs/3_1_global.log]
