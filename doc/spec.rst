@@ -663,7 +663,11 @@ The outline holds the projected cells at 62% beside the four macros,
 312,423 / 0.62 + 602,601 = 1,106,509 um2. Rounded up to 1,580 sites and 384
 rows inside margins of two sites and one row, it is 760.32 x 1,459.08 um. The
 height follows from the top's aspect (see "Top outline"), and
-``make outline`` prints the derivation.
+``make outline`` prints the derivation. It was made with the top's north
+margin of 20 um at that time (run 009). With the 30 um margin of run 010 the
+same derivation gives 1,586 sites by 382 rows, an area within 0.2% of this
+one, and the partition keeps its run-009 outline, which holds 62.2% as
+built.
 
 The first outline (run 002) projected the growth at 17.5% and was
 754.08 x 1,508.22 um. The tree and repair added 11.1% instead, so that

@@ -3,8 +3,10 @@
 # margin of two sites and one row that keeps the rails and straps within the
 # die. The outline comes from 'make outline': the synthesized cell area with
 # the growth that the routed layout of run 007b measured (11.1%), at the 62%
-# target. Run 002's outline (1,567 sites by 397 rows) used the budget's 17.5%
-# and came out at 59.4%.
+# target, with the top's north margin of 20 um of run 009 (the 30 um margin
+# of run 010 gives 1,586 by 382, within 0.2% of the area). Run 002's
+# outline (1,567 sites by 397 rows) used the budget's 17.5% and came out at
+# 59.4%.
 set core_sites 1580
 set core_rows 384
 set core_margin_x 0.96
