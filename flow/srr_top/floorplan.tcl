@@ -95,6 +95,22 @@ foreach inst $windows {
         [expr {[microns [$box xMax]] + $macro_halo_x}] [expr {[microns [$box yMax]] + $macro_halo_y}]]
 }
 
+# ROW BREAKS
+# A narrow blockage through every row at a fixed pitch keeps each run of
+# abutted cells short. The tie strips of abutted cells merge into one shape
+# along a row, and the kit's latch-up and maximal rule sets, which run flat,
+# take time that grows with the square of its length (run 012). Three sites
+# leave 0.96 um between the wells of the cells on either side.
+set site_width [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
+set break_step [expr {round($row_break_pitch / $site_width) * $site_width}]
+set break_width [expr {$row_break_sites * $site_width}]
+set row_breaks 0
+for {set x [expr {$core_margin_x + $break_step}]} {$x + $break_width < $die_width - $core_margin_x} {set x [expr {$x + $break_step}]} {
+    create_blockage -region [list $x $core_margin_y [expr {$x + $break_width}] [expr {$die_height - $core_margin_y}]]
+    incr row_breaks
+}
+puts [format "floorplan: %d row breaks of %.2f um every %.2f um" $row_breaks $break_width $break_step]
+
 # PINS
 # Each partition's timestamps enter straight above its own timestamp pins,
 # so that the port buffers stand in line with both pins and the north

@@ -55,6 +55,8 @@ set synchronizer_first_stages {*.meta*}
 # packed the AXI registers, the configuration commit and their hold buffers
 # below u_part1 to full rows, and global routing overflowed there (run 009).
 set placement_density 0.50
+set row_break_pitch 100.0              ;# no run of abutted cells longer than this
+set row_break_sites 3
 set held_inputs {scan_en scan_mode}  ;# under case analysis in the functional mode
 
 # HARDENED BLOCKS
