@@ -69,5 +69,10 @@ output = pya.Layout()
 output.dbu = layout.dbu
 copy = output.create_cell(top.name)
 copy.copy_tree(top)
-output.write(gds)
+# The header's dates are left out, so that a GDS streamed again from the
+# same database is the same file and a sign-off run of it still stands.
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+output.write(gds, options)
 print(f"stream_gds: {gds} with {sum(1 for _ in copy.each_child_cell())} cells under {top.name}")
