@@ -1040,7 +1040,11 @@ What the models leave out:
 
 The bench repeats the counterexamples of forwarding one write deep, forwarding
 by half, the older write winning (run ``hazards``), skipped-zone data and
-no-data order (``hold``) and stale shot counts (``coates``). No directed bench
-case yet sweeps a zone start across the last clear of a drain or presents a
-zone start during the clear after reset, and no elaboration check holds the
-credit grant to at least ``LANES``.
+no-data order (``hold``) and stale shot counts (``coates``). The ``resets``
+run presents a zone start in the middle of the clear after reset: the
+configuration staged before it is committed, and the partitions ignore it, so
+the first zone after the clear opens bank 0 and earlier timestamps are
+discarded. No directed bench case yet sweeps a zone start across the last
+clear of a drain or across the last cycles of the clear after reset, where a
+partition may take it, and no elaboration check holds the credit grant to at
+least ``LANES``.

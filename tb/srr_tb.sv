@@ -9,6 +9,7 @@ module srr_tb;
   localparam int UPDATE_BOUND = 5;
   localparam int DRAIN_BOUND = 2048;                    // drain_cycles x lanes
   localparam int CLEAR_LIMIT = 1500;                    // cycles from reset release to ts_ready
+  localparam int READY_RISE = 516;                      // edge after rst_n rises at which ts_ready rises
   localparam int WRITE_TIMEOUT = 16;
   localparam int CORE_RESET_MIN = 8;                    // core cycles
   localparam int AXI_RESET_MIN = 4;                     // axi_clk cycles

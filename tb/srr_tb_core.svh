@@ -177,6 +177,7 @@
     int            hits [PARTITIONS];
     config_regs_t  commit_choices [$];
     bit            commit_known;
+    bit            commit_only;           // zone start in the clear, seen by the commit alone
     lane_config_t  extra_settings [$];    // further settings a test allows for this zone's drain
   endclass
 
@@ -221,6 +222,9 @@
   int           frame_number = 0;
   int           next_zone_expected = -1;
   bit           accumulate_enabled = 1'b0;
+  bit           first_zone_pending = 1'b1;
+  bit           early_timestamps_allowed = 1'b0;
+  int           early_timestamps = 0;     // taken after the clear, before the first zone start
   bit           skip_allowed = 1'b0;
   bit           drain_strict = 1'b0;
   int           dropped_expected [PARTITIONS];
@@ -309,11 +313,35 @@
     return (tile_rows >= 1) ? 2 * tile_rows - 2 : 0;
   endfunction
 
+  // The partitions ignore zone starts in reset and during the clear, but the
+  // commit takes those after the synchronized reset releases at the second
+  // edge. Near the end of the clear the partitions may take one, which the
+  // model cannot follow.
+  function automatic void model_clear_zone_start(int zone, longint clock_edge);
+    zone_record record;
+    if (clock_edge <= reset_release_edge + 2)
+      return;
+    if (clock_edge >= reset_release_edge + READY_RISE - 4) begin
+      fail($sformatf("bench sent a zone start %0d cycles after reset, in the last cycles of the clear",
+                     clock_edge - reset_release_edge));
+      return;
+    end
+    record = new();
+    record.serial = ++zone_sequence;
+    record.zone = zone;
+    record.start_edge = clock_edge;
+    record.commit_known = 1'b0;
+    record.commit_only = 1'b1;
+    commit_queue.push_back(record);
+  endfunction
+
   function automatic void model_zone_start(int zone, longint clock_edge);
     zone_record record;
 
-    if (!accumulate_enabled)
+    if (!accumulate_enabled) begin
+      model_clear_zone_start(zone, clock_edge);
       return;
+    end
     if (current_zone != null)
       close_queue.push_back(current_zone);
 
@@ -322,6 +350,7 @@
     record.zone = zone;
     record.start_edge = clock_edge;
     record.commit_known = 1'b0;
+    record.commit_only = 1'b0;
     foreach (record.hits[partition])
       record.hits[partition] = 0;
     record.shots = '{default: 0};
@@ -346,6 +375,12 @@
         if (zone_bank.exists(longint'(record.serial - 1) * 4 + partition))
           zone_bank[longint'(record.serial) * 4 + partition] =
             1 - zone_bank[longint'(record.serial - 1) * 4 + partition];
+
+    // the first zone start after the clear opens bank 0
+    if (first_zone_pending)
+      for (int partition = 0; partition < PARTITIONS; partition++)
+        zone_bank[longint'(record.serial) * 4 + partition] = 0;
+    first_zone_pending = 1'b0;
 
     current_zone = record;
     commit_queue.push_back(record);
@@ -451,7 +486,7 @@
         break;
       void'(commit_queue.pop_front());
       commit_zone(record);
-      if (close_queue.size() > 0) begin
+      if (!record.commit_only && close_queue.size() > 0) begin
         zone_record closing;
         closing = close_queue.pop_front();
         close_zone(closing, record);
@@ -474,6 +509,10 @@
     int          address;
     update_entry entry;
 
+    if (current_zone == null && early_timestamps_allowed) begin
+      early_timestamps++;
+      return;
+    end
     if (current_zone == null) begin
       fail("bench sent a timestamp earlier the first zone start");
       dropped_known = 1'b0;
@@ -825,6 +864,7 @@
   longint      pt_hold_until = -1;
   bit          zone_start_held = 1'b0;  // tc_zone_start high outside the zone plans
   bit          ready_seen_after_reset = 1'b0;
+  longint      ready_rise_edge = 0;
   longint      core_reset_edge = 0;
 
   function automatic void clear_model();
@@ -847,6 +887,7 @@
       ts_waiting[partition].delete();
     next_zone_expected = -1;
     accumulate_enabled = 1'b0;
+    first_zone_pending = 1'b1;
     ready_seen_after_reset = 1'b0;
   endfunction
 
@@ -924,6 +965,7 @@
         fail("pt_valid high before the clear after reset ended");
       if (ts_ready === 1'b1) begin
         ready_seen_after_reset = 1'b1;
+        ready_rise_edge = edge_count;
         accumulate_enabled = 1'b1;
         if (edge_count - reset_release_edge > CLEAR_LIMIT)
           fail($sformatf("ts_ready rose %0d cycles after reset, limit %0d",

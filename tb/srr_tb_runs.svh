@@ -739,6 +739,7 @@
 
     settings_across_resets();
     events_across_reset();
+    zone_start_in_clear();
   endtask
 
   // Every pixel of the pattern gives a different result under each setting,
@@ -766,6 +767,19 @@
       end
   endfunction
 
+  // Three peaks per pixel, placed apart by partition and slot, whose results
+  // tell the filter width and minimum of open shots apart
+  function automatic void settings_hits();
+    hits_clear();
+    for (int partition = 0; partition < PARTITIONS; partition++)
+      for (int slot = 0; slot < 4; slot++)
+        for (int subphase = 0; subphase < 4; subphase++) begin
+          add_hit(partition, slot, 20 + 10 * slot + 2 * partition, subphase, 24);
+          add_hit(partition, slot, 21 + 10 * slot + 2 * partition, subphase, 16);
+          add_hit(partition, slot, 50 + 10 * slot + 2 * partition, subphase, 6);
+        end
+  endfunction
+
   // SETTINGS ACROSS RESETS
   // A core reset alone brings the default settings, also with zone starts at
   // the pins in reset and at the two edges before the synchronized reset
@@ -783,14 +797,7 @@
     written = make_lane(1, 16383, 8);
     committed = make_lane(6, 16383, 4);
     relabel = relabel_settings(CONFIG_DEFAULTS);
-    hits_clear();
-    for (int partition = 0; partition < PARTITIONS; partition++)
-      for (int slot = 0; slot < 4; slot++)
-        for (int subphase = 0; subphase < 4; subphase++) begin
-          add_hit(partition, slot, 20 + 10 * slot + 2 * partition, subphase, 24);
-          add_hit(partition, slot, 21 + 10 * slot + 2 * partition, subphase, 16);
-          add_hit(partition, slot, 50 + 10 * slot + 2 * partition, subphase, 6);
-        end
+    settings_hits();
     choices.push_back(lane_settings(CONFIG_DEFAULTS));
     choices.push_back(written);
     choices.push_back(committed);
@@ -826,6 +833,95 @@
     skip_zones(3, 27);
     end_traffic(30);
     zone_ops_offset = 60;
+  endtask
+
+  // ZONE START DURING THE CLEAR
+  // A zone start in the middle of the clear commits the registers staged
+  // before it, and the partitions ignore it and its shots. A write after it
+  // and an AXI reset over zones 0 and 1 leave that commit alone in force, so
+  // zone 0 drains with the staged settings. Timestamps between the rise of
+  // ts_ready and zone 0 must be discarded, which they would not be had a
+  // partition opened a zone.
+  localparam int CLEAR_ZONE_OFFSET = 200;               // cycles from reset release to the zone start
+
+  task automatic zone_start_in_clear();
+    lane_config_t    staged;
+    lane_config_t    later;
+    lane_config_t    choices [$];
+    relabel_config_t relabel;
+    zone_plan        plan;
+    zone_plan        early;
+    int              shots [4] = '{100, 100, 100, 100};
+    int              early_before;
+
+    staged = make_lane(1, 16383, 8);
+    later = make_lane(6, 16383, 4);
+    relabel = relabel_settings(CONFIG_DEFAULTS);
+    settings_hits();
+    choices.push_back(lane_settings(CONFIG_DEFAULTS));
+    choices.push_back(staged);
+    choices.push_back(later);
+    check_settings_apart(shots, choices);
+
+    queue_settings(staged, relabel);
+    axi_wait_idle();
+    core_reset_pulse(CORE_RESET_MIN);
+
+    // zone 0 and its shots while the clear runs
+    idle(CLEAR_ZONE_OFFSET - 20);
+    queue_expect(ADDR_STATUS, 32'h0000_0001);
+    axi_wait_idle();
+    while (edge_count < reset_release_edge + CLEAR_ZONE_OFFSET)
+      core_cycle();
+    if (ts_ready !== 1'b0)
+      fail("ts_ready is high at the zone start in the clear");
+    plan = new(0, 16);
+    for (int offset = 0; offset < plan.length; offset += 2)
+      plan.shot[offset] = 1'b1;
+    play_zone(plan);
+    queue_expect(ADDR_STATUS, 32'h0000_0001);
+    queue_settings(later, relabel);
+    axi_wait_idle();
+
+    wait_ready();
+    info($sformatf("zone start at edge %0d of the clear, ts_ready rose at edge %0d after the core reset",
+                   CLEAR_ZONE_OFFSET + 1, ready_rise_edge - reset_release_edge));
+    if (ready_rise_edge - reset_release_edge != READY_RISE)
+      fail($sformatf("ts_ready rose at edge %0d after the core reset, expected %0d",
+                     ready_rise_edge - reset_release_edge, READY_RISE));
+
+    // timestamps of zone 0's tile and of others before the first zone start
+    early = new(0, 16);
+    early.start = 1'b0;
+    for (int partition = 0; partition < PARTITIONS; partition++)
+      for (int offset = 0; offset < early.length; offset++)
+        early.add(partition, offset, (offset % 2 == 0) ? tile_pixel(0, offset % 4) : foreign_pixel(0),
+                  7'(10 + offset));
+
+    plan = plan_from_hits(0, shots, fast_zone);
+    fork
+      axi_reset_pulse((early.length + plan.length + 24) / 2);
+    join_none
+    early_before = early_timestamps;
+    early_timestamps_allowed = 1'b1;
+    play_zone(early);
+    early_timestamps_allowed = 1'b0;
+    if (early_timestamps - early_before != PARTITIONS * early.length)
+      fail($sformatf("%0d timestamps transferred before zone 0, expected %0d", early_timestamps - early_before,
+                     PARTITIONS * early.length));
+    play_zone(plan);
+    play_zone(plan_from_hits(1, shots, fast_zone));
+
+    // neither a skip, a drop nor an abandoned frame
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      queue_expect(ADDR_DROPPED + 4 * partition, 32'h0);
+      queue_expect(ADDR_SKIPPED + 4 * partition, 32'h0);
+    end
+    queue_expect(ADDR_EVENTS, 32'h0);
+    axi_wait_idle();
+
+    skip_zones(2, 28);
+    end_traffic(30);
   endtask
 
   // EVENTS ACROSS A CORE RESET
