@@ -30,3 +30,4 @@ run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 010d,srr_top,routed,0.984,0.000,0.079,1,0,-,-,"30 um margin with the aligned ports"
 010e,srr_top,routed,0.992,0.000,0.078,0,0,158579,14.5,"Metal5 adjustment 0.05 at the top"
 010f,srr_top,routed,0.930,0.000,0.075,0,0,158038,14.5,"wide Metal5 obstructions of the partitions repeated 0.03 um larger at the top"
+012,srr_top,routed,0.979,0.000,0.074,0,0,157180,14.4,"three-site row break through every row every 99.84 um; GDS streamed without dates"

@@ -1,0 +1,65 @@
+012 Row breaks at the top, GDS without dates
+============================================
+
+Every whole sign-off run of the top so far stopped in two of the kit's extra
+DRC decks, the maximal rule set and the latch-up rules (LU.c, LU.c1), which
+the command runs flat on one thread. At the partition they took 11 and
+7 minutes; at the top they had not ended after 4 h 40 min (run 008).
+
+Cause
+-----
+
+Every cell of the library, fill cells too, carries its tie strips of Activ
+along both rails from edge to edge, so abutted cells merge them into one
+shape along the whole row. The top's cells take a seventh of its free area
+and fill cells the rest, so most rows of the south strip and the middle
+channel are single shapes up to 3.58 mm long. We cut pieces of the south
+strip out of the top's checked layout and ran the latch-up deck (extra4) and
+the maximal deck (extra0) on them, one thread each:
+
+=====================================  ============  ============
+Piece of the south strip, 140 um high  latch-up (s)  maximal (s)
+=====================================  ============  ============
+250 um wide                            44            30
+500 um wide                            179           49
+1,000 um wide                          712           156
+1,000 um wide, no fill cells           13            not run
+1,000 um wide, a gap every 100 um      70            79
+=====================================  ============  ============
+
+The latch-up rules grow with the square of the row's length, and the
+maximal set about linearly. Fill cells are not needed for anything but the
+wells between neighbouring cells, and IHP needs no tap cells.
+
+Fix
+---
+
+The top's floorplan now places a hard placement blockage of three sites
+(1.44 um) through every row every 208 sites (99.84 um), 35 in all. Neither
+logic nor fill is placed there, so no run of abutted cells is longer than
+99.84 um (measured on the final DEF). The wells of the cells on either side
+stand 0.96 um apart, above the 0.62 um that the NWell spacing rule asks.
+
+===========================  =================  =================
+Figure                       run 010f           run 012
+===========================  =================  =================
+Setup WNS (ns)               +0.930             +0.979
+Hold WNS (ns)                +0.075             +0.074
+Overflow, router markers     0, 0               0, 0
+Cell area (um2)              158,038            157,180
+Utilization after repair     14.5%              14.4%
+Flat setup / hold (ns)       +0.818 / +0.085    +0.818 / +0.094
+===========================  =================  =================
+
+``make checks`` and ``make signoff-scripts`` pass on run 012.
+
+GDS dates
+---------
+
+A first whole run of the top on run 012 failed lvs with "nothing shows that
+this macro is clean" for ``srr_partition``. The command looks for the
+partition's own passing run by the content of its GDS, and every stream had
+written the current date into the GDS header, so the partition's GDS of
+that run no longer matched the one on disk. The stream now leaves the dates
+out: two streams of the same database give the same file. The partition's
+sign-off was run again on that GDS.
