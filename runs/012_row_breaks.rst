@@ -63,3 +63,48 @@ written the current date into the GDS header, so the partition's GDS of
 that run no longer matched the one on disk. The stream now leaves the dates
 out: two streams of the same database give the same file. The partition's
 sign-off was run again on that GDS.
+
+Sign-off
+--------
+
+Both levels were run whole again, ``-j 8``, with ``--record``: the
+partition on commit 479bd42 (the layout of run 009c, streamed without
+dates), the top on commit e5ae45c (run 012)::
+
+    SIGNOFF PASS srr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS srr_top: 31 passed; not applicable: frozen, faults, record
+
+Lines of the top's run::
+
+    PASS  drc          3 of 3 items passed, 1462 s
+            note: black boxes, not checked inside: srr_partition (passed in .../srr_partition/report.json)
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  slack        45 of 45 items passed, 480 s
+    ir    drop/VSS 0.0645 % (at most 1), 0.774 mV
+    mutants  all 29 of 30 caught; control 17 of 20 caught
+
+The kit's decks at the top, each on one thread with the other checks
+running beside them:
+
+=======  ========================  ========  ========
+Deck     Rules                     run 010f  run 012
+=======  ========================  ========  ========
+extra0   maximal set               > 1 h     ended
+extra1   LU.a                      369 s     571 s
+extra2   LU.d                      292 s     235 s
+extra4   LU.c, LU.c1               > 1 h     435 s
+extra5   metal area and fill       145 s     150 s
+main     front, back, wells        ended     ended
+=======  ========================  ========  ========
+
+No deck gave a marker. The M2.d marker of run 010f inside ``u_part1`` is not
+there in run 012, so its row and the extra_rules row were taken out of
+``signoff/pending``.
+
+Two things were seen on the way and are noted without a full reading.
+In the first top run, which could not show the partition clean, the
+checked layout held the whole partition (68.7 MB against 46.5 MB) and four
+extra decks were still running after 70 minutes; that run was stopped. The
+kit's LU.a deck on the partition's checked layout took 208 s alone and 389 s
+for two copies side by side, so it grows about linearly with the number of
+partitions.
