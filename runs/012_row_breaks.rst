@@ -89,12 +89,13 @@ running beside them:
 =======  ========================  ========  ========
 Deck     Rules                     run 010f  run 012
 =======  ========================  ========  ========
-extra0   maximal set               > 1 h     ended
-extra1   LU.a                      369 s     571 s
-extra2   LU.d                      292 s     235 s
+extra0   maximal set               > 1 h     639 s
+extra1   LU.a                      568 s     571 s
+extra2   LU.d                      369 s     235 s
+extra3   LU.d1                     292 s     233 s
 extra4   LU.c, LU.c1               > 1 h     435 s
 extra5   metal area and fill       145 s     150 s
-main     front, back, wells        ended     ended
+main     front, back, wells        ended     138, 135, 241 s
 =======  ========================  ========  ========
 
 No deck gave a marker. The M2.d marker of run 010f inside ``u_part1`` is not
