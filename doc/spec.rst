@@ -749,13 +749,21 @@ margins and plain channels are dropped, because no supply strap reaches
 them. Each timestamp port stands straight above its partition pin, and its
 port buffer and hold buffers stand in the north margin between the two.
 
+Every 99.84 um (208 sites) a placement blockage three sites wide runs
+through all the top's rows, 35 in all, so no run of abutted cells is longer
+than 99.84 um. Abutted cells join their tie strips into one shape along a
+row, and the kit's latch-up rules take time that grows with the square of
+its length (run 012). The gap keeps the wells of the cells on either side
+0.96 um apart, above the NWell spacing of 0.62 um, and costs 1.4% of the
+rows.
+
 Top utilization
 ---------------
 
 The top misses the 62% target, and we cannot meet it without adding logic,
 which the requirements forbid. Its own logic synthesized to 4,422 cells
 (run 002), about a fifth of the estimate of 20,000, and holds
-158,038 um2 of cells after the tree and repair (run 010f). That is 14.5% of
+157,180 um2 of cells after the tree and repair (run 012). That is 14.4% of
 the free area of 1,091,945 um2. At 62% the free area would need 677,006 um2
 of cells, about four times what the top has.
 
