@@ -28,8 +28,8 @@ Piece of the south strip, 140 um high  latch-up (s)  maximal (s)
 =====================================  ============  ============
 
 The latch-up rules grow with the square of the row's length, and the
-maximal set about linearly. Fill cells are not needed for anything but the
-wells between neighbouring cells, and IHP needs no tap cells.
+maximal set about linearly. Leaving fill out of the empty rows was not
+tried: the gaps below keep every row filled between them.
 
 Fix
 ---
@@ -69,7 +69,9 @@ Sign-off
 
 Both levels were run whole again, ``-j 8``, with ``--record``: the
 partition on commit 479bd42 (the layout of run 009c, streamed without
-dates), the top on commit e5ae45c (run 012)::
+dates, and the bench with the zone start in the clear), the top on commit
+e5ae45c (run 012). The project's deep-mode DRC (``make top-drc-deep``) was
+not run again on run 012::
 
     SIGNOFF PASS srr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS srr_top: 31 passed; not applicable: frozen, faults, record

@@ -98,9 +98,9 @@ foreach inst $windows {
 # ROW BREAKS
 # A narrow blockage through every row at a fixed pitch keeps each run of
 # abutted cells short. The tie strips of abutted cells merge into one shape
-# along a row, and the kit's latch-up and maximal rule sets, which run flat,
-# take time that grows with the square of its length (run 012). Three sites
-# leave 0.96 um between the wells of the cells on either side.
+# along a row, and the kit's latch-up rules, which sign-off runs flat, take
+# time that grows with the square of its length (run 012). Three sites leave
+# 0.96 um between the wells of the cells on either side.
 set site_width [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
 set break_step [expr {round($row_break_pitch / $site_width) * $site_width}]
 set break_width [expr {$row_break_sites * $site_width}]
