@@ -773,6 +773,28 @@ must hold the relabel macros, and the strip must carry the wires that run
 east-west (see "South strip"). Even the smallest outline, that of run 002,
 projected 24.4%. The miss stays open with this derivation as its reason.
 
+Three floorplans were tried, and each missed the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Attempt
+     - Utilization
+     - What limits it
+   * - smallest outline, 3,468.00 x 1,576.26 um (runs 002 to 004)
+     - 24.4% projected, 23.8% placed
+     - its 58 um south strip overflowed global route by 3,311 tracks with
+       the partitions' own shapes (run 006b)
+   * - relabel-memory arrangements in that outline (run 003)
+     - 23.8% to 24.5% placed
+     - the free area is set by the partitions and the macros, not by where
+       the macros stand
+   * - routable south strip, 3,584.64 x 1,629.18 um (runs 009 to 012)
+     - 14.4% to 14.7% routed
+     - a 140 um strip for the east-west nets and a 30 um north margin for
+       the port buffers of the timestamp inputs
+
 South strip
 -----------
 
@@ -983,20 +1005,36 @@ about 9,500. Two lanes keep the drain at 1,024 cycles and a margin of about
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 16 16 16
 
    * - Level
      - Estimate (cells)
      - Synthesized (run 002)
+     - Frozen RTL (run 011)
+     - Limit (cells)
    * - partition, ``LANES = 2``
      - about 24,000
      - 15,039
+     - 14,967
+     - 30,000
    * - top, its own
      - about 20,000
      - 4,422
+     - 4,422
+     - 9,000
    * - all
      - about 116,000 and 18 macros
      - 64,578 and 18 macros
+     - 64,290 and 18 macros
+     -
+
+The block's planned size is therefore its built size, about 64,000 cells at
+``LANES = 2``, and not the estimate of 116,000. At RTL freeze each level's
+cell limit became twice its own synthesized size at ``LANES = 2``, the
+largest lane count that the requirements accept, and each outline became a
+die-area goal (1,120,000 um2 for the partition and 5,900,000 um2 for the
+top). The column of the frozen RTL is the synthesis that the sign-off runs
+of run 011 counted. No logic was added or removed to approach the estimate.
 
 RTL freeze
 ==========
