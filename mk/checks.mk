@@ -75,7 +75,8 @@ check-route-gate-case:
 # CONTINUOUS INTEGRATION
 define ci_rules
 ci-design-$(1):
-	$(SIGNOFF) run $(ROOT)/signoff/$(1).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$(1)
+	$(SIGNOFF) run $(ROOT)/signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_DESIGN_JOBS) \
+	    --out $(CI_OUT)/$(1)
 
 ci-early-$(1):
 	$(SIGNOFF) run $(ROOT)/signoff/$(1).toml --early $(call placed_def,$(1)) -j $(SIGNOFF_JOBS) \
@@ -87,15 +88,30 @@ ci-layout-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 
-# The flow runs at full size through detailed routing at both levels, and
-# the last netlist of each is then proved equal to the RTL.
-CI_STEPS := $(foreach level,$(LEVELS),ci-design-$(level)) route \
-    $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
+# The bench checks of both levels run beside the flow, which lays out both
+# levels at full size through detailed routing. The last netlist of each is
+# then proved equal to the RTL. Mutants take about 16 minutes at the top,
+# so side by side the whole takes about half as long.
+CI_DESIGN_JOBS ?= 5
+CI_PARALLEL := $(foreach level,$(LEVELS),ci-design-$(level)) route
+CI_STEPS := $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
     checks check-route-gate-case
 
 # Every step runs even after one fails, and the last line counts them.
 ci:
 	@cd $(ROOT); passed=0; failed=0; failures=; \
+	mkdir -p $(BUILD)/logs; \
+	for step in $(CI_PARALLEL); do \
+	    ( $(MAKE) --no-print-directory $$step > $(BUILD)/logs/ci-$$step.log 2>&1; \
+	      echo $$? > $(BUILD)/logs/ci-$$step.status ) & \
+	done; \
+	wait; \
+	for step in $(CI_PARALLEL); do \
+	    echo "== $$step"; \
+	    cat $(BUILD)/logs/ci-$$step.log; \
+	    if [ "$$(cat $(BUILD)/logs/ci-$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
