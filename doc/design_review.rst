@@ -14,9 +14,9 @@ Bench runs are named by their plusarg, Murphi models by their name under
 the run records. ``make checks`` holds the floorplan and scan check with its
 cases and the withdrawn-macro check case, and ``make signoff-scripts`` the
 scan shift, the four-state reset check, flat timing and the clock report.
-"Planned" marks a check that does not exist yet. The partition has passed
-sign-off and the top has not reached a verdict (run 011), so at the top
-``make signoff`` stands for a check that is configured and not yet passed.
+Both levels have passed sign-off, the partition in run 011 and the top in
+run 012, so ``make signoff`` in this table stands for checks that pass at
+both levels. A case that no test covers yet is said so in its row.
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +89,12 @@ sign-off and the top has not reached a verdict (run 011), so at the top
        1.44 mm2 for 0.39 mm2 of cells (27%).
      - serious
      - First reported as a miss with its derivation, then the floorplan of
-       row 28. The top still misses 62% as built (14.5%, run 010f), because
+       row 28. The top still misses 62% as built (14.4%, run 012), because
        its own logic is about 4,400 cells and not 20,000. The miss is open,
        with its derivation in the specification, section "Top utilization".
-     - ``make checks`` (reports the miss), runs 002 and 006
+     - ``make checks`` (reports the miss), runs 002, 003, 006 and 009 to
+       012, the three floorplans in the specification, section "Top
+       utilization"
    * - 9
      - A long hold on ``pt_ready`` stops the drain and the swap, and later shots
        and timestamps land in the wrong zone.
@@ -155,7 +157,7 @@ sign-off and the top has not reached a verdict (run 011), so at the top
      - Skew allowance as source latency, one-cycle status held as a level or
        sticky bit.
      - ``axi`` (events on both edge parities stay sticky), flat timing in
-       ``make signoff-scripts`` (fails at present), ``make signoff``
+       ``make signoff-scripts`` (met on run 012), ``make signoff``
    * - 19
      - An AXI reset alone changed the configuration at an arbitrary core cycle,
        and unmapped accesses had no response.
