@@ -56,8 +56,10 @@ both levels. A case that no test covers yet is said so in its row.
      - All words of the four macros are written to zero after reset, with
        ``ts_ready`` low.
      - every bench run (the SRAM model starts from random contents),
-       ``resets``, ``reset_min``, gate simulation from all-ones memory
-       (planned)
+       ``resets``, ``reset_min``, and the gate simulation of ``make
+       signoff``, which runs every bench run on the synthesized and final
+       netlists from three random starts and from all ones, memories
+       included (passed at both levels, runs 011 and 012)
    * - 5
      - The drain goal of 1,024 cycles fails with one lane, and a one-lane drain
        that clears on the first read loses slot 1.
