@@ -80,3 +80,57 @@ bench-sim: $(BENCH_SOURCES) $(BENCH_HEADERS)
 	  fi; \
 	done; \
 	exit $$failed
+
+# LANE TESTBENCH
+# corr_lane alone, every case of the lane case file, in both simulators.
+LANE_BUILD := $(BENCH_BUILD)/lane
+LANE_TOP := lane_tb
+LANE_CASES := tests/cases/lane_cases.txt
+LANE_RTL := rtl/clock_gate.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/corr_lane.sv
+LANE_SOURCES := tb/srr_ref_pkg.sv $(LANE_RTL) tb/lane_tb.sv
+LANE_BINARY := $(LANE_BUILD)/verilator/V$(LANE_TOP)
+LANE_ARGS = +cases_file=$(LANE_CASES) +cases=$$(grep -c '^C ' $(LANE_CASES)) +period_ns=$(BENCH_PERIOD)
+
+# A run passes when its last line is BENCH PASS and nothing reports an error.
+lane_judge = \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	if [ $$status -eq 0 ] && [ "$$(grep -v -e "$(SIM_LOG_NOTE)" -e "^- " $(1) | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q -e '^%Error' -e 'BENCH FAIL' $(1); then \
+	  printf 'PASS  %-60s %6.1f s\n' "$(2)" $$seconds; \
+	else \
+	  printf 'FAIL  %-60s %6.1f s\n' "$(2)" $$seconds; \
+	  grep -e '^FAIL' -e '^ERROR' $(1) | head -n 20; \
+	  exit 1; \
+	fi
+
+.PHONY: bench-lane bench-lane-verilator bench-lane-sim
+
+bench-lane:
+	@status=0; \
+	$(MAKE) --no-print-directory bench-lane-verilator || status=1; \
+	$(MAKE) --no-print-directory bench-lane-sim || status=1; \
+	exit $$status
+
+$(LANE_BINARY): $(LANE_SOURCES)
+	mkdir -p $(LANE_BUILD)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  --top-module $(LANE_TOP) -Mdir $(LANE_BUILD)/verilator \
+	  $(BENCH_CELLS) $(LANE_SOURCES) > $(LANE_BUILD)/verilator.log 2>&1 \
+	  || (tail -40 $(LANE_BUILD)/verilator.log; exit 1)
+
+bench-lane-verilator: $(LANE_BINARY)
+	@mkdir -p $(LANE_BUILD)
+	@log=$(LANE_BUILD)/verilator.run.log; \
+	start=$$(date +%s.%N); \
+	$(LANE_BINARY) $(LANE_ARGS) > $$log 2>&1; \
+	status=$$?; \
+	$(call lane_judge,$$log,verilator lane_tb)
+
+bench-lane-sim: $(LANE_SOURCES)
+	@mkdir -p $(LANE_BUILD) $(SIM_CACHE)
+	@printf '%s\n' $(BENCH_CELLS) $(LANE_SOURCES) > $(LANE_BUILD)/files.f
+	@log=$(LANE_BUILD)/sim.run.log; \
+	start=$$(date +%s.%N); \
+	$(call sim_run,$(LANE_BUILD)/files.f,$(LANE_TOP),1,,$(LANE_ARGS)) > $$log 2>&1; \
+	status=$$?; \
+	$(call lane_judge,$$log,simulator lane_tb)
