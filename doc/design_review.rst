@@ -41,14 +41,14 @@ both levels. A case that no test covers yet is said so in its row.
      - serious
      - ``open = max(N - seen, 0)``, count 0 gives 0, count at or above open gives
        the top code and marks saturation, the divider sees neither.
-     - ``coates``
+     - ``coates``, ``make bench-lane`` (the 42 lane cases on the lane alone)
    * - 3
      - A noisy return (52, 61, 58, 60, 49) gives two local maxima two bins
        apart and hides a real second return.
      - serious
      - A peak is the largest within W bins on either side, the second lies more
        than W bins from the first.
-     - ``coates``
+     - ``coates``, ``make bench-lane`` (the 42 lane cases on the lane alone)
    * - 4
      - After power-up or a core reset the first zones add into stale counts, and
        a gate simulation starts every bin at 65,535.
@@ -145,7 +145,8 @@ both levels. A case that no test covers yet is said so in its row.
      - The logarithm needs about 8.7 ns in one stage against 7.8 ns available.
      - minor
      - Two stages.
-     - ``coates``, runs 004 and 005b (+1.086 ns setup at the slow corner)
+     - ``coates``, ``make bench-lane`` (every table index of the
+       logarithm), runs 004 and 005b (+1.086 ns setup at the slow corner)
    * - 17
      - The 1P read margin was overstated, and hold into the macro inputs was
        not counted.
@@ -220,7 +221,7 @@ both levels. A case that no test covers yet is said so in its row.
      - serious
      - Programmed minimum of open shots (``MIN_OPEN``, default 8). Below it a
        bin's corrected value is 0 and cannot mark saturation.
-     - ``coates`` (lane case ``stray_last_photon``)
+     - ``coates`` and ``make bench-lane`` (lane case ``stray_last_photon``)
    * - 28
      - The top's 62% was given up although a floorplan with the relabel macros
        in a wide middle channel reaches it.

@@ -95,7 +95,7 @@ $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 CI_DESIGN_JOBS ?= 5
 CI_PARALLEL := $(foreach level,$(LEVELS),ci-design-$(level)) route
 CI_STEPS := $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
-    checks check-route-gate-case
+    checks check-route-gate-case bench-lane
 
 # Every step runs even after one fails, and the last line counts them.
 ci:
