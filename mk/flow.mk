@@ -11,6 +11,10 @@ flow_sdc = $(ROOT)/flow/constraints/$(1)_func.sdc
 
 CORNERS := slow typ fast
 views_of = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+spefs_of = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/parasitics/$(1)_$(corner).spef)
+handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_pg.v \
+    $(call views_of,$(1)) $(call spefs_of,$(1)) \
+    $(ROOT)/flow/constraints/$(1)_func.sdc $(ROOT)/flow/constraints/$(1)_shift.sdc
 
 # The top is laid out against the partition's views as committed, so that
 # both levels can be laid out side by side.
@@ -24,6 +28,8 @@ block_views_srr_top := $(call committed_views_of,srr_partition)
 
 layout_env = FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1) FLOW_VIEWS=$(TECH_VIEWS) \
     FLOW_SDC=$(call flow_sdc,$(1)) FLOW_BLOCK_VIEWS=$(COMMITTED_VIEWS)
+view_env = FLOW_VIEWS=$(ROOT)/flow/common/block_views.tcl FLOW_KIT_VIEWS=$(TECH_VIEWS) \
+    FLOW_VIEW_BLOCKS="$(black_boxes_$(1))"
 
 .PHONY: tech synth place route gds views handoff images outline check-withdrawn-case FORCE
 FORCE:
@@ -151,10 +157,13 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/stream_gds.
 
 # VIEWS
 # Each timing view is written in a session of its own, with one corner
-# loaded; the abstract comes with the slow one.
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/views.tcl
+# loaded; the abstract comes with the slow one. The blocks' Liberty of the
+# same corner is read with the kit's, so that the top's arcs run through
+# the partitions.
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/views.tcl \
+        $(ROOT)/flow/common/block_views.tcl $(block_views_$(1))
 	@mkdir -p $(BUILD)/$(1)/views
-	FLOW_CORNER=$$* $(call layout_env,$(1)) $(PNR) $(ROOT)/flow/common/views.tcl \
+	FLOW_CORNER=$$* $(call layout_env,$(1)) $(call view_env,$(1)) $(PNR) $(ROOT)/flow/common/views.tcl \
 	    > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
 
@@ -169,16 +178,29 @@ $(FLOW_BUILD)/images/$(1)_routed.png: $(BUILD)/$(1)/final.odb $(ROOT)/flow/commo
 	@test -s $$@
 	@test $$$$(stat -c %s $$@) -lt 300000 || { echo "$$@ is over 300 KB"; exit 1; }
 
+# PARASITICS
+# One corner a session, from the DEF, in the open tools that sign-off uses.
+$(BUILD)/$(1)/parasitics/$(1)_%.spef: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/parasitics.tcl $(block_views_$(1))
+	FLOW_CORNER=$$* FLOW_SPEF=$$@ $(call layout_env,$(1)) \
+	    openroad -no_splash -threads 1 -exit $(ROOT)/flow/common/parasitics.tcl \
+	    > $(BUILD)/$(1)/logs/parasitics_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/parasitics_$$*.log; exit 1; }
+
+# NETLIST WITH SUPPLIES
+$(BUILD)/$(1)/final_pg.v: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/netlists.tcl
+	$(call layout_env,$(1)) $(PNR) $(ROOT)/flow/common/netlists.tcl \
+	    > $(BUILD)/$(1)/logs/netlists.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/netlists.log; exit 1; }
+	$(CHECK_WITHDRAWN) $$@
+
 # HAND-OFF
-$(BUILD)/handoff/$(1)/.done: $(BUILD)/$(1)/final.gds $(call views_of,$(1)) \
-        $(ROOT)/flow/constraints/$(1)_func.sdc $(ROOT)/flow/constraints/$(1)_shift.sdc
+$(BUILD)/handoff/$(1)/.done: $(call handoff_sources,$(1))
 	rm -rf $(BUILD)/handoff/$(1)
 	mkdir -p $(BUILD)/handoff/$(1)
 	cp $(BUILD)/$(1)/final.gds $(BUILD)/handoff/$(1)/$(1).gds
 	cp $(BUILD)/$(1)/final.v $(BUILD)/handoff/$(1)/$(1).v
-	cp $(BUILD)/$(1)/final.spef $(BUILD)/handoff/$(1)/$(1).spef
-	cp $(call views_of,$(1)) $(BUILD)/handoff/$(1)/
+	cp $(BUILD)/$(1)/final_pg.v $(BUILD)/handoff/$(1)/$(1)_pg.v
+	cp $(call views_of,$(1)) $(call spefs_of,$(1)) $(BUILD)/handoff/$(1)/
 	cp $(ROOT)/flow/constraints/$(1)_func.sdc $(ROOT)/flow/constraints/$(1)_shift.sdc $(BUILD)/handoff/$(1)/
+	$(CHECK_WITHDRAWN) $(BUILD)/handoff/$(1)/$(1).gds $(BUILD)/handoff/$(1)/$(1).v $(BUILD)/handoff/$(1)/$(1)_pg.v
 	touch $$@
 
 .PHONY: route-$(1) gds-$(1) views-$(1) handoff-$(1)
@@ -208,7 +230,13 @@ views-commit: $(call views_of,srr_partition)
 	    head -1 $$view | grep -q "make views-commit" || { echo "$$view does not name its targets"; exit 1; }; \
 	done
 	cp $^ $(COMMITTED_VIEWS)/
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# Every hand-off file of both levels with its size and sum.
+$(BUILD)/handoff/manifest.txt: $(foreach level,$(LEVELS),$(BUILD)/handoff/$(level)/.done)
+	cd $(BUILD)/handoff && for file in $$(find $(LEVELS) -type f ! -name .done | sort); do \
+	    printf '%s  %10s  %s\n' $$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file; \
+	done > $@
+handoff: $(BUILD)/handoff/manifest.txt
 
 # Pictures of the routed levels for the documents.
 images: $(foreach level,$(LEVELS),$(FLOW_BUILD)/images/$(level)_routed.png)
