@@ -238,6 +238,50 @@ $(BUILD)/handoff/manifest.txt: $(foreach level,$(LEVELS),$(BUILD)/handoff/$(leve
 	done > $@
 handoff: $(BUILD)/handoff/manifest.txt
 
+# HAND-OFF CHECKS
+# Each level's views against its DEF, GDS, netlists, RTL and own timing at
+# each corner. The top is timed with the partition's hand-off views.
+HANDOFF_CHECKS := $(BUILD)/checks/handoff
+CHECK_HANDOFF = $(CHECK_PYTHON) $(ROOT)/scripts/check_handoff.py
+handoff_block_args_srr_partition :=
+handoff_block_args_srr_top := --block-lef $(BUILD)/handoff/srr_partition/srr_partition.lef \
+    --block-lib $(BUILD)/handoff/srr_partition/srr_partition_CORNER.lib
+check_handoff_args = --level $(1) --def $(BUILD)/$(1)/final.def \
+    --rtl-ports $(HANDOFF_CHECKS)/$(1)_rtl_ports.txt \
+    --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --tech-views $(TECH_VIEWS) \
+    --timing-script $(ROOT)/scripts/handoff_timing.tcl $(handoff_block_args_$(1))
+
+.PHONY: handoff-check handoff-check-case $(foreach level,$(LEVELS),handoff-check-$(level))
+define handoff_check_rules
+$(HANDOFF_CHECKS)/$(1)_rtl_ports.txt: $(RTL_FILES) $(TECH_VIEWS) $(ROOT)/scripts/rtl_ports.tcl
+	@mkdir -p $(HANDOFF_CHECKS)
+	HANDOFF_TECH_VIEWS=$(TECH_VIEWS) HANDOFF_RTL="$(RTL_FILES)" HANDOFF_LEVEL=$(1) HANDOFF_PORTS=$$@ \
+	    TMPDIR=/tmp yosys -q -c $(ROOT)/scripts/rtl_ports.tcl > $(HANDOFF_CHECKS)/$(1)_rtl_ports.log 2>&1 \
+	    || { tail -20 $(HANDOFF_CHECKS)/$(1)_rtl_ports.log; exit 1; }
+
+handoff-check-$(1): $(BUILD)/handoff/manifest.txt $(HANDOFF_CHECKS)/$(1)_rtl_ports.txt
+	$$(CHECK_HANDOFF) $(call check_handoff_args,$(1)) --handoff $(BUILD)/handoff/$(1) --work $(HANDOFF_CHECKS)/$(1) \
+	    | tee $(HANDOFF_CHECKS)/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_check_rules,$(level))))
+
+# Every level is checked even after one fails.
+handoff-check:
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-check-$$level || status=1; done; exit $$status
+
+# The partition's abstract with one pin renamed must fail on the pin names.
+handoff-check-case: $(BUILD)/handoff/manifest.txt $(HANDOFF_CHECKS)/srr_partition_rtl_ports.txt
+	@mkdir -p $(HANDOFF_CHECKS)/cases
+	sed -f $(ROOT)/tests/cases/check_handoff_pin_renamed.sed $(BUILD)/handoff/srr_partition/srr_partition.lef \
+	    > $(HANDOFF_CHECKS)/cases/srr_partition.lef
+	@if $(CHECK_HANDOFF) $(call check_handoff_args,srr_partition) --handoff $(BUILD)/handoff/srr_partition \
+	    --lef $(HANDOFF_CHECKS)/cases/srr_partition.lef --work $(HANDOFF_CHECKS)/cases \
+	    > $(HANDOFF_CHECKS)/cases/pin_renamed.log; then \
+	    cat $(HANDOFF_CHECKS)/cases/pin_renamed.log; echo "handoff-check-case: the check passed a renamed pin"; exit 1; fi
+	@grep "^FAIL  lef/pins/names .*missing 1: res_valid; extra 1: res_valid_renamed" $(HANDOFF_CHECKS)/cases/pin_renamed.log || \
+	    { cat $(HANDOFF_CHECKS)/cases/pin_renamed.log; echo "handoff-check-case: the check failed for another reason"; exit 1; }
+	@echo "handoff-check-case: fails on the renamed pin, as it must"
+
 # Pictures of the routed levels for the documents.
 images: $(foreach level,$(LEVELS),$(FLOW_BUILD)/images/$(level)_routed.png)
 	mkdir -p $(ROOT)/doc/images

@@ -1,0 +1,1 @@
+s/^\(  PIN\|  END\) res_valid$/\1 res_valid_renamed/
