@@ -238,6 +238,15 @@ $(BUILD)/handoff/manifest.txt: $(foreach level,$(LEVELS),$(BUILD)/handoff/$(leve
 	done > $@
 handoff: $(BUILD)/handoff/manifest.txt
 
+# INTEGRATION TABLES
+# The pin, supply, obstruction and scan-chain tables of the integration
+# notes, from the hand-off views.
+.PHONY: integration-tables
+integration-tables: $(BUILD)/handoff/manifest.txt
+	$(CHECK_PYTHON) $(ROOT)/scripts/integration_tables.py --def $(BUILD)/srr_top/final.def \
+	    --lef $(BUILD)/handoff/srr_top/srr_top.lef --netlist $(BUILD)/handoff/srr_top/srr_top.v \
+	    --block-netlist $(BUILD)/handoff/srr_partition/srr_partition.v --output $(ROOT)/doc
+
 # HAND-OFF CHECKS
 # Each level's views against its DEF, GDS, netlists, RTL and own timing at
 # each corner. The top is timed with the partition's hand-off views.
