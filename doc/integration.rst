@@ -3,11 +3,112 @@ Rockrose-SRR integration notes
 =================================
 
 Rockrose-SRR turns the TDC timestamps of a 120 x 96 SPAD array into one 64-bit
-point per pixel. It is delivered as the hard block ``srr_top``,
-3,584.64 x 1,629.18 um (5.84 mm2), which holds four placed instances of the hard
-partition ``srr_partition`` and two relabel macros. The TDC readout is its northern
-neighbor. Points leave on the south edge and AXI4-Lite enters on the west edge.
-The ports and their protocols are specified in *Rockrose-SRR interface*.
+point per pixel. It is delivered as the hard block ``srr_top``, which holds four
+placed instances of the hard partition ``srr_partition`` and two relabel
+macros. The TDC readout is its northern neighbor. Points leave on the south
+edge and AXI4-Lite enters on the west edge. The ports and their protocols are
+specified in *Rockrose-SRR interface*, and the design in *Rockrose-SRR
+specification*. Both levels passed sign-off (the partition in run 011, the top
+in run 012), and the hand-off views below are built from those layouts.
+
+Outline and placement
+=====================
+
+The block is a 2.2:1 rectangle with its origin at the south-west corner. The
+four partitions stand side by side along the north edge, each directly below
+its timestamp bus, and the south strip below them holds the top's own logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - ``srr_top`` outline
+     - 3,584.64 x 1,629.18 um (5.84 mm2)
+   * - ``srr_partition`` outline
+     - 760.32 x 1,459.08 um, four instances, orientation N
+   * - ``u_part0`` to ``u_part3`` origins
+     - (10.00, 140.10), (790.32, 140.10), (2,034.00, 140.10) and
+       (2,814.32, 140.10) um, west to east
+   * - channels between partitions
+     - 20.00 um (``u_part0`` to ``u_part1``, ``u_part2`` to ``u_part3``) and
+       483.36 um in the middle, which holds the relabel macros and the
+       configuration logic
+   * - margins
+     - 30.00 um above the partitions, 140.10 um below them
+
+Pins
+====
+
+Every signal pin lies on the outline. Pins that run north-south are on
+Metal4, and pins on the west edge alternate between Metal3 and Metal5. The
+table gives each group's position along its edge, measured from the
+south-west corner. It is generated from the routed DEF.
+
+.. include:: srr_top_pins.inc
+
+Blockages
+=========
+
+The abstract keeps the block's own shapes as obstructions, not whole layers.
+The block routes signals on Metal2 to TopMetal1 and its power on TopMetal2
+over the whole outline, so chip wires must go around it. The open space that
+the abstract shows on Metal5 is between the block's own wires, and the block
+was signed off with nothing above it.
+
+.. include:: srr_top_obstructions.inc
+
+Supplies
+========
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 V at the
+slow corner). Both enter on TopMetal2 straps, 10 um wide and 10 um apart with
+a pair every 100 um, which run east-west across the whole outline and are the
+block's supply pins. The chip must connect every strap.
+
+.. include:: srr_top_supply_pins.inc
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Grid
+   * - ``srr_top``
+     - Metal1 rails, TopMetal1 straps 5 um wide at a 50.4 um pitch, and the
+       TopMetal2 straps above. The TopMetal2 straps cross the partitions'
+       TopMetal1 pins and the relabel macros' grid.
+   * - ``srr_partition``
+     - Metal1 rails, Metal5 straps 2.2 um wide at 37.8 um, and TopMetal1
+       straps 5 um wide at about 51 um, which are its supply pins. The
+       histogram macros join TopMetal1 from their Metal4 bars.
+
+The specification's static IR-drop limit of 3% per rail is shared between the
+levels, because their drops add. Sign-off feeds each net over the whole of its
+block pins on the highest layer, so the top's figure holds when the chip
+brings the supply to every strap along its length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Level
+     - Limit
+     - Sign-off drop
+     - Run
+   * - ``srr_partition``
+     - 2.0%
+     - 0.56 mV (0.05%)
+     - 011
+   * - ``srr_top``, its own grid
+     - 1.0%
+     - 0.77 mV (0.06%)
+     - 012
+
+The limits leave the chip no share, so the chip must deliver the nominal
+supply at the straps. Where the chip feeds the straps at their ends only, the
+drop along 3.58 mm of strap is the chip's and is not covered by these figures.
 
 Clocks
 ======
@@ -35,10 +136,15 @@ crosses between them without synchronizers, so they must not come from
 independent sources. The rising edges of the two at the block's ``clk`` and
 ``axi_clk`` pins may differ by at most 0.3 ns either way. The chip's clock
 tree must hold this skew, and the block's SDC models it as source latency on
-``axi_clk`` (early -0.3 ns, late +0.3 ns). The AXI ports are constrained
-against ``axi_clk`` itself.
+``axi_clk`` (early -0.3 ns, late +0.3 ns).
 
-Both clocks must run while either reset is asserted.
+The port budgets below count from the mean clock arrival at the block's
+registers, not from the clock pins. The Liberty views give each port's timing
+against its clock pin, with the block's insertion delay included, so chip
+timing with the views needs no correction.
+
+In ``shift`` the tester drives one 25 MHz clock (``scan_clk``) into both clock
+pins. Both clocks must run while either reset is asserted.
 
 Resets
 ======
@@ -46,22 +152,125 @@ Resets
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI registers. Both are active
 low, may be asserted at any time without regard to a clock, and are released
 through synchronizers inside the block, so the chip needs no synchronizer of
-its own. They may be released in either order.
+its own. They may be asserted alone or together and released in either order.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - Pin
-     - Minimum low time
+     - Minimum low time, with both clocks running
    * - ``rst_n``
      - 8 ``clk`` cycles (74 ns)
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles (74 ns)
 
-After ``rst_n`` rises, the block clears its histograms with ``ts_ready`` low,
-which rises at the 516th ``clk`` edge. The derivation of the lengths and the effect of each reset
-alone are in *Rockrose-SRR interface*, section "Resets".
+No port accepts a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - ``rst_n`` low, and the clear after it
+     - ``axi_rst_n`` low
+   * - ``ts_ready``
+     - low, rising at the 516th ``clk`` edge after ``rst_n`` rises
+     - as without reset
+   * - ``tc_*``
+     - ignored by the partitions, while the configuration commit takes zone
+       starts during the clear
+     - as without reset
+   * - ``pt_valid``
+     - low at once, the presented point is lost
+     - as without reset
+   * - AXI readies and response valids
+     - as without reset
+     - low, with the readies high again from the third ``axi_clk`` edge after
+       ``axi_rst_n`` rises
+
+The effect of each reset on the registers and status, the commit and status
+rules around a reset of the other domain, and the derivation of the lengths
+are in *Rockrose-SRR interface*, section "Resets".
+
+Port budgets
+============
+
+The SDC of each level and mode is handed off with the views. The top's
+external delays are the specification's, except for the scan pins, whose
+figures are the project's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``ts0_*`` to ``ts3_*``
+     - north
+     - ``clk``
+     - 6.0
+     -
+   * - ``ts_ready``
+     - north
+     - ``clk``
+     -
+     - 6.0
+   * - ``tc_*``
+     - north
+     - ``clk``
+     - 4.2
+     -
+   * - ``pt_ready``
+     - south
+     - ``clk``
+     - 4.6
+     -
+   * - ``pt_valid``, ``pt_data``
+     - south
+     - ``clk``
+     -
+     - 4.6
+   * - ``s_axi_*``
+     - west
+     - ``axi_clk``
+     - 8.3
+     - 8.3
+   * - ``scan_in``, ``scan_out`` (``func``)
+     - south
+     - ``clk``
+     - 4.6
+     - 4.6
+   * - every pin (``shift``)
+     -
+     - ``scan_clk``
+     - 12.0
+     - 12.0
+
+Every minimum delay is 0 ns, so the block assumes that an input changes no
+earlier than the clock edge, and its outputs change no earlier than that
+either. Each input is assumed to be driven by a
+``sg13g2_buf_4``, clocks included, and each output to drive 20 fF. The chip
+must keep the wire between the block's pins and its neighbors' flops within
+these budgets. The scan pins carry nothing in ``func`` and are timed as the
+other south-edge pins. *Constraints*, sections "Ports" and "Partition port
+budgets", gives the reasons and the partition's own budgets.
+
+The SDC takes its clock references from ``at_mean_arrival``, which it sources
+from the sign-off installation (``/opt/signoff/sdc.tcl``). A chip flow without
+it must replace those words with ``-clock`` and the nearest register's clock
+pin as ``-reference_pin``.
+
+The readout must present ``tc_subphase`` aligned with the timestamps as they
+reach the block's pins, and zones in order (0 to 719, then 0 again), at least
+2,500 cycles apart. ``ts_ready`` is high in normal operation. On average the
+point receiver must take 16 points per zone, and the block absorbs a hold on
+``pt_ready`` of about 12 to 15 zones. The AXI4-Lite slave (12-bit address,
+32-bit data, no ``AWPROT`` or ``ARPROT``) takes one write and one read at a
+time, and settings take effect at the next zone start.
 
 Scan
 ====
@@ -78,80 +287,44 @@ Scan
    * - ``scan_mode``
      - high through shift and capture, 0 in mission mode
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
-     - 20 chains, 16 through a partition and on through some of the top's
-       own flops, and 4 through the top's own flops alone
+     - 20 chains, all pins on the south edge
 
-In shift, ``scan_clk`` drives both ``clk`` and ``axi_clk``, and the scan ports
-have 12 ns of external delay in and out. While ``scan_mode`` is high the reset
-synchronizers pass the raw reset pins, so the tester holds ``rst_n`` and
-``axi_rst_n`` high through shift and capture. All scan pins are on the south
-edge.
+While ``scan_mode`` is high the reset synchronizers pass the raw reset pins,
+so the tester holds ``rst_n`` and ``axi_rst_n`` high through shift and
+capture. Sixteen chains run through one partition chain each and on through
+83 or 84 of the top's own flops. The other four hold the rest of the top's
+flops, two for the AXI domain and two for the core. The longest chain has 732
+flops, so a full load takes 732 shift cycles (29.3 us at 25 MHz). The chains
+below are traced through the final netlists.
 
-Timestamps and the timing controller
-=====================================
+.. include:: srr_top_scan_chains.inc
 
-Each partition has its own timestamp bus on the north edge, directly above it:
-``tsN_pixel[11:0]``, ``tsN_code[6:0]`` and ``tsN_valid`` for partition N, 20 bits.
-Partition 0 is the westmost. One ``ts_ready`` above the middle channel serves all
-four buses. The readout launches from the far end of its column bus, so the
-budget is an input delay of 6.0 ns for the buses and an output delay of 6.0 ns
-for ``ts_ready``. In normal operation ``ts_ready`` stays high. It is low only in
-reset and during the clear that follows a core reset.
-
-The timing controller drives ``tc_zone_start``, ``tc_zone[9:0]``,
-``tc_subphase[1:0]`` and ``tc_shot`` into the middle of the north edge, with an
-input delay of 4.2 ns. It must present zones in order (0 to 719, then 0 again)
-and drive ``tc_subphase`` aligned with the timestamps as they reach the block's
-pins, not as the laser fires. Zone starts come at least 2,500 cycles apart at
-the highest frame rate (60 frames per second).
-
-Point stream
-============
-
-``pt_valid``, ``pt_data[63:0]`` and ``pt_ready`` sit on the south edge below the
-middle channel, with an output delay of 4.6 ns and an input delay of 4.6 ns
-for ``pt_ready``. On average the receiver must take 16 points per zone, 11,520
-per frame. The block absorbs a hold on ``pt_ready`` of about 12 to 15 zones
-(30,000 to 37,500 cycles at the shortest zone). A longer hold makes it skip
-zones, whose pixels still leave as points flagged as no data.
-
-AXI4-Lite
-=========
-
-The AXI4-Lite slave (12-bit address, 32-bit data, no ``AWPROT`` or ``ARPROT``)
-sits on the west edge with 8.3 ns of external delay in and out. It takes one
-write and one read at a time. Settings written over AXI take effect at the next
-zone start.
-
-Port loads
-==========
-
-Each input is assumed to be driven by a ``sg13g2_buf_4``, and each output to
-drive 20 fF. The chip must keep the wire between the block's pins and its
-neighbors' flops within the external delays above.
-
-Power and layers
+Withdrawn memory
 ================
 
-The block's power grid is on TopMetal2, and its supply pins are on that layer.
-Inside the block, signals use Metal2 to TopMetal1 (Metal1 only at the cells'
-pins). The block uses all routing layers within its outline, so chip wires go
-around it.
+The kit's two-port 1,024 x 32 macro (``RM_IHPSG13_2P_1024x32_c2_bm_bist``) is
+withdrawn. ``make tech`` builds the run-time views of the kit's macros from
+``flow/tech/kit_views.tcl``, leaves out every macro named in
+``flow/tech/withdrawn_macros.txt``, and stops if a view of one remains. Every
+flow stage reads only those views.
 
-The static IR-drop limit of 3% per rail is used up inside the block, 2.0% in
-the partitions and 1.0% at the top, measured from the block's supply pins. The
-chip must deliver the nominal supply at those pins.
+The withdrawn-macro check reads each synthesized netlist, each stage's DEF,
+each merged GDS and each hand-off GDS and netlist, and stops the build when
+one holds the macro. ``make checks`` runs it on a netlist that holds the macro,
+where it must fail, and on one with the legal macros whose names come close,
+where it must pass.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels from a clean checkout and
-writes them to ``build/handoff/srr_top/`` and ``build/handoff/srr_partition/``,
-one folder per level. The views are generated and not kept in the repository.
+``make handoff`` writes the views of both levels to ``build/handoff/srr_top/``
+and ``build/handoff/srr_partition/``, and lists every file with its size and
+SHA-256 sum in ``build/handoff/manifest.txt``. The views are generated and not
+kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
    * - File
      - Content
@@ -163,31 +336,73 @@ one folder per level. The views are generated and not kept in the repository.
        The supply pins are on TopMetal2 at the top and on TopMetal1 in the
        partition.
    * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
-     - the timing model of the ports at the slow (1.08 V, 125 C), typical and
-       fast corners, each written in a session with its corner alone
-   * - ``<level>.v``
-     - the final netlist, with the kit's cells and macros as leaf cells. The
-       top's netlist holds the four partition instances as leaf cells, so a
-       flat netlist takes the partition's netlist too.
-   * - ``<level>.spef``
-     - the parasitics of the final layout, one extraction with the kit's RC
-       rules, which serves every corner. The top's SPEF stops at the
-       partitions' pins.
+     - the timing model of the ports in mode ``func`` at the slow (1.08 V,
+       125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C, the SRAMs at
+       -55 C) corners, each written in a session with its corner alone. The top's model is timed
+       through the partitions' models of the same corner.
+   * - ``<level>.v``, ``<level>_pg.v``
+     - the final netlist without and with supply pins. The top's netlist
+       holds the four partition instances as leaf cells.
+   * - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
+     - the parasitics of the final layout, extracted from the DEF with the
+       flow's extraction rules and the technology LEF's cut resistances, as
+       sign-off extracts them. The rules hold one nominal model, and the
+       capacitance is scaled by 1.12 at the slow corner and by 0.88 at the
+       fast one. The top's SPEF stops at the partitions' pins.
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - the constraints of modes ``func`` and ``shift``
 
-The LEF and the three Liberty views of the routed partition are also kept
-under ``views/`` in the repository, each with a first line that names the
-make targets that write and copy it (``make views`` and
-``make views-commit``). The top's layout flow reads these, so that both levels
-can be laid out side by side. They must be copied again whenever the
-partition's layout changes.
+The Liberty views are written from the functional constraints without their
+driving cells, so that the slow library does not count into every arc. Their
+delay arcs carry no on-chip variation, since the chip derates them as it
+derates a cell, and their setup and hold arcs include the block's own 5%
+derates. The partition's LEF and Liberty are also kept under ``views/``,
+where the top's flow reads them.
 
-The Liberty views are written from the constraints without their driving
-cells, so that the slow library does not count into every arc. Neither level
-is signed off yet, so the views come from the best routed databases and are
-not a release.
+Checks of the views
+-------------------
 
-No view instantiates the withdrawn two-port 1,024 x 32 macro
-(``RM_IHPSG13_2P_1024x32_c2_bm_bist``). The GDS step checks each merged
-layout for it and stops when one holds it.
+``make handoff-check`` holds each level's views against their sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Compared with
+   * - LEF
+     - the DEF's outline, and its pins by name, direction, count, layer and
+       rectangle. The GDS's only top cell, its bounding box and its pin labels
+       with their layers.
+   * - Liberty
+     - the LEF's pins and directions, its supply pins, and the netlist's port
+       bits, at each corner
+   * - netlists
+     - the RTL's top module, elaborated, by port name, width and direction,
+       and the supply pins in the netlist with supplies
+   * - SPEF
+     - the design name, the netlist's ports, and each corner's capacitance
+       against the typical one
+   * - Liberty arcs
+     - the level timed from its own DEF and the corner's SPEF, with its
+       clocks, case analysis and load from the functional SDC: clock to
+       output of each output at 20 fF and zero clock slew, early and late,
+       and the setup and hold of each input, within 10 ps. A port without an
+       arc must have no timed path.
+
+It does not compare the SDC with anything, the views of mode ``shift`` (there
+are none), the Liberty's pin capacitances and limits, the LEF's antenna
+figures, or the GDS beyond its box and labels, which sign-off's DRC and LVS
+cover. The top's sign-off also holds the committed partition views to the
+rebuilt ones (its ``rebuilt`` check). ``make handoff-check-case`` runs the
+check on the partition with one pin of its abstract renamed, where it must
+fail on the pin names.
+
+The timing items fail today at every corner of both levels. The Liberty views
+are written from the flow's own parasitics, extracted once with the
+placement estimate's cut resistances and the nominal capacitance, while the
+check times the level with the corner's sign-off parasitics. The view
+sessions must read the corner's SPEF before the views can pass. With the
+flow's parasitics in the check instead, the setup and hold arcs came within
+the tolerance, but some clock-to-output arcs stayed short of the timed
+layout, for a reason not found yet. Every other item passes at both levels.
