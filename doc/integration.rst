@@ -252,8 +252,8 @@ figures are the project's own:
 
 Every minimum delay is 0 ns, so the block assumes that an input changes no
 earlier than the clock edge, and its outputs change no earlier than that
-either. Each input is assumed to be driven by a
-``sg13g2_buf_4``, clocks included, and each output to drive 20 fF. The chip
+either. Each input is assumed to be driven by a ``sg13g2_buf_4``, clocks
+included, and each output to drive 20 fF. The chip
 must keep the wire between the block's pins and its neighbors' flops within
 these budgets. The scan pins carry nothing in ``func`` and are timed as the
 other south-edge pins. *Constraints*, sections "Ports" and "Partition port
@@ -338,8 +338,9 @@ kept in the repository.
    * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - the timing model of the ports in mode ``func`` at the slow (1.08 V,
        125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C, the SRAMs at
-       -55 C) corners, each written in a session with its corner alone. The top's model is timed
-       through the partitions' models of the same corner.
+       -55 C) corners, each written in a session with its corner alone.
+       The top's model is timed through the partitions' models of the same
+       corner.
    * - ``<level>.v``, ``<level>_pg.v``
      - the final netlist without and with supply pins. The top's netlist
        holds the four partition instances as leaf cells.
