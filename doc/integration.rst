@@ -405,5 +405,9 @@ placement estimate's cut resistances and the nominal capacitance, while the
 check times the level with the corner's sign-off parasitics. The view
 sessions must read the corner's SPEF before the views can pass. With the
 flow's parasitics in the check instead, the setup and hold arcs came within
-the tolerance, but some clock-to-output arcs stayed short of the timed
-layout, for a reason not found yet. Every other item passes at both levels.
+the tolerance, but clock-to-output arcs with a long port wire stayed short of
+the timed layout. The model indexes those arcs by the whole load on the
+output's driver, which includes the port wire inside the block, while a chip
+timer gives it only the load outside the pin. Such an arc is therefore short
+by the delay that the port wire's own capacitance adds. Every other item
+passes at both levels.
