@@ -179,7 +179,8 @@ $(FLOW_BUILD)/images/$(1)_routed.png: $(BUILD)/$(1)/final.odb $(ROOT)/flow/commo
 	@test $$$$(stat -c %s $$@) -lt 300000 || { echo "$$@ is over 300 KB"; exit 1; }
 
 # PARASITICS
-# One corner a session, from the DEF, in the open tools that sign-off uses.
+# One corner a session, from the DEF. OpenROAD writes them, because the
+# layout tool of tools/impl.mk has no adjust_rc (see tools/README.rst).
 $(BUILD)/$(1)/parasitics/$(1)_%.spef: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/parasitics.tcl $(block_views_$(1))
 	FLOW_CORNER=$$* FLOW_SPEF=$$@ $(call layout_env,$(1)) \
 	    openroad -no_splash -threads 1 -exit $(ROOT)/flow/common/parasitics.tcl \
