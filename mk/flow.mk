@@ -257,19 +257,18 @@ handoff_block_args_srr_partition :=
 handoff_block_args_srr_top := --block-lef $(BUILD)/handoff/srr_partition/srr_partition.lef \
     --block-lib $(BUILD)/handoff/srr_partition/srr_partition_CORNER.lib
 check_handoff_args = --level $(1) --def $(BUILD)/$(1)/final.def \
-    --rtl-ports $(HANDOFF_CHECKS)/$(1)_rtl_ports.txt \
+    --rtl-ports $(HANDOFF_CHECKS)/$(1)_rtl_ports.json \
     --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --tech-views $(TECH_VIEWS) \
     --timing-script $(ROOT)/scripts/handoff_timing.tcl $(handoff_block_args_$(1))
 
 .PHONY: handoff-check handoff-check-case $(foreach level,$(LEVELS),handoff-check-$(level))
 define handoff_check_rules
-$(HANDOFF_CHECKS)/$(1)_rtl_ports.txt: $(RTL_FILES) $(TECH_VIEWS) $(ROOT)/scripts/rtl_ports.tcl
+$(HANDOFF_CHECKS)/$(1)_rtl_ports.json: $(RTL_FILES)
 	@mkdir -p $(HANDOFF_CHECKS)
-	HANDOFF_TECH_VIEWS=$(TECH_VIEWS) HANDOFF_RTL="$(RTL_FILES)" HANDOFF_LEVEL=$(1) HANDOFF_PORTS=$$@ \
-	    TMPDIR=/tmp yosys -q -c $(ROOT)/scripts/rtl_ports.tcl > $(HANDOFF_CHECKS)/$(1)_rtl_ports.log 2>&1 \
+	$(call rtl_ports,$(1),$$@,$(RTL_FILES)) > $(HANDOFF_CHECKS)/$(1)_rtl_ports.log 2>&1 \
 	    || { tail -20 $(HANDOFF_CHECKS)/$(1)_rtl_ports.log; exit 1; }
 
-handoff-check-$(1): $(BUILD)/handoff/manifest.txt $(HANDOFF_CHECKS)/$(1)_rtl_ports.txt
+handoff-check-$(1): $(BUILD)/handoff/manifest.txt $(HANDOFF_CHECKS)/$(1)_rtl_ports.json
 	$$(CHECK_HANDOFF) $(call check_handoff_args,$(1)) --handoff $(BUILD)/handoff/$(1) --work $(HANDOFF_CHECKS)/$(1) \
 	    | tee $(HANDOFF_CHECKS)/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
@@ -280,7 +279,7 @@ handoff-check:
 	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-check-$$level || status=1; done; exit $$status
 
 # The partition's abstract with one pin renamed must fail on the pin names.
-handoff-check-case: $(BUILD)/handoff/manifest.txt $(HANDOFF_CHECKS)/srr_partition_rtl_ports.txt
+handoff-check-case: $(BUILD)/handoff/manifest.txt $(HANDOFF_CHECKS)/srr_partition_rtl_ports.json
 	@mkdir -p $(HANDOFF_CHECKS)/cases
 	sed -f $(ROOT)/tests/cases/check_handoff_pin_renamed.sed $(BUILD)/handoff/srr_partition/srr_partition.lef \
 	    > $(HANDOFF_CHECKS)/cases/srr_partition.lef

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -223,10 +224,11 @@ def verilog_ports(path, module):
     return ports
 
 
-def rtl_ports(path):
-    ports = {}
-    for direction, msb, lsb, name in re.findall(r"^(input|output|inout) \[(\d+):(\d+)\] (\S+)$", open(path).read(), re.M):
-        ports[name] = (direction, int(msb) - int(lsb) + 1)
+def rtl_ports(path, level):
+    modules = json.load(open(path))["modules"]
+    if level not in modules:
+        raise ValueError(f"{path} has no module {level}")
+    ports = {name: (port["direction"], len(port["bits"])) for name, port in modules[level]["ports"].items()}
     if not ports:
         raise ValueError(f"{path} lists no ports")
     return ports
@@ -369,7 +371,7 @@ def main():
         liberty = {corner: read_liberty(view(f"_{corner}.lib"), level) for corner in CORNERS}
         netlist = verilog_ports(view(".v"), level)
         netlist_pg = verilog_ports(view("_pg.v"), level)
-        rtl = rtl_ports(args.rtl_ports)
+        rtl = rtl_ports(args.rtl_ports, level)
         parasitics = {corner: read_spef(view(f"_{corner}.spef")) for corner in CORNERS}
         load = output_load(view("_func.sdc"))
     except (OSError, ValueError, AttributeError, ImportError) as error:
