@@ -5,6 +5,7 @@
       "coates": return 400000;
       "workload": return 200000;
       "resets": return 200000;
+      "relabel_settings": return 400000;
       default: return 120000;
     endcase
   endfunction
@@ -21,6 +22,7 @@
       "reset_min": test_reset_min();
       "axi": test_axi();
       "random": test_random();
+      "relabel_settings": test_relabel_settings();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
