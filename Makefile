@@ -17,6 +17,7 @@ include mk/signoff.mk
 .PHONY: help
 help:
 	@echo "make bench      testbench runs on RTL (simulator and Verilator)"
+	@echo "make bench-one-lane  smoke, workload and relabel_settings built with one lane"
 	@echo "make model      Murphi models of bank ownership and the update pipeline"
 	@echo "make synth      synthesis of srr_partition and srr_top"
 	@echo "make place      floorplan and placement of both levels"

@@ -80,3 +80,28 @@ bench-sim: $(BENCH_SOURCES) $(BENCH_HEADERS)
 	  fi; \
 	done; \
 	exit $$failed
+
+# ONE-LANE BENCH
+# The bench is built a second time against a copy of the package with one
+# lane. The RTL keeps two lanes, so the copy is made under build/ and rtl/ is
+# never edited.
+ONE_LANE_BUILD := $(BUILD)/bench-one-lane
+ONE_LANE_PACKAGE := $(ONE_LANE_BUILD)/rtl/srr_pkg.sv
+ONE_LANE_RUNS := test=smoke,lanes=1,drain_bound test=workload,lanes=1,drain_bound \
+                 test=relabel_settings,lanes=1,drain_bound
+
+.PHONY: bench-one-lane
+
+$(ONE_LANE_PACKAGE): rtl/srr_pkg.sv
+	mkdir -p $(@D)
+	sed 's/^\(\s*localparam int LANES\s*=\s*\)2;/\11;/' $< > $@
+	grep -q '^\s*localparam int LANES = 1;' $@ || (echo "LANES not found in $<"; rm -f $@; exit 1)
+
+bench-one-lane: $(ONE_LANE_PACKAGE)
+	@status=0; \
+	for target in bench-verilator bench-sim; do \
+	  $(MAKE) --no-print-directory $$target BENCH_BUILD=$(ONE_LANE_BUILD) \
+	    BENCH_RTL="$(ONE_LANE_PACKAGE) $(filter-out rtl/srr_pkg.sv,$(BENCH_RTL))" \
+	    BENCH_RUNS="$(ONE_LANE_RUNS)" SIM_CACHE=$(ONE_LANE_BUILD)/sim-cache || status=1; \
+	done; \
+	exit $$status

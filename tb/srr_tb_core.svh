@@ -651,6 +651,11 @@
                      episode.east_started ? "east" : "west", episode.next_address[episode.east_started]));
       episode.order_reported = 1'b1;
     end
+    // The west macro takes half of the reads at either lane count, so a lane
+    // count that differs from the design's shows here.
+    if (side == 1 && !episode.east_started && episode.reads != drain_reads / 2)
+      fail($sformatf("partition %0d: drain of bank %0d turned to the east macro after %0d reads, expected %0d with %0d lanes",
+                     partition, bank, episode.reads, drain_reads / 2, lanes));
     if (side == 1)
       episode.east_started = 1'b1;
     episode.next_address[side] = (address + 1) % BINS;

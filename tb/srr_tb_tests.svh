@@ -368,6 +368,8 @@
       drain_reads = 2048 / lanes;
       fast_zone = drain_reads + 76;
     end
+    if ($test$plusargs("drain_bound"))
+      drain_strict = 1'b1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     if (random_state == 0)
       random_state = 1;
