@@ -64,8 +64,10 @@ both levels. A case that no test covers yet is said so in its row.
      - serious
      - Goal ``drain_cycles x lanes`` at most 2,048. One lane reads each macro
        twice and clears on the second pass.
-     - ``smoke``, ``workload``, both models at ``LANES = 1`` and 2, one-lane
-       bench run (planned)
+     - ``smoke``, ``workload``, both models at ``LANES = 1`` and 2,
+       ``make bench-one-lane`` (``smoke``, ``workload`` and
+       ``relabel_settings`` built with ``LANES = 1``, drain bound checked in
+       each)
    * - 6
      - The turned macros' Metal4 supply bars run parallel to Metal5, so no via
        lands and the macro supplies stay open.
@@ -251,5 +253,7 @@ both levels. A case that no test covers yet is said so in its row.
      - minor
      - Lane settings latched at drain start, relabel settings at the first
        point of each frame.
-     - ``coates`` (settings change every zone), ``reset_min``. No case changes
-       the relabel settings within a frame (planned).
+     - ``coates`` (settings change every zone), ``reset_min``,
+       ``relabel_settings`` (RELABEL committed while a frame's first rows
+       leave, the rest of the frame keeps the old settings and the next
+       frame, opened at zone 0 without a reset, takes the new ones)
