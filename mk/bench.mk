@@ -15,7 +15,7 @@ BENCH_CELLS := $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
 # one entry per run, plusargs joined by commas
 BENCH_RUNS := test=smoke test=hazards test=coates test=workload test=hold test=relabel \
               test=resets test=reset_min,verilator+rand+reset+2,verilator+seed+7 test=axi \
-              test=random,seed=1
+              test=random,seed=1 test=relabel_settings
 
 # runs whose design starts from a random state in the simulator
 BENCH_RANDOM_START := test=reset_min,verilator+rand+reset+2,verilator+seed+7
@@ -134,3 +134,28 @@ bench-lane-sim: $(LANE_SOURCES)
 	$(call sim_run,$(LANE_BUILD)/files.f,$(LANE_TOP),1,,$(LANE_ARGS)) > $$log 2>&1; \
 	status=$$?; \
 	$(call lane_judge,$$log,simulator lane_tb)
+
+# ONE-LANE BENCH
+# The bench is built a second time against a copy of the package with one
+# lane. The RTL keeps two lanes, so the copy is made under build/ and rtl/ is
+# never edited.
+ONE_LANE_BUILD := $(BUILD)/bench-one-lane
+ONE_LANE_PACKAGE := $(ONE_LANE_BUILD)/rtl/srr_pkg.sv
+ONE_LANE_RUNS := test=smoke,lanes=1,drain_bound test=workload,lanes=1,drain_bound \
+                 test=relabel_settings,lanes=1,drain_bound
+
+.PHONY: bench-one-lane
+
+$(ONE_LANE_PACKAGE): rtl/srr_pkg.sv
+	mkdir -p $(@D)
+	sed 's/^\(\s*localparam int LANES\s*=\s*\)2;/\11;/' $< > $@
+	grep -q '^\s*localparam int LANES = 1;' $@ || (echo "LANES not found in $<"; rm -f $@; exit 1)
+
+bench-one-lane: $(ONE_LANE_PACKAGE)
+	@status=0; \
+	for target in bench-verilator bench-sim; do \
+	  $(MAKE) --no-print-directory $$target BENCH_BUILD=$(ONE_LANE_BUILD) \
+	    BENCH_RTL="$(ONE_LANE_PACKAGE) $(filter-out rtl/srr_pkg.sv,$(BENCH_RTL))" \
+	    BENCH_RUNS="$(ONE_LANE_RUNS)" SIM_CACHE=$(ONE_LANE_BUILD)/sim-cache || status=1; \
+	done; \
+	exit $$status
