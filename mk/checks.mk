@@ -93,7 +93,7 @@ $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 # then proved equal to the RTL. Mutants take about 16 minutes at the top,
 # so side by side the whole takes about half as long.
 CI_DESIGN_JOBS ?= 5
-CI_PARALLEL := $(foreach level,$(LEVELS),ci-design-$(level)) route
+CI_PARALLEL := $(foreach level,$(LEVELS),ci-design-$(level)) route bench-one-lane
 CI_STEPS := $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
     checks check-route-gate-case bench-lane
 

@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=relabel_settings"
     ]
   },
   "spec": "doc/spec.rst",
