@@ -9,5 +9,8 @@ sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --thread
 # random start state of the design under test, seeded
 sim_random_start = --two-state=random:$(1) --two-state-module srr_top
 
+# start state of all ones in the design under test
+sim_ones_start = --two-state=1 --two-state-module srr_top
+
 # lines that the simulator itself prints, left out when a log is judged
 SIM_LOG_NOTE := ^poppy: 
