@@ -20,6 +20,10 @@ BENCH_RUNS := test=smoke test=hazards test=coates test=workload test=hold test=r
 # runs whose design starts from a random state in the simulator
 BENCH_RANDOM_START := test=reset_min,verilator+rand+reset+2,verilator+seed+7
 
+# a run that starts from all ones in both simulators
+BENCH_RUNS += test=reset_edges,verilator+rand+reset+1
+BENCH_ONES_START := test=reset_edges,verilator+rand+reset+1
+
 BENCH_BINARY := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 
 .PHONY: bench bench-verilator bench-sim bench-build
@@ -67,6 +71,9 @@ bench-sim: $(BENCH_SOURCES) $(BENCH_HEADERS)
 	  extra=""; \
 	  for random in $(BENCH_RANDOM_START); do \
 	    if [ "$$run" = "$$random" ]; then extra="$(call sim_random_start,7)"; fi; \
+	  done; \
+	  for ones in $(BENCH_ONES_START); do \
+	    if [ "$$run" = "$$ones" ]; then extra="$(sim_ones_start)"; fi; \
 	  done; \
 	  log=$(BENCH_BUILD)/logs/sim-$${run//[,+=]/_}.log; \
 	  start=$$(date +%s.%N); \

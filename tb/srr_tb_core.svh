@@ -224,6 +224,7 @@
   bit           accumulate_enabled = 1'b0;
   bit           first_zone_pending = 1'b1;
   bit           early_timestamps_allowed = 1'b0;
+  bit           clear_end_open = 1'b0;   // a test judges zone starts in the last cycles of the clear
   int           early_timestamps = 0;     // taken after the clear, before the first zone start
   bit           skip_allowed = 1'b0;
   bit           drain_strict = 1'b0;
@@ -322,8 +323,9 @@
     if (clock_edge <= reset_release_edge + 2)
       return;
     if (clock_edge >= reset_release_edge + READY_RISE - 4) begin
-      fail($sformatf("bench sent a zone start %0d cycles after reset, in the last cycles of the clear",
-                     clock_edge - reset_release_edge));
+      if (!clear_end_open)
+        fail($sformatf("bench sent a zone start %0d cycles after reset, in the last cycles of the clear",
+                       clock_edge - reset_release_edge));
       return;
     end
     record = new();

@@ -19,6 +19,7 @@
       "relabel": test_relabel();
       "resets": test_resets();
       "reset_min": test_reset_min();
+      "reset_edges": test_reset_edges();
       "axi": test_axi();
       "random": test_random();
       default: fail($sformatf("unknown run %s", name));

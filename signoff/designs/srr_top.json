@@ -73,6 +73,7 @@
       "+test=hold",
       "+test=relabel",
       "+test=resets",
+      "+test=reset_edges +verilator+rand+reset+1",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
       "+test=random +seed=1"
