@@ -235,7 +235,8 @@ sign-off and the top has not reached a verdict (run 011), so at the top
      - Commit rule. The core's settings commit three cycles after the staging
        load unless the AXI reset was seen, and a status read returns 0 when the
        core reset was seen.
-     - ``resets``, ``reset_min``, ``axi``
+     - ``resets``, ``reset_min``, ``axi``, ``reset_edges`` (status reads with
+       both resets released in either order)
    * - 30
      - Scan capture can reset the design from a scanned synchronizer flop.
      - serious
@@ -251,3 +252,106 @@ sign-off and the top has not reached a verdict (run 011), so at the top
        point of each frame.
      - ``coates`` (settings change every zone), ``reset_min``. No case changes
        the relabel settings within a frame (planned).
+
+Reset cases
+-----------
+
+The requirements ask for each reset alone and both together, at the minimum
+lengths of *Rockrose-SRR interface*, section "Minimum reset lengths", from a
+random start state, in mid-traffic, in each cycle of a transfer between the
+clocks, and with an access in the first cycle after the release. The table
+names the bench runs that apply each case. Offsets are core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Case
+     - ``rst_n`` alone
+     - ``axi_rst_n`` alone
+     - both
+   * - minimum length
+     - ``reset_min`` (in traffic, around a status read), ``resets`` (point
+       waiting, zone starts across the release, around a skip),
+       ``reset_edges``
+     - ``reset_min`` (write in flight, around a zone start), ``reset_edges``
+       (around a skip)
+     - ``reset_min`` (at once and 3 cycles apart), ``reset_edges`` (in
+       traffic, around a skip)
+   * - random start state
+     - not covered
+     - not covered
+     - ``reset_min`` (random start, seed 7, at once at the minimum),
+       ``reset_edges`` (all ones, asserted before the first clock edge, core
+       released first)
+   * - mid-traffic
+     - ``resets`` (in a drain with status reads in flight, in a zone, with a
+       point waiting), ``reset_min``, ``reset_edges`` (at each cycle around
+       the last lane results of a drain)
+     - ``resets`` (zone 7 of a frame, write half done), ``axi`` (write half
+       done)
+     - ``reset_edges`` (in a zone with a drain running, timestamps presented
+       and a write half done)
+   * - each cycle of a transfer between the clocks
+     - status read: ``reset_min`` (offsets 0 to 8 from the read request).
+       Event: ``resets`` (offsets 0 to 7 after a skip, both ``axi_clk``
+       phases). Configuration commit: not covered.
+     - configuration commit: ``reset_min`` (offsets -5 to 8 from a zone
+       start). Event: ``reset_edges`` (from 12 cycles before the first of
+       three zone starts to 7 after the third). Status read: not covered.
+     - event: ``reset_edges`` (offsets 0 to 7 after the third zone start).
+       Configuration commit and status read: not covered.
+   * - access in the first cycle after the release
+     - ``resets`` (``tc_zone_start`` held high across the release, zone start
+       and timestamps in the first cycle of ``ts_ready``), ``reset_edges``
+       (zone start at each edge from 510 to 517 after ``rst_n`` rises)
+     - ``resets``, ``axi`` (write and read in the first AXI cycle),
+       ``reset_edges`` (read of EVENTS)
+     - ``reset_edges`` (write and read in the first AXI cycle, STATUS read
+       with the resets released in either order, timestamps held from the
+       first core cycle)
+
+What is not covered:
+
+- Every run begins with both resets, so no run applies one reset alone to a
+  random start state. The start state of a domain whose reset never came is
+  not specified.
+- No run sweeps a core reset, alone or with the AXI reset, over the cycles of
+  a configuration commit. The core reset clears ``cfg_stage`` and
+  ``cfg_active`` asynchronously, and ``resets`` checks the settings that a
+  drain takes after a core reset alone.
+- No run sweeps an AXI reset over the cycles of a core-status read, or both
+  resets over a status read or a commit. The specification drops a transfer
+  that the AXI reset cuts, and only writes cut by it are run (``reset_min``,
+  ``resets``, ``axi``).
+
+``reset_edges`` also checks what the interface leaves open at the end of the
+clear. A zone start sampled at edge 510, 511 or 512 after ``rst_n`` rises is
+ignored and one at edge 517, the first with ``ts_ready`` high, is taken, as
+specified. At edges 513 to 516 the design takes it in all four partitions,
+which the specification allows.
+
+Mutants that change no port
+---------------------------
+
+Three mutants of the sign-off draw survive every run, and we found no input
+at the top's ports that shows them. Each changes internal state as described.
+
+- ``bank_ctrl``, ``g_shots[0].count`` without its reset. Bank 0's shot counts
+  restart when the bank takes a zone, and the lanes read them only while the
+  bank drains, which always follows such a zone. The value kept through a
+  reset is overwritten before it is used, so the mutant changes only
+  ``lane_shots`` in cycles in which no lane loads it.
+- ``lane_peaks``, ``saturated_q`` without its reset. The flag is loaded from
+  ``level_top`` at bin 0 of every pixel and read with the pixel's result after
+  bin 511. A reset restarts the drain at bin 0, so the value kept through a
+  reset never reaches ``res_saturated`` in a cycle with ``res_valid``.
+- ``result_out``, ``send`` stuck at 1 in the logic of ``tag_zone``. The tag
+  then also steps when ``slot`` is 3 and no result is sent. With two lanes,
+  slot 3 leaves one cycle after slot 2, so this needs a no-data result of
+  slot 3 that waits for a credit. ``result_collect`` takes a partition's four
+  results of a zone in a row, and its ready falls only at the first result
+  of a zone, so the credits come back in whole zones and a partition in the
+  no-data state waits only at slot 0. A partition whose credits came back one
+  at a time at its own ports would show the mutant as no-data results with
+  the pixels of a later zone.

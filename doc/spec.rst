@@ -1052,7 +1052,7 @@ no-data order (``hold``) and stale shot counts (``coates``). The ``resets``
 run presents a zone start in the middle of the clear after reset: the
 configuration staged before it is committed, and the partitions ignore it, so
 the first zone after the clear opens bank 0 and earlier timestamps are
-discarded. No directed bench case yet sweeps a zone start across the last
-clear of a drain or across the last cycles of the clear after reset, where a
-partition may take it, and no elaboration check holds the credit grant to at
-least ``LANES``.
+discarded. The ``reset_edges`` run presents a zone start at each of the last
+edges of the clear after reset and at the first edge with ``ts_ready`` high.
+No directed bench case yet sweeps a zone start across the last clear of a
+drain, and no elaboration check holds the credit grant to at least ``LANES``.
