@@ -194,5 +194,6 @@ module srr_tb;
 `include "srr_tb_core.svh"
 `include "srr_tb_tests.svh"
 `include "srr_tb_settings.svh"
+`include "srr_tb_resets2.svh"
 
 endmodule

@@ -20,6 +20,7 @@
       "relabel": test_relabel();
       "resets": test_resets();
       "reset_min": test_reset_min();
+      "reset_edges": test_reset_edges();
       "axi": test_axi();
       "random": test_random();
       "relabel_settings": test_relabel_settings();
