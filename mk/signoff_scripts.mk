@@ -39,10 +39,10 @@ $(CHECKS_BUILD)/netlists/$(1)_3_3_place.v: $(BUILD)/$(1)/3_3_place.def $(ROOT)/s
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call placed_netlist_rule,$(level))))
 
-.PHONY: signoff-scripts signoff-scripts-cases scan-shift reset-xcheck flat-timing clock-report
-.PHONY: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
+.PHONY: signoff-scripts signoff-scripts-cases scan-shift scan-capture reset-xcheck flat-timing clock-report
+.PHONY: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) scan-capture-$(level))
 .PHONY: reset-xcheck-rtl reset-xcheck-synthesized reset-xcheck-layout
-.PHONY: check-scan-shift-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case
+.PHONY: check-scan-shift-case check-scan-capture-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case
 
 # SCAN SHIFT
 # At the top every chain that passes a partition instance is as long as its
@@ -61,6 +61,23 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_shift_rule,$(level))))
 
 scan-shift: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
+
+# SCAN CAPTURE
+# Only the top has reset synchronizers. The partition takes its reset from the
+# top's core synchronizer, and its flops are watched again inside the top.
+reset_synchronizers_srr_partition :=
+reset_synchronizers_srr_top := u_core_reset u_axi_reset
+
+define scan_capture_rule
+scan-capture-$(1): $(call layout_netlist,$(1)) $(if $(scan_shift_block_$(1)),$(call layout_netlist,srr_partition))
+	$(CHECK_PYTHON) $(ROOT)/scripts/scan_shift.py --capture --level $(1) --stage "$(call layout_stage,$(1)) netlist" \
+	    --netlist $(call layout_netlist,$(1)) --chains $(BUILD)/$(1)/reports/scan_chains.txt \
+	    $(scan_shift_block_$(1)) --synchronizers $(reset_synchronizers_$(1)) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	    --bench $(ROOT)/scripts/scan_capture_tb.sv --simulator '$(GATE_SIM)' --work $(CHECKS_BUILD)/scan_capture
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_capture_rule,$(level))))
+
+scan-capture: $(foreach level,$(CHECK_LEVELS),scan-capture-$(level))
 
 # RESET X-CHECK
 reset_xcheck = $(CHECK_PYTHON) $(ROOT)/scripts/reset_xcheck.py --bench $(ROOT)/scripts/reset_xcheck_tb.sv \
@@ -104,7 +121,7 @@ clock-report:
 
 # ALL SCRIPTS
 # Every script runs even after one fails, and the last line names the failures.
-SIGNOFF_SCRIPT_STEPS := $(foreach level,$(CHECK_LEVELS),scan-shift-$(level)) \
+SIGNOFF_SCRIPT_STEPS := $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) scan-capture-$(level)) \
     reset-xcheck-rtl reset-xcheck-synthesized reset-xcheck-layout flat-timing clock-report
 
 signoff-scripts:
@@ -135,6 +152,18 @@ check-scan-shift-case: $(call layout_netlist,srr_partition)
 	    --models $(CELL_MODELS) $(MACRO_MODELS) --bench $(ROOT)/scripts/scan_shift_tb.sv \
 	    --simulator '$(GATE_SIM)' --work $(CASES_BUILD)/scan_shift,check-scan-shift-case,"passes no pattern")
 
+# a top netlist whose core reset bypass follows scan_en, so it is open in capture
+check-scan-capture-case: $(call layout_netlist,srr_top) $(call layout_netlist,srr_partition)
+	@mkdir -p $(CASES_BUILD)
+	sed -f $(ROOT)/tests/cases/check_scan_capture_bypass.sed $< > $(CASES_BUILD)/srr_top_shift_bypass.v
+	@cmp -s $< $(CASES_BUILD)/srr_top_shift_bypass.v && { echo "check-scan-capture-case: no bypass was changed"; exit 1; } || true
+	@$(call expect_failure,$(CHECK_PYTHON) $(ROOT)/scripts/scan_shift.py --capture --level srr_top \
+	    --stage "$(call layout_stage,srr_top) netlist with the core reset bypass on scan_en" \
+	    --netlist $(CASES_BUILD)/srr_top_shift_bypass.v --chains $(BUILD)/srr_top/reports/scan_chains.txt \
+	    $(scan_shift_block_srr_top) --synchronizers $(reset_synchronizers_srr_top) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	    --bench $(ROOT)/scripts/scan_capture_tb.sv --simulator '$(GATE_SIM)' \
+	    --work $(CASES_BUILD)/scan_capture,check-scan-capture-case,"reset pin changes away from 1")
+
 # the AXI registers with the reset of one flop removed
 check-reset-xcheck-case:
 	@mkdir -p $(CASES_BUILD)
@@ -160,7 +189,7 @@ check-clock-report-case: $(call layout_netlist,srr_partition)
 	    --layout "$(call layout_stage,srr_partition) layout" --netlist srr_partition=$< \
 	    --sdc srr_partition:func=$(ROOT)/tests/cases/check_clock_report_slew.sdc,check-clock-report-case,"over the slew limit")
 
-signoff-scripts-cases: check-scan-shift-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case
+signoff-scripts-cases: check-scan-shift-case check-scan-capture-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case
 
 # DEEP-MODE DRC OF THE TOP
 # The kit's own runner, hierarchical, on the streamed top; it stands in for
