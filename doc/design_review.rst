@@ -245,8 +245,12 @@ both levels. A case that no test covers yet is said so in its row.
      - serious
      - ``scan_mode`` makes each reset synchronizer pass its raw reset pin
        through shift and capture.
-     - scan shift through every chain with ``scan_mode`` high in
-       ``make signoff-scripts``, capture simulation (planned)
+     - scan shift through every chain with ``scan_mode`` high, and scan
+       capture on both final netlists with the synchronizer flops loaded
+       asserting, where no flop's reset pin may leave 1 (``make
+       signoff-scripts``). The capture fails on a top netlist whose core
+       bypass follows ``scan_en``, which the shift passes
+       (``make signoff-scripts-cases``).
    * - 31
      - A configuration change can take effect in the middle of a pixel's drain,
        and relabel settings can change within a neighbor search.
