@@ -15,7 +15,7 @@ BENCH_CELLS := $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
 # one entry per run, plusargs joined by commas
 BENCH_RUNS := test=smoke test=hazards test=coates test=workload test=hold test=relabel \
               test=resets test=reset_min,verilator+rand+reset+2,verilator+seed+7 test=axi \
-              test=random,seed=1
+              test=random,seed=1 test=frame
 
 # runs whose design starts from a random state in the simulator
 BENCH_RANDOM_START := test=reset_min,verilator+rand+reset+2,verilator+seed+7

@@ -193,5 +193,6 @@ module srr_tb;
 `include "srr_tb_axi.svh"
 `include "srr_tb_core.svh"
 `include "srr_tb_tests.svh"
+`include "srr_tb_frame.svh"
 
 endmodule

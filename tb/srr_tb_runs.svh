@@ -5,6 +5,7 @@
       "coates": return 400000;
       "workload": return 200000;
       "resets": return 200000;
+      "frame": return 250000;
       default: return 120000;
     endcase
   endfunction
@@ -21,6 +22,7 @@
       "reset_min": test_reset_min();
       "axi": test_axi();
       "random": test_random();
+      "frame": test_frame();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
