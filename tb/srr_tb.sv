@@ -195,5 +195,6 @@ module srr_tb;
 `include "srr_tb_tests.svh"
 `include "srr_tb_settings.svh"
 `include "srr_tb_resets2.svh"
+`include "srr_tb_frame.svh"
 
 endmodule

@@ -6,6 +6,7 @@
       "workload": return 200000;
       "resets": return 200000;
       "relabel_settings": return 400000;
+      "frame": return 250000;
       default: return 120000;
     endcase
   endfunction
@@ -24,6 +25,7 @@
       "axi": test_axi();
       "random": test_random();
       "relabel_settings": test_relabel_settings();
+      "frame": test_frame();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask

@@ -66,7 +66,8 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
       "+test=random +seed=1",
-      "+test=relabel_settings"
+      "+test=relabel_settings",
+      "+test=frame"
     ]
   },
   "spec": "doc/spec.rst",
