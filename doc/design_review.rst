@@ -182,8 +182,10 @@ both levels. A case that no test covers yet is said so in its row.
      - minor
      - Rows 92 to 95 become final at zone 719, rows carry valid bits, frames
        start at zone 0.
-     - ``resets`` (frames restart at zone 0 after a reset in mid-frame).
-       No run reaches rows 92 to 95 (planned, listed open).
+     - ``resets`` (frames restart at zone 0 after a reset in mid-frame),
+       ``frame`` (all 720 zones, rows 92 to 95 final at zone 719 and
+       relabeled against the next frame's zone 0 without a wrap, FRAMES
+       after the frame, the first zones of the next frame)
    * - 22
      - In shift the reset synchronizers cleared the chains.
      - minor
