@@ -45,7 +45,26 @@ check-floorplan-cases:
 	    echo "$$case fails $$item, as it must"; \
 	done
 
-checks: check-floorplan-cases check-withdrawn-case check-floorplan
+# PARTITION ABSTRACT
+# Every pin of the committed abstract must be reached at its layer's
+# spacing. The case holds a pin under an obstruction, one beside wide metal
+# at 0.22 um and one clear.
+CHECK_ABSTRACT := $(CHECK_PYTHON) $(ROOT)/scripts/check_abstract.py \
+    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: check-abstract-reach check-abstract-reach-case
+check-abstract-reach:
+	$(CHECK_ABSTRACT) --lef $(COMMITTED_VIEWS)/srr_partition.lef
+
+check-abstract-reach-case:
+	@mkdir -p $(BUILD)/checks/cases
+	@if $(CHECK_ABSTRACT) --lef $(ROOT)/tests/cases/abstract_reach_bad.lef > $(BUILD)/checks/cases/abstract_reach.log; then \
+	    cat $(BUILD)/checks/cases/abstract_reach.log; echo "check-abstract-reach-case: the check passed its bad input"; exit 1; fi
+	@grep -q "^FAIL  abstract/reach: 2 of 3 pins" $(BUILD)/checks/cases/abstract_reach.log || \
+	    { cat $(BUILD)/checks/cases/abstract_reach.log; echo "check-abstract-reach-case: the check failed for another reason"; exit 1; }
+	@echo "check-abstract-reach-case: fails on the two blocked pins, as it must"
+
+checks: check-floorplan-cases check-withdrawn-case check-floorplan check-abstract-reach-case check-abstract-reach
 
 # ROUTED LEVELS
 # The flow's final reports of each level: unrouted nets, router markers,

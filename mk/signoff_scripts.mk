@@ -102,10 +102,20 @@ clock-report:
 	    --netlist $(foreach level,$(CHECK_LEVELS),$(level)=$(call final_netlist,$(level))) --spef $(final_spefs) \
 	    --sdc $(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(level):$(mode)=$(ROOT)/flow/constraints/$(level)_$(mode).sdc))
 
+# PARTITION ABSTRACT
+# The committed abstract against the partition's layout: every pin reached
+# at its layer's spacing, and every piece of the partition's metal under an
+# obstruction, but for each pin's own wire within its clearance.
+abstract_layout := --gds $(BUILD)/srr_partition/final.gds --topcell srr_partition
+
+.PHONY: check-abstract check-abstract-cover-case
+check-abstract: $(BUILD)/srr_partition/final.gds
+	$(CHECK_ABSTRACT) --lef $(COMMITTED_VIEWS)/srr_partition.lef $(abstract_layout)
+
 # ALL SCRIPTS
 # Every script runs even after one fails, and the last line names the failures.
 SIGNOFF_SCRIPT_STEPS := $(foreach level,$(CHECK_LEVELS),scan-shift-$(level)) \
-    reset-xcheck-rtl reset-xcheck-synthesized reset-xcheck-layout flat-timing clock-report
+    reset-xcheck-rtl reset-xcheck-synthesized reset-xcheck-layout flat-timing clock-report check-abstract
 
 signoff-scripts:
 	@failed=; \
@@ -160,7 +170,16 @@ check-clock-report-case: $(call layout_netlist,srr_partition)
 	    --layout "$(call layout_stage,srr_partition) layout" --netlist srr_partition=$< \
 	    --sdc srr_partition:func=$(ROOT)/tests/cases/check_clock_report_slew.sdc,check-clock-report-case,"over the slew limit")
 
-signoff-scripts-cases: check-scan-shift-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case
+# the committed abstract without its Metal5 obstructions
+check-abstract-cover-case: $(BUILD)/srr_partition/final.gds
+	@mkdir -p $(CASES_BUILD)
+	awk '/^  OBS/ { obstructions = 1 } obstructions && /LAYER/ { skip = ($$2 == "Metal5") } \
+	    !(obstructions && skip && /RECT/)' $(COMMITTED_VIEWS)/srr_partition.lef > $(CASES_BUILD)/srr_partition_no_metal5.lef
+	@$(call expect_failure,$(CHECK_ABSTRACT) --lef $(CASES_BUILD)/srr_partition_no_metal5.lef $(abstract_layout),\
+	    check-abstract-cover-case,"^FAIL  abstract/cover/Metal5")
+
+signoff-scripts-cases: check-scan-shift-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case \
+    check-abstract-cover-case
 
 # DEEP-MODE DRC OF THE TOP
 # The kit's own runner, hierarchical, on the streamed top; it stands in for
