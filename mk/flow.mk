@@ -151,8 +151,9 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/stream_gds.
 
 # VIEWS
 # Each timing view is written in a session of its own, with one corner
-# loaded; the abstract comes with the slow one.
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/views.tcl \
+# loaded; the abstract comes with the slow one, and reads the widths of the
+# block's metal from its GDS.
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(ROOT)/flow/common/views.tcl \
         $(ROOT)/flow/common/abstract_clearance.py
 	@mkdir -p $(BUILD)/$(1)/views
 	FLOW_CORNER=$$* $(call layout_env,$(1)) $(PNR) $(ROOT)/flow/common/views.tcl \

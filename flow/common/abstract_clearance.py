@@ -118,16 +118,39 @@ def read_abstract(path, units):
     return lines, start, end, die, pins, obstructions, order
 
 
+# LAYOUT
+# Drawing layer of each metal in the GDS, from the platform's layer map.
+def drawing_layers(path):
+    layers = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 4 and "NET" in words[1].split(","):
+                layers[words[0]] = (int(words[2]), int(words[3]))
+    return layers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--topcell", required=True)
+    parser.add_argument("--layer-map", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     units = 1000
     rules = spacing_rules(args.tech_lef, units)
     lines, start, end, die, pins, obstructions, order = read_abstract(args.lef, units)
+    gds_layers = drawing_layers(args.layer_map)
+    layout = kdb.Layout()
+    layout.read(args.gds)
+    if round(layout.dbu * units) != 1:
+        fail(f"{args.gds}: database unit {layout.dbu} um")
+    cell = layout.cell(args.topcell)
+    if cell is None:
+        fail(f"{args.gds}: no cell {args.topcell}")
 
     body = []
     for layer in order:
@@ -137,20 +160,27 @@ def main():
         region = obstructions[layer].merged()
         before = region.area()
 
-        # WIDE SHAPES
+        # WIDE METAL
         # The level above keeps only the least spacing from an obstruction,
-        # so every part of one that is as wide as a row of the table is grown
-        # by what that row asks over the least spacing. The merged
-        # obstruction is never narrower than the metal under it.
-        grown = region.dup()
-        for row_width, values in rule["rows"]:
-            extra = max(values) - rule["spacing"]
-            if row_width == 0 or extra <= 0:
-                continue
-            half = row_width // 2
-            wide = region.sized(-half).sized(half) & region
-            grown += wide.sized(extra)
-        region = grown.merged() & kdb.Region(die)
+        # so the obstruction is grown around each part of the block's metal
+        # that is wider than a row of the table, by what that row asks over
+        # the least spacing. The width is read from the layout, because the
+        # merged obstruction is far wider than the metal under it.
+        if rule["rows"]:
+            if layer not in gds_layers:
+                fail(f"{layer} has no drawing layer in {args.layer_map}")
+            index = layout.find_layer(*gds_layers[layer])
+            if index is None:
+                fail(f"{args.gds} has no {layer}, though the abstract obstructs it")
+            metal = kdb.Region(cell.begin_shapes_rec(index)).merged()
+            grown = region.dup()
+            for row_width, values in rule["rows"]:
+                extra = max(values) - rule["spacing"]
+                if row_width == 0 or extra <= 0:
+                    continue
+                half = row_width // 2
+                grown += metal.sized(-half).sized(half).sized(extra)
+            region = grown.merged() & kdb.Region(die)
 
         # PIN CLEARANCE
         # Each pin shape is cleared by the spacing that the widest metal asks

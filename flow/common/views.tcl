@@ -28,14 +28,15 @@ read_sdc $view_sdc
 # VIEWS
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 # The abstract keeps the block's shapes, not whole layers, so that the
-# level above can route between its straps. Its merged obstructions reach
-# over the inner end of the pins, and the level above keeps only the least
-# spacing from them, so they are cleared around each pin and grown beside
-# wide metal before the view is used (runs 009b and 010b).
+# level above can route between its straps. The writer's merged
+# obstructions cover the inner end of every pin, and the level above keeps
+# only the least spacing from them, so they are cleared around each pin and
+# grown around the block's wide metal (runs 009b, 010b and 010e).
 if {$corner eq "slow"} {
     write_abstract_lef $views/${level}_merged.lef
     exec python3 $flow_root/common/abstract_clearance.py --lef $views/${level}_merged.lef \
-        --tech-lef $tech_lef --out $views/$level.lef >@ stdout
+        --tech-lef $tech_lef --gds $stage_dir/final.gds --topcell $level \
+        --layer-map $platform_dir/sg13g2.map --out $views/$level.lef >@ stdout 2>@ stderr
 }
 
 # OWN FIRST LINE
