@@ -184,8 +184,18 @@ def check_cover(gds, topcell, die, pins, obstructions, rules):
         # Bare metal may only be a pin's own wire inside its clearance.
         stray = bare - clearance
         unjoined = bare.not_interacting(pin_region)
+        # Metal wider than a row of the table needs that row's spacing,
+        # where the level above keeps only the least one from obstructions.
+        short = kdb.Region()
+        rule = rules[layer]
+        for row_width, values in rule["rows"]:
+            extra = max(values) - rule["spacing"]
+            if row_width > 0 and extra > 0:
+                half = row_width // 2
+                short += metal.sized(-half).sized(half).sized(extra - 1)
+        short = (short & kdb.Region(kdb.Box(*die))) - covered - clearance
         results.append((layer, metal.is_empty(), bare.count(), stray.count(), unjoined.count(),
-                        (stray + unjoined).merged().bbox()))
+                        (stray + unjoined).merged().bbox(), short.merged().count(), short.bbox()))
     return results
 
 
@@ -218,17 +228,24 @@ def main():
         if args.gds:
             if not args.topcell:
                 raise Unreadable("--gds needs --topcell")
-            for layer, empty, bare, stray, unjoined, where in check_cover(
+            for layer, empty, bare, stray, unjoined, where, short, short_where in check_cover(
                     args.gds, args.topcell, die, pins, obstructions, rules):
                 if empty:
                     print(f"INFO  abstract/cover/{layer}: no metal in the layout")
-                elif stray or unjoined:
+                    continue
+                if stray or unjoined:
                     failed = True
                     print(f"FAIL  abstract/cover/{layer}: {stray} pieces of metal outside obstructions and pin "
                           f"clearances, {unjoined} not joined to a pin, within {where}")
                 else:
                     print(f"PASS  abstract/cover/{layer}: metal outside the obstructions only at pins "
                           f"({bare} pieces, each a pin's own wire within its clearance)")
+                if short:
+                    failed = True
+                    print(f"FAIL  abstract/wide/{layer}: {short} places where wide metal lacks its spacing "
+                          f"beyond the least one inside the obstructions, within {short_where}")
+                else:
+                    print(f"PASS  abstract/wide/{layer}: wide metal keeps its spacing inside the obstructions")
     except (OSError, Unreadable) as error:
         print(f"FAIL  abstract: cannot check: {error}")
         return 1
