@@ -30,31 +30,6 @@ foreach inst $partitions {
     regexp {([0-3])$} [$inst getName] -> index
     place_macro -macro_name [$inst getName] -location [list $partition_x($index) $partition_y] -orientation R0 -exact
 }
-# WIDE METAL5 OVER THE PARTITIONS
-# The router keeps only the least spacing (0.21 um) from a block's
-# obstructions, but Metal5 beside a shape wider than 0.39 um needs 0.24 um
-# over a run of 1 um. The top's nets that cross a partition on Metal5 came
-# 0.215 um from the pads of its via stacks (four M5.e markers in the top's
-# sign-off run of run 010e). Each wide Metal5 obstruction of a partition is
-# repeated at the top, 0.03 um larger on every side.
-set metal5 [[ord::get_db_tech] findLayer Metal5]
-set grow [expr {round(0.03 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-set wide [expr {round(0.39 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-set wide_obstructions 0
-foreach inst $partitions {
-    if {[$inst getOrient] ne "R0"} { error "floorplan: [$inst getName] is not placed R0" }
-    lassign [$inst getOrigin] origin_x origin_y
-    foreach box [[$inst getMaster] getObstructions] {
-        if {[$box getTechLayer] ne $metal5} continue
-        if {min([$box getDX], [$box getDY]) < $wide} continue
-        odb::dbObstruction_create [ord::get_db_block] $metal5 \
-            [expr {$origin_x + [$box xMin] - $grow}] [expr {$origin_y + [$box yMin] - $grow}] \
-            [expr {$origin_x + [$box xMax] + $grow}] [expr {$origin_y + [$box yMax] + $grow}]
-        incr wide_obstructions
-    }
-}
-puts "floorplan: $wide_obstructions wide Metal5 obstructions of the partitions repeated at the top"
-
 set middle_left [expr {$partition_x(1) + $partition_width}]
 set middle_right $partition_x(2)
 
