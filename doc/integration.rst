@@ -161,7 +161,12 @@ one folder per level. The views are generated and not kept in the repository.
    * - ``<level>.lef``
      - the abstract, with pins and the block's own shapes as obstructions.
        The supply pins are on TopMetal2 at the top and on TopMetal1 in the
-       partition.
+       partition. In the partition's abstract the obstructions keep the
+       layer's wide-metal spacing (0.24 um on Metal4, 1.64 um on TopMetal1)
+       clear around every pin, and reach 0.03 um past its metal wider than
+       0.39 um, so a router that keeps only the least spacing from them
+       still meets the wide-metal rule. The partition's metal that they
+       leave uncovered is each pin's own wire within that clearance.
    * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - the timing model of the ports at the slow (1.08 V, 125 C), typical and
        fast corners, each written in a session with its corner alone
