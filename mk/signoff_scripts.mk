@@ -175,8 +175,8 @@ check-abstract-cover-case: $(BUILD)/srr_partition/final.gds
 	@mkdir -p $(CASES_BUILD)
 	awk '/^  OBS/ { obstructions = 1 } obstructions && /LAYER/ { skip = ($$2 == "Metal5") } \
 	    !(obstructions && skip && /RECT/)' $(COMMITTED_VIEWS)/srr_partition.lef > $(CASES_BUILD)/srr_partition_no_metal5.lef
-	@$(call expect_failure,$(CHECK_ABSTRACT) --lef $(CASES_BUILD)/srr_partition_no_metal5.lef $(abstract_layout),\
-	    check-abstract-cover-case,"^FAIL  abstract/cover/Metal5")
+	@$(call expect_failure,$(CHECK_ABSTRACT) --lef $(CASES_BUILD)/srr_partition_no_metal5.lef \
+	    $(abstract_layout),check-abstract-cover-case,"^FAIL  abstract/cover/Metal5")
 
 signoff-scripts-cases: check-scan-shift-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case \
     check-abstract-cover-case
