@@ -334,7 +334,12 @@ kept in the repository.
    * - ``<level>.lef``
      - the abstract, with pins and the block's own shapes as obstructions.
        The supply pins are on TopMetal2 at the top and on TopMetal1 in the
-       partition.
+       partition. In the partition's abstract the obstructions keep the
+       layer's wide-metal spacing (0.24 um on Metal4, 1.64 um on TopMetal1)
+       clear around every pin, and reach 0.03 um past its metal wider than
+       0.39 um, so a router that keeps only the least spacing from them
+       still meets the wide-metal rule. The partition's metal that they
+       leave uncovered is each pin's own wire within that clearance.
    * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - the timing model of the ports in mode ``func`` at the slow (1.08 V,
        125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C, the SRAMs at

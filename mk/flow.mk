@@ -157,11 +157,11 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/stream_gds.
 
 # VIEWS
 # Each timing view is written in a session of its own, with one corner
-# loaded; the abstract comes with the slow one. The blocks' Liberty of the
-# same corner is read with the kit's, so that the top's arcs run through
-# the partitions.
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/views.tcl \
-        $(ROOT)/flow/common/block_views.tcl $(block_views_$(1))
+# loaded; the abstract comes with the slow one, and reads the widths of the
+# block's metal from its GDS. The blocks' Liberty of the same corner is read
+# with the kit's, so that the top's arcs run through the partitions.
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(ROOT)/flow/common/views.tcl \
+        $(ROOT)/flow/common/abstract_clearance.py $(ROOT)/flow/common/block_views.tcl $(block_views_$(1))
 	@mkdir -p $(BUILD)/$(1)/views
 	FLOW_CORNER=$$* $(call layout_env,$(1)) $(call view_env,$(1)) $(PNR) $(ROOT)/flow/common/views.tcl \
 	    > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
