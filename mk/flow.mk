@@ -10,6 +10,8 @@ RTL_FILES = $(ROOT)/rtl/srr_pkg.sv $(filter-out %/srr_pkg.sv,$(sort $(wildcard $
 flow_sdc = $(ROOT)/flow/constraints/$(1)_func.sdc
 
 CORNERS := slow typ fast
+views_note_srr_partition := Written by make views and copied under views/ by make views-commit
+views_note_srr_top := Written by make handoff
 views_of = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 spefs_of = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/parasitics/$(1)_$(corner).spef)
 handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_pg.v \
@@ -161,9 +163,11 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/stream_gds.
 # block's metal from its GDS. The blocks' Liberty of the same corner is read
 # with the kit's, so that the top's arcs run through the partitions.
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(ROOT)/flow/common/views.tcl \
-        $(ROOT)/flow/common/abstract_clearance.py $(ROOT)/flow/common/block_views.tcl $(block_views_$(1))
+        $(ROOT)/flow/common/abstract_clearance.py $(ROOT)/flow/common/block_views.tcl $(block_views_$(1)) \
+        $(BUILD)/$(1)/parasitics/$(1)_%.spef
 	@mkdir -p $(BUILD)/$(1)/views
-	FLOW_CORNER=$$* $(call layout_env,$(1)) $(call view_env,$(1)) $(PNR) $(ROOT)/flow/common/views.tcl \
+	FLOW_CORNER=$$* FLOW_VIEWS_NOTE="$(views_note_$(1))" $(call layout_env,$(1)) $(call view_env,$(1)) \
+	    $(PNR) $(ROOT)/flow/common/views.tcl \
 	    > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
 

@@ -20,8 +20,10 @@ set handle [open $view_sdc w]
 puts $handle [join $lines \n]
 close $handle
 
-source $platform_dir/setRC.tcl
-read_spef $stage_dir/final.spef
+# The corner's own extraction, as sign-off reads it. The flow's final.spef
+# holds the nominal capacitance and the estimate's cut resistance, which
+# left the fast view's hold checks up to 0.06 ns short of the layout.
+read_spef $stage_dir/parasitics/${level}_$corner.spef
 set clock_tree_built 1
 read_sdc $view_sdc
 
@@ -50,7 +52,7 @@ foreach {path open close} $written {
     close $handle
     if {[string match *generated-by:* [lindex $lines 0]]} { set lines [lrange $lines 1 end] }
     set handle [open $path w]
-    puts $handle "${open}Written by make views and copied under views/ by make views-commit; do not edit.$close"
+    puts $handle "${open}$::env(FLOW_VIEWS_NOTE); do not edit.$close"
     puts $handle [join $lines \n]
     close $handle
 }
