@@ -2,11 +2,12 @@
 # Signals go up to TopMetal1; TopMetal2 holds the power straps alone.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# Metal2 keeps half its tracks. The 65% held back elsewhere buys detailed
-# routing speed where Metal2 crowds, but the top routes in under a minute,
-# and at 65% the column beside the relabel macros' pins was one track short
-# (run 009).
-set_global_routing_layer_adjustment Metal2 0.5
+# Metal2 keeps 60% of its tracks. The 65% held back elsewhere buys detailed
+# routing speed where Metal2 crowds, but the top routes in under a minute.
+# The column beside the relabel macros' pins was one track short at 65%
+# (run 009), and again at 50% at the south-east corner of the lower macro
+# while detailed routing had free tracks there (run 014).
+set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3-Metal4 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 
