@@ -31,3 +31,7 @@ run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 010e,srr_top,routed,0.992,0.000,0.078,0,0,158579,14.5,"Metal5 adjustment 0.05 at the top"
 010f,srr_top,routed,0.930,0.000,0.075,0,0,158038,14.5,"wide Metal5 obstructions of the partitions repeated 0.03 um larger at the top"
 012,srr_top,routed,0.979,0.000,0.074,0,0,157180,14.4,"three-site row break through every row every 99.84 um; GDS streamed without dates"
+014a,srr_top,routed,0.923,0.000,0.068,1,0,-,-,"first cleared abstract, obstructions grown wherever wide, Metal5 copy kept; 4 threads, old timing views"
+014b,srr_top,routed,0.855,0.000,0.078,0,0,158615,14.5,"final abstract, no Metal5 copy; 4 threads, old timing views; sign-off drc alone passed"
+014c,srr_top,routed,0.154,0.000,0.087,1,0,159854,14.6,"partition views from each corner's extraction; one Metal2 track short beside the lower relabel macro, 2 slew misses"
+014d,srr_top,routed,0.360,0.000,0.062,0,0,159772,14.6,"Metal2 adjustment 0.4, repair_design ahead of the ECO's timing repairs"
