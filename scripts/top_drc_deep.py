@@ -75,8 +75,9 @@ def main():
     # without markers is a run that did not finish.
     passed = markers == 0 and status == 0
     reason = f", the kit's runner exited with {status}" if status != 0 and markers == 0 else ""
+    rules = f"tables {', '.join(args.table)} only" if args.table else "main and extra rules, no density or antenna rules"
     print(f"top_drc_deep: {'PASS' if passed else 'FAIL'}, {markers} markers in {len(databases)} results databases"
-          f"{reason} ({args.gds}, deep mode, main and extra rules, no density or antenna rules)")
+          f"{reason} ({args.gds}, deep mode, {rules})")
     return 0 if passed else 1
 
 
