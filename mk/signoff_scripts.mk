@@ -163,8 +163,8 @@ check-clock-report-case: $(call layout_netlist,srr_partition)
 signoff-scripts-cases: check-scan-shift-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case
 
 # DEEP-MODE DRC OF THE TOP
-# The kit's own runner, hierarchical, on the streamed top; it stands in for
-# the sign-off command's extra decks at the top (see signoff/pending).
+# The kit's own runner, hierarchical, on the streamed top. It fails on the
+# off-grid pin box of the kit's single-port memory (see signoff/pending).
 .PHONY: top-drc-deep
 top-drc-deep: $(BUILD)/srr_top/final.gds
 	$(CHECK_PYTHON) $(ROOT)/scripts/top_drc_deep.py --gds $< --topcell srr_top \

@@ -1,0 +1,76 @@
+013 Off-grid Metal1 pin markers of the deep-mode DRC
+=====================================================
+
+The project's deep-mode DRC (``make top-drc-deep``) found 512
+``metal1_pin_Offgrid`` markers on the top of run 010f (run 011), and they
+were not read then. The sign-off command's decks hold no off-grid rules. We
+ran the kit's off-grid table alone (``--table offgrid``, one part) on the
+GDS of run 012 at both levels::
+
+    srr_top        metal1_pin_Offgrid  512
+    top_drc_deep: FAIL, 512 markers in 1 results databases (srr_top/final.gds, deep mode)   691 s
+    srr_partition  top_drc_deep: PASS, 0 markers in 1 results databases                     226 s
+
+The rule
+--------
+
+The off-grid table (3.1 in the kit's deck) takes every polygon layer, pin
+layers included, and reports each vertex that is not on the 5 nm drawing
+grid (``ongrid`` with a grid of 5 nm, circles left out). The grid is the
+technology LEF's manufacturing grid (0.005 um), and the database unit of
+our GDS is 1 nm. Metal1 pin is layer 8, datatype 2, which carries a pin's
+shapes and labels. A box whose corner is 1 nm off the grid
+gives one marker per corner.
+
+Diagnosis
+---------
+
+The results database puts all 512 markers in one cell,
+``RM_IHPSG13_1P_1024x32_c2_bm_bist``, the kit's single-port memory of the
+relabel window (``u_relabel.u_window_a.u_macro`` and ``u_window_b.u_macro``).
+Deep mode reports them once in the macro's own coordinates: every marker
+sits at y = 33.6 or 34.2 um, which are on the grid, and at an x that is 1 nm
+off it (256 at +1 nm, 256 at -1 nm).
+
+They come from one shape in the kit's GDS of that memory. Its bit-line
+driver cell ``RM_IHPSG13_1P_BLDRV`` carries a ``VDD!`` pin box on 8/2 at
+(0.001, 3.900) to (0.601, 4.500) um, while the drawn Metal1 under it (8/0)
+starts at x = 0 and every other shape of the memory is on the grid. The
+memory places the driver 128 times (through ``RM_IHPSG13_1P_COLCTRL2``),
+half of them mirrored (R0 and MY), so the box lies 1 nm right or left of
+the grid, and 128 boxes of four corners give the 512 markers. Flat, the two memories hold 256 such
+boxes (1,024 corners). Every single-port memory of the kit holds the same
+box, and none of its two-port memories does, so the partition's histogram
+memories give nothing.
+
+Neither the top cell nor ``srr_partition`` holds a shape of its own on
+8/2: the flow draws the top's pins on Metal3, Metal4, Metal5 and TopMetal2.
+We read every shape of the streamed top GDS by cell and layer, and every
+instance's placement, with KLayout's Python module:
+
+===========================================================  =======  ===============
+Kind of shape                                                Markers  Off-grid shapes
+===========================================================  =======  ===============
+Kit single-port memory (``RM_IHPSG13_1P_BLDRV``, ``VDD!``)   512      1 (256 flat)
+Kit standard cells, fill cells included                      0        0
+Partition (``srr_partition``, its pins included)             0        0
+Drawn by the flow (pins, power grid, wires, vias)            0        0
+Cell placements (all levels)                                 0        0
+===========================================================  =======  ===============
+
+To confirm that this box alone gives the markers, the table ran on a copy
+of the top GDS (outside the repository) in which only that box was moved
+1 nm left, to (0, 3.900) to (0.600, 4.500) um. It gave no   marker::
+
+    top_drc_deep: PASS, 0 markers in 1 results databases (.../top_bldrv_on_grid.gds, deep mode, tables offgrid only)   1018 s
+
+That copy was only a test of the diagnosis and was not kept.
+
+Outcome
+-------
+
+Nothing that the flow draws is off the grid, so no script   changed. The
+memory is used as the kit delivers it, and its pin box is   left as it is:
+only the pin marking is off the grid, not the drawn Metal1 under it. The
+512 markers stay, and ``make top-drc-deep`` will fail on them for as long
+as the top holds this memory. They are listed in ``signoff/pending``.
