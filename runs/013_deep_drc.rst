@@ -2,14 +2,19 @@
 =====================================================
 
 The project's deep-mode DRC (``make top-drc-deep``) found 512
-``metal1_pin_Offgrid`` markers on the top of run 010f (run 011), and they
-were not read then. The sign-off command's decks hold no off-grid rules. We
+``metal1_pin_Offgrid`` markers on the top of run 010f (run 011), which were
+not looked into then. The sign-off command's decks hold no off-grid rules. We
 ran the kit's off-grid table alone (``--table offgrid``, one part) on the
 GDS of run 012 at both levels::
 
-    srr_top        metal1_pin_Offgrid  512
-    top_drc_deep: FAIL, 512 markers in 1 results databases (srr_top/final.gds, deep mode)   691 s
-    srr_partition  top_drc_deep: PASS, 0 markers in 1 results databases                     226 s
+    srr_top:
+      metal1_pin_Offgrid       512
+    top_drc_deep: FAIL, 512 markers in 1 results databases (.../srr_top/final.gds, deep mode, ...)
+    KLayout DRC run for tables 'offgrid' completed in 690.56 seconds
+
+    srr_partition:
+    top_drc_deep: PASS, 0 markers in 1 results databases (.../srr_partition/final.gds, deep mode, ...)
+    KLayout DRC run for tables 'offgrid' completed in 226.01 seconds
 
 The rule
 --------
@@ -19,8 +24,8 @@ layers included, and reports each vertex that is not on the 5 nm drawing
 grid (``ongrid`` with a grid of 5 nm, circles left out). The grid is the
 technology LEF's manufacturing grid (0.005 um), and the database unit of
 our GDS is 1 nm. Metal1 pin is layer 8, datatype 2, which carries a pin's
-shapes and labels. A box whose corner is 1 nm off the grid
-gives one marker per corner.
+shapes and labels. A box whose corners are 1 nm off the grid gives one
+marker per corner.
 
 Diagnosis
 ---------
@@ -38,8 +43,8 @@ driver cell ``RM_IHPSG13_1P_BLDRV`` carries a ``VDD!`` pin box on 8/2 at
 starts at x = 0 and every other shape of the memory is on the grid. The
 memory places the driver 128 times (through ``RM_IHPSG13_1P_COLCTRL2``),
 half of them mirrored (R0 and MY), so the box lies 1 nm right or left of
-the grid, and 128 boxes of four corners give the 512 markers. Flat, the two memories hold 256 such
-boxes (1,024 corners). Every single-port memory of the kit holds the same
+the grid, and 128 boxes of four corners give the 512 markers. Flat, the two
+memories hold 256 such boxes (1,024 corners). Every single-port memory of the kit holds the same
 box, and none of its two-port memories does, so the partition's histogram
 memories give nothing.
 
@@ -60,17 +65,39 @@ Cell placements (all levels)                                 0        0
 
 To confirm that this box alone gives the markers, the table ran on a copy
 of the top GDS (outside the repository) in which only that box was moved
-1 nm left, to (0, 3.900) to (0.600, 4.500) um. It gave no   marker::
+1 nm left, to (0, 3.900) to (0.600, 4.500) um. That copy was only a test of
+the diagnosis and was not kept.
 
-    top_drc_deep: PASS, 0 markers in 1 results databases (.../top_bldrv_on_grid.gds, deep mode, tables offgrid only)   1018 s
-
-That copy was only a test of the diagnosis and was not kept.
+==========================================  ====================  =======
+Top GDS, off-grid table alone               metal1_pin_Offgrid    Time (s)
+==========================================  ====================  =======
+Run 012 as streamed                         512                   691
+Copy with the memory's pin box on the grid  0                     1,018
+==========================================  ====================  =======
 
 Outcome
 -------
 
-Nothing that the flow draws is off the grid, so no script   changed. The
-memory is used as the kit delivers it, and its pin box is   left as it is:
+Nothing that the flow draws is off the grid, so no script changed. The
+memory is used as the kit delivers it, and its pin box is left as it is:
 only the pin marking is off the grid, not the drawn Metal1 under it. The
 512 markers stay, and ``make top-drc-deep`` will fail on them for as long
 as the top holds this memory. They are listed in ``signoff/pending``.
+
+Whole deep-mode run
+-------------------
+
+The whole run on the top of run 012 (``top_drc_deep.py --parts 3``, one
+part less than ``make top-drc-deep`` to stay within three threads beside
+the runs above) was given 105 minutes and stopped there (exit 124), so it
+gave no verdict. By then every one of the 37 tables of the main rules had
+ended, the last after 76 minutes, and their results databases hold 512
+markers, all of them the ``metal1_pin_Offgrid`` markers above. The longest
+tables were angle (1,245 s), nwell (902 s), offgrid (636 s), nbulay
+(622 s) and cont (554 s).
+
+The maximal rule set, which holds the extra rules, ran on one thread for
+the whole 105 minutes and logged nothing after its set-up, as in run 011.
+The sign-off command ran the same set flat on run 012 in 639 s with no
+marker, so the deep-mode run is left with the main rules only, and its
+extra rules at the top are not checked by it.
