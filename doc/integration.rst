@@ -404,15 +404,13 @@ rebuilt ones (its ``rebuilt`` check). ``make handoff-check-case`` runs the
 check on the partition with one pin of its abstract renamed, where it must
 fail on the pin names.
 
-The timing items fail today at every corner of both levels. The Liberty views
-are written from the flow's own parasitics, extracted once with the
-placement estimate's cut resistances and the nominal capacitance, while the
-check times the level with the corner's sign-off parasitics. The view
-sessions must read the corner's SPEF before the views can pass. With the
-flow's parasitics in the check instead, the setup and hold arcs came within
-the tolerance, but clock-to-output arcs with a long port wire stayed short of
-the timed layout. The model indexes those arcs by the whole load on the
-output's driver, which includes the port wire inside the block, while a chip
-timer gives it only the load outside the pin. Such an arc is therefore short
-by the delay that the port wire's own capacitance adds. Every other item
-passes at both levels.
+Each view session reads its own corner's extraction, and on the layout of
+run 014d every item passes except the clock-to-output arcs. The model
+indexes those arcs by the whole load on the output's driver, which includes
+the port wire inside the block, while a chip timer gives it only the load
+outside the pin. An arc with a long port wire is therefore short by the
+delay that the wire's own capacitance adds: up to 0.027 ns at the partition
+(``sts_skipped[8]``, slow) and 0.099 ns at the top (``s_axi_rdata[1]``,
+slow; 0.033 ns at the fast corner). A chip team should add that margin to
+the outputs when it times against the views. The miss stays listed in
+``signoff/pending``.
