@@ -12,7 +12,9 @@ BENCH_SOURCES := tb/sram_trace_pkg.sv tb/srr_ref_pkg.sv $(sort $(wildcard tb/mod
 BENCH_HEADERS := $(wildcard tb/*.svh)
 BENCH_CELLS := $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
 
-# one entry per run, plusargs joined by commas
+# one entry per run, plusargs joined by commas. The sign-off command takes
+# at most 12 runs, so its list in signoff/designs leaves out smoke, which
+# runs here and, with one lane, in CI.
 BENCH_RUNS := test=smoke test=hazards test=coates test=workload test=hold test=relabel \
               test=resets test=reset_min,verilator+rand+reset+2,verilator+seed+7 test=axi \
               test=random,seed=1 test=relabel_settings test=frame

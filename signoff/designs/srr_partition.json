@@ -55,7 +55,6 @@
     ],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=smoke",
       "+test=hazards",
       "+test=coates",
       "+test=workload",

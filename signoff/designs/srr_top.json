@@ -66,7 +66,6 @@
       "tests/cases/lane_cases.txt"
     ],
     "plusargs": [
-      "+test=smoke",
       "+test=hazards",
       "+test=coates",
       "+test=workload",
