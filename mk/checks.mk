@@ -1,6 +1,7 @@
 CHECK_PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+CI_DESIGN_JOBS ?= 5
 CI_OUT := $(BUILD)/signoff-ci
 PLACED_STAGE := 3_3_place
 CHECK_FLOORPLAN := $(CHECK_PYTHON) $(ROOT)/scripts/check_floorplan.py
@@ -111,7 +112,6 @@ $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 # levels at full size through detailed routing. The last netlist of each is
 # then proved equal to the RTL. Mutants take about 16 minutes at the top,
 # so side by side the whole takes about half as long.
-CI_DESIGN_JOBS ?= 5
 CI_PARALLEL := $(foreach level,$(LEVELS),ci-design-$(level)) route bench-one-lane
 CI_STEPS := $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
     checks check-route-gate-case bench-lane
