@@ -67,21 +67,22 @@ Liberty views changed, and the LEF did not.
 Top routes
 ----------
 
-The top was routed at the pinned 8 threads against the new views.
+The top was routed at the pinned 8 threads against the new views. The
+figures are the flow's own final reports.
 
-==============================  ============  ============  ============
-Figure                          run 012       run 014c      run 014d
-==============================  ============  ============  ============
-Setup WNS at global route (ns)  -             +0.816        +0.816
-Setup WNS after routing (ns)    -             -0.047        -0.415
-Setup WNS, final (ns)           +0.979        +0.154        +0.360
-Hold WNS, final (ns)            +0.074        +0.087        +0.062
-Global-route overflow           0             1             0
-Router markers                  0             0             0
-Slew or capacitance misses      0             2             0
-Cell area (um2)                 157,180       159,854       159,772
-Utilization after repair        14.4%         14.6%         14.6%
-==============================  ============  ============  ============
+==============================  ============  ============  ============  ============
+Figure                          run 012       run 014c      run 014d      run 014e
+==============================  ============  ============  ============  ============
+Setup WNS at global route (ns)  -             +0.816        +0.816        +0.816
+Setup WNS after routing (ns)    -             -0.047        -0.415        -0.415
+Setup WNS, final (ns)           +0.979        +0.154        +0.360        +0.755
+Hold WNS, final (ns)            +0.074        +0.087        +0.062        +0.074
+Global-route overflow           0             1             0             0
+Router markers                  0             0             0             0
+Slew or capacitance misses      0             2             0             0
+Cell area (um2)                 157,180       159,854       159,772       159,945
+Utilization after repair        14.4%         14.6%         14.6%         14.6%
+==============================  ============  ============  ============  ============
 
 Run 014c was one Metal2 track short at the south-east corner of the lower
 relabel macro, among its read-data nets, where the router reported free
@@ -95,6 +96,22 @@ as in run 009, and the ECO restores them (139 cells added, 370 nets
 rerouted). The worst path is the same AXI read, now from
 ``s_axi_araddr[10]``. The route gate passes.
 
-Run 014d's DEF has sha256 ``bcbfef44…`` and its GDS ``102c63ca…``. It is
-signed off in run 015. Runs 014a and 014b were routed at 4 threads while
-the abstract was being written and are not reproducible at the pinned count.
+Run 014d failed the first top sign-off of the release run (run 015): 8
+slew and 3 capacitance misses at the slow corner (worst ``_04691_/A``
+2.738 ns against 2.507 ns, ``u_part3/sts_skipped[8]`` 309.2 fF against
+300 fF) and setup -0.479 ns from ``s_axi_araddr[10]`` to
+``s_axi_rdata[1]``, where the flow read +0.360 ns. The ECO had timed the
+wires with the platform's cut resistances, a tenth of the technology LEF's
+that sign-off reads, and with the nominal capacitance, which sign-off
+scales by 1.12 at the slow corner. The AXI read paths hang long wires on
+weak cells (a ``sg13g2_buf_1`` input buffer on 0.199 pF, a
+``sg13g2_a22oi_1`` on 0.166 pF), so they moved most. Run 014e extracts
+again in the ECO with the LEF's cut resistances, repairs slew and
+capacitance with a 20% margin and setup with 0.3 ns. The flow then read
+setup +0.755 ns and hold +0.074 ns (140 cells added, 396 nets rerouted),
+and the sign-off command's slack and electrical checks alone passed with
+setup +0.142 ns and hold +0.070 ns.
+
+Run 014e's DEF has sha256 ``fd6ee31d…`` and its GDS ``fcaabe93…``. Runs
+014a and 014b were routed at 4 threads while the abstract was being written
+and are not reproducible at the pinned count.

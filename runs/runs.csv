@@ -35,3 +35,4 @@ run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 014b,srr_top,routed,0.855,0.000,0.078,0,0,158615,14.5,"final abstract, no Metal5 copy; 4 threads, old timing views; sign-off drc alone passed"
 014c,srr_top,routed,0.154,0.000,0.087,1,0,159854,14.6,"partition views from each corner's extraction; one Metal2 track short beside the lower relabel macro, 2 slew misses"
 014d,srr_top,routed,0.360,0.000,0.062,0,0,159772,14.6,"Metal2 adjustment 0.4, repair_design ahead of the ECO's timing repairs"
+014e,srr_top,routed,0.755,0.000,0.074,0,0,159945,14.6,"ECO extracts with the LEF cut resistances, slew and capacitance margin 20%, setup margin 0.3 ns; sign-off slack +0.142 ns"
