@@ -14,9 +14,8 @@ Bench runs are named by their plusarg, Murphi models by their name under
 the run records. ``make checks`` holds the floorplan and scan check with its
 cases and the withdrawn-macro check case, and ``make signoff-scripts`` the
 scan shift, the four-state reset check, flat timing and the clock report.
-Both levels have passed sign-off, the partition in run 011 and the top in
-run 012, so ``make signoff`` in this table stands for checks that pass at
-both levels. A case that no test covers yet is said so in its row.
+Both levels have passed sign-off, last in the release run (run 015), so
+``make signoff`` in this table stands for checks that pass at both levels. A case that no test covers yet is said so in its row.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +92,7 @@ both levels. A case that no test covers yet is said so in its row.
        1.44 mm2 for 0.39 mm2 of cells (27%).
      - serious
      - First reported as a miss with its derivation, then the floorplan of
-       row 28. The top still misses 62% as built (14.4%, run 012), because
+       row 28. The top still misses 62% as built (14.6%, run 014e), because
        its own logic is about 4,400 cells and not 20,000. The miss is open,
        with its derivation in the specification, section "Top utilization".
      - ``make checks`` (reports the miss), runs 002, 003, 006 and 009 to
@@ -162,7 +161,7 @@ both levels. A case that no test covers yet is said so in its row.
      - Skew allowance as source latency, one-cycle status held as a level or
        sticky bit.
      - ``axi`` (events on both edge parities stay sticky), flat timing in
-       ``make signoff-scripts`` (met on run 012), ``make signoff``
+       ``make signoff-scripts`` (met in run 015), ``make signoff``
    * - 19
      - An AXI reset alone changed the configuration at an arbitrary core cycle,
        and unmapped accesses had no response.
@@ -370,3 +369,14 @@ at the top's ports that shows them. Each changes internal state as described.
   no-data state waits only at slot 0. A partition whose credits came back one
   at a time at its own ports would show the mutant as no-data results with
   the pixels of a later zone.
+
+Two more kinds survive the command's draw although they change ports. The
+AXI side's copy of the core reset without its reset (top, ``signal_sync``
+in ``u_axi_regs``) and a lane's ``res_valid`` without its reset (top,
+``u_part0`` lane 0; partition, lane 1) were each caught by ``reset_edges``
+when the mutation was applied by hand to a copy of the RTL, in both
+simulators, with the register keeping its value through reset. The
+command's draw of the same mutants survived every run in the release run
+(run 015), so its mutant differs from the hand mutation in a way that was
+not found. They stay listed as surviving mutants, with no test that catches
+them as drawn.

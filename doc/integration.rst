@@ -8,8 +8,8 @@ placed instances of the hard partition ``srr_partition`` and two relabel
 macros. The TDC readout is its northern neighbor. Points leave on the south
 edge and AXI4-Lite enters on the west edge. The ports and their protocols are
 specified in *Rockrose-SRR interface*, and the design in *Rockrose-SRR
-specification*. Both levels passed sign-off (the partition in run 011, the top
-in run 012), and the hand-off views below are built from those layouts.
+specification*. The hand-off views below are built from the layouts of the
+release run (run 015): the partition of run 009c and the top of run 014e.
 
 Outline and placement
 =====================
@@ -100,11 +100,11 @@ brings the supply to every strap along its length.
    * - ``srr_partition``
      - 2.0%
      - 0.56 mV (0.05%)
-     - 011
+     - 015
    * - ``srr_top``, its own grid
      - 1.0%
-     - 0.77 mV (0.06%)
-     - 012
+     - 0.43 mV (0.04%)
+     - 015
 
 The limits leave the chip no share, so the chip must deliver the nominal
 supply at the straps. Where the chip feeds the straps at their ends only, the
@@ -405,12 +405,12 @@ check on the partition with one pin of its abstract renamed, where it must
 fail on the pin names.
 
 Each view session reads its own corner's extraction, and on the layout of
-run 014d every item passes except the clock-to-output arcs. The model
+run 014e every item passes except the clock-to-output arcs. The model
 indexes those arcs by the whole load on the output's driver, which includes
 the port wire inside the block, while a chip timer gives it only the load
 outside the pin. An arc with a long port wire is therefore short by the
 delay that the wire's own capacitance adds: up to 0.027 ns at the partition
-(``sts_skipped[8]``, slow) and 0.099 ns at the top (``s_axi_rdata[1]``,
-slow; 0.033 ns at the fast corner). A chip team should add that margin to
+(``sts_skipped[8]``, slow) and 0.094 ns at the top (``s_axi_rdata[1]``,
+slow; 0.030 ns at the fast corner). A chip team should add that margin to
 the outputs when it times against the views. The miss stays listed in
 ``signoff/pending``.

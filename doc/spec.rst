@@ -763,7 +763,7 @@ Top utilization
 The top misses the 62% target, and we cannot meet it without adding logic,
 which the requirements forbid. Its own logic synthesized to 4,422 cells
 (run 002), about a fifth of the estimate of 20,000, and holds
-157,180 um2 of cells after the tree and repair (run 012). That is 14.4% of
+159,945 um2 of cells after the tree and repair (run 014e). That is 14.6% of
 the free area of 1,091,945 um2. At 62% the free area would need 677,006 um2
 of cells, about four times what the top has.
 
@@ -791,7 +791,7 @@ Three floorplans were tried, and each missed the target.
      - the free area is set by the partitions and the macros, not by where
        the macros stand
    * - routable south strip, 3,584.64 x 1,629.18 um (runs 009 to 012)
-     - 14.4% to 14.7% routed
+     - 14.4% to 14.7% routed (14.6% in run 014e)
      - a 140 um strip for the east-west nets and a 30 um north margin for
        the port buffers of the timestamp inputs
 

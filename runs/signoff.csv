@@ -22,17 +22,17 @@ srr_top,bench_lanes,2
 srr_top,bench_skipped_zones,0
 srr_top,bench_ts_stall_cycles,0
 srr_top,bench_update_latency_cycles,5
-srr_top,cell_area_um2,157180
+srr_top,cell_area_um2,159945
 srr_top,core_area_um2,5.80981e+06
 srr_top,die_area_um2,5.84002e+06
 srr_top,drain_lane_cycles,2048
 srr_top,excepted_endpoints,3340
 srr_top,exceptions,8
-srr_top,hold_slack_ns,0.069205
+srr_top,hold_slack_ns,0.06998
 srr_top,max_delays_ns,25
 srr_top,period_ns,9.259
-srr_top,power_mw,53.7761
-srr_top,setup_slack_ns,0.980492
+srr_top,power_mw,53.7906
+srr_top,setup_slack_ns,0.142002
 srr_top,synth_cells,4422
 srr_top,timed_endpoints,10948
-srr_top,wire_length_um,1.19769e+06
+srr_top,wire_length_um,1.18458e+06
