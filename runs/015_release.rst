@@ -68,7 +68,9 @@ section "Mutants that change no port").
 The project's scripts passed on the same layouts: scan shift and scan
 capture of every chain at both levels, the four-state reset check on RTL,
 synthesized and final netlists, flat timing (setup +0.731 ns, hold
-+0.061 ns) @SCRIPTS@
++0.061 ns) on the final netlists, the clock
+report (largest skew 0.467 ns, in shift) and the abstract check. The top's
+part and the scripts took 92 minutes.
 
 Against the README before this run, the top's setup slack fell from
 +0.980 ns (run 012) to +0.142 ns, on an AXI read path, after the partition
