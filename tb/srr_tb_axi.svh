@@ -120,6 +120,7 @@
   bit     axi_abort = 1'b0;
   int     axi_busy = 0;
   int     axi_read_latency_max = 0;
+  int     axi_read_latency_last = 0;      // axi_clk cycles from the last read's address to its data
   longint axi_write_done_edge;           // core edge of the last completed write handshake
   longint axi_read_address_edge;         // core edge of the last read address handshake
 
@@ -275,6 +276,7 @@
       if (data_shake) begin
         data = s_axi_rdata;
         response = s_axi_rresp;
+        axi_read_latency_last = int'(axi_edge_count - address_edge);
         if (axi_edge_count - address_edge > axi_read_latency_max)
           axi_read_latency_max = int'(axi_edge_count - address_edge);
       end

@@ -873,6 +873,7 @@
   bit          ready_seen_after_reset = 1'b0;
   longint      ready_rise_edge = 0;
   longint      core_reset_edge = 0;
+  longint      core_reset_edges [$];    // core edges at which rst_n was asserted or released
 
   function automatic void clear_model();
     // rows already out are still checked
@@ -1052,6 +1053,7 @@
     rst_n = 1'b0;
     core_in_reset = 1'b1;
     core_reset_edge = edge_count;
+    core_reset_edges.push_back(edge_count);
     model_clear_request = 1'b1;
     clear_checked = 1'b1;
   endtask
@@ -1062,6 +1064,7 @@
     rst_n = 1'b1;
     core_in_reset = 1'b0;
     reset_release_edge = edge_count;
+    core_reset_edges.push_back(edge_count);
     clear_watch_request = 1'b1;
   endtask
 
