@@ -8,6 +8,7 @@
   localparam int          EVENT_LEAD = 12;                 // offsets of an AXI reset before the first zone start
   localparam int          RESULT_FIRST = 12;               // offsets of a core reset after a drain's last read
   localparam int          RESULT_LAST = 21;
+  localparam int          COMMIT_SWEEP = 6;                // cycles z to z + 5 of a commit
 
   task automatic test_reset_edges();
     skip_allowed = 1'b1;
@@ -19,6 +20,7 @@
     events_across_both_resets();
     events_across_axi_reset();
     results_across_core_reset();
+    commit_across_core_reset();
   endtask
 
   // A read presented in the first AXI cycle after an AXI reset of axi_cycles
@@ -405,4 +407,124 @@
     read_register_while_idle(ADDR_EVENTS, data);
     if (data !== 32'h0)
       fail($sformatf("EVENTS reads 0x%08h after core resets at the end of a drain, expected 0", data));
+  endtask
+
+  // SETTINGS ACROSS A CORE RESET IN A COMMIT
+  // The core holds the kept settings and the AXI registers the staged ones
+  // when a zone start at cycle z commits. A core reset, alone or with the AXI
+  // reset, falls in each cycle from z to z + 5, and the core must come out
+  // with the default settings whatever the cycle. An AXI reset over the first
+  // two zone starts after the clear blocks their commits, so zone 0 drains
+  // with the settings that the core reset left, and the points show them.
+  function automatic void commit_hits();
+    hits_clear();
+    for (int partition = 0; partition < PARTITIONS; partition++)
+      for (int subphase = 0; subphase < 4; subphase++) begin
+        add_hit(partition, 0, 20 + 2 * partition, subphase, 24);
+        add_hit(partition, 0, 21 + 2 * partition, subphase, 16);
+        add_hit(partition, 0, 50 + 2 * partition, subphase, 6);
+      end
+  endfunction
+
+  task automatic commit_across_core_reset();
+    lane_config_t    kept;
+    lane_config_t    staged;
+    lane_config_t    choices [$];
+    relabel_config_t relabel;
+    int              shots [4] = '{100, 100, 100, 100};
+
+    kept = make_lane(1, 16383, 8);
+    staged = make_lane(6, 16383, 4);
+    relabel = relabel_settings(CONFIG_DEFAULTS);
+    commit_hits();
+    choices.push_back(lane_settings(CONFIG_DEFAULTS));
+    choices.push_back(kept);
+    choices.push_back(staged);
+    check_settings_apart(shots, choices);
+
+    // kept settings in the core, staged ones in the registers
+    scene_clear();
+    queue_settings(kept, relabel);
+    axi_wait_idle();
+    play_zone(plan_standard((next_zone_expected < 0) ? 0 : next_zone_expected, 1));
+    idle(10);
+    queue_settings(staged, relabel);
+    axi_wait_idle();
+
+    for (int both = 0; both < 2; both++)
+      for (int offset = 0; offset < COMMIT_SWEEP; offset++) begin
+        reset_in_commit(offset, both);
+        queue_expect(ADDR_FILTER, both ? CONFIG_DEFAULTS.filter : 32'(staged.width_m1));
+        queue_expect(ADDR_MIN_OPEN, both ? CONFIG_DEFAULTS.min_open : 32'(staged.min_open));
+        axi_wait_idle();
+        drain_after_commit_reset(kept, staged, relabel, shots);
+      end
+  endtask
+
+  // The zone start is presented in cycle z, and rst_n falls a quarter period
+  // before the edge that ends cycle z + offset. Each reset is low for the
+  // minimum and a little more, because it starts between two ticks.
+  task automatic reset_in_commit(int offset, bit both);
+    scene_clear();
+    fork
+      play_zone(plan_standard(next_zone_expected, 1));
+    join_none
+    #(period_ns * (real'(offset) + 0.25));
+    core_reset_assert();
+    if (both)
+      fork
+        axi_reset_pulse(AXI_RESET_MIN + 1);
+      join_none
+    idle(CORE_RESET_MIN + 1);
+    core_reset_release();
+    while (axi_rst_n !== 1'b1 || axi_abort)
+      core_cycle();
+  endtask
+
+  // Zone 0 drains under the blocked commit of zone 1, zones 2 to 29 skip and
+  // commit the kept settings again, and zone 30 lets zone 1 drain, so rows 0
+  // and 1 leave. The staged settings are written after zone 30 commits.
+  task automatic drain_after_commit_reset(lane_config_t kept, lane_config_t staged, relabel_config_t relabel,
+                                          int shots [4]);
+    zone_plan plan;
+    int       drains;
+    int       waited;
+
+    wait_ready();
+    plan = plan_from_hits(0, shots, 1);
+    fork
+      axi_reset_pulse((plan.length + 24) / 2);
+    join_none
+    idle(4);
+    play_zone(plan);
+    drains = drain_count;
+    scene_clear();
+    play_zone(plan_standard(1, 1));
+    while (axi_rst_n !== 1'b1 || axi_abort)
+      core_cycle();
+    queue_settings(kept, relabel);
+    axi_wait_idle();
+    for (int zone = 2; zone < 30; zone++)
+      play_zone(plan_standard(zone, 1));
+
+    waited = 0;
+    while (drain_count < drains + PARTITIONS && waited < 2 * drain_reads) begin
+      core_cycle();
+      waited++;
+    end
+    if (drain_count < drains + PARTITIONS)
+      fail("zone 0 did not drain after a core reset in a commit");
+    idle(40);
+    play_zone(plan_standard(30, 1));
+    idle(12);
+    queue_settings(staged, relabel);
+    axi_wait_idle();
+
+    waited = 0;
+    while (rows_pending() && waited < 20000) begin
+      core_cycle();
+      waited++;
+    end
+    if (rows_pending())
+      fail("rows 0 and 1 did not leave after a core reset in a commit");
   endtask

@@ -7,6 +7,7 @@
       "resets": return 200000;
       "relabel_settings": return 400000;
       "frame": return 250000;
+      "reset_edges": return 200000;
       default: return 120000;
     endcase
   endfunction
