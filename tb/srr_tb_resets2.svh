@@ -9,6 +9,7 @@
   localparam int          RESULT_FIRST = 12;               // offsets of a core reset after a drain's last read
   localparam int          RESULT_LAST = 21;
   localparam int          COMMIT_SWEEP = 6;                // cycles z to z + 5 of a commit
+  localparam int          READ_SWEEP = 11;                 // cycles from a read request past its data
 
   task automatic test_reset_edges();
     skip_allowed = 1'b1;
@@ -21,6 +22,8 @@
     events_across_axi_reset();
     results_across_core_reset();
     commit_across_core_reset();
+    reads_across_axi_reset();
+    reads_across_both_resets();
   endtask
 
   // A read presented in the first AXI cycle after an AXI reset of axi_cycles
@@ -527,4 +530,203 @@
     end
     if (rows_pending())
       fail("rows 0 and 1 did not leave after a core reset in a commit");
+  endtask
+
+  // CORE-STATUS READS ACROSS RESETS
+  // A read of a core-status address is presented, and the AXI reset, or
+  // both resets, assert at each core cycle from the request to past its data
+  // handshake. A read whose data handshake came first returns its value under
+  // the core-reset rule, and any other is lost with no response. Reads in the
+  // first AXI cycle after the release answer three cycles after their address
+  // and return the core status that the resets left.
+  int read_handshakes = 0;
+
+  always @(posedge axi_clk)
+    if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1)
+      read_handshakes++;
+
+  // rst_n is low at core edge clock_edge
+  function automatic bit core_reset_at(longint clock_edge);
+    for (int index = 0; index < core_reset_edges.size(); index += 2) begin
+      longint released;
+      released = (index + 1 < core_reset_edges.size()) ? core_reset_edges[index + 1] : clock_edge;
+      if (clock_edge > core_reset_edges[index] && clock_edge <= released)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A read with its address handshake at core edge handshake_edge returns the
+  // value, the zeroed value, or either, by the state of rst_n at the AXI edges
+  // around it.
+  function automatic bit core_read_allowed(logic [31:0] data, longint handshake_edge, logic [31:0] value,
+                                           logic [31:0] zeroed);
+    bit high_around;
+    if (core_reset_at(handshake_edge))
+      return data === zeroed;
+    high_around = 1'b1;
+    for (int axi_edge = -3; axi_edge <= 1; axi_edge++)
+      if (core_reset_at(handshake_edge + 2 * axi_edge))
+        high_around = 1'b0;
+    if (high_around)
+      return data === value;
+    return data === value || data === zeroed;
+  endfunction
+
+  function automatic logic [31:0] zeroed_value(logic [11:0] address);
+    return (address == ADDR_STATUS) ? STATUS_IN_RESET : 32'h0;
+  endfunction
+
+  task automatic expect_core_read(logic [11:0] address, logic [31:0] value, string when);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    axi_read(address, data, response, completed);
+    if (!completed || response !== RESP_OKAY)
+      fail($sformatf("read of 0x%03h %s did not complete", address, when));
+    else if (axi_read_latency_last != 3)
+      fail($sformatf("read of 0x%03h %s answered %0d AXI cycles after its address, expected 3", address, when,
+                     axi_read_latency_last));
+    else if (!core_read_allowed(data, axi_read_address_edge, value, zeroed_value(address)))
+      fail($sformatf("read of 0x%03h %s returns 0x%08h, expected 0x%08h under the core-reset rule", address, when,
+                     data, value));
+  endtask
+
+  typedef enum {
+    AXI_ALONE,
+    CORE_FIRST,          // both resets, rst_n released first
+    AXI_FIRST            // both resets, rst_n released after the reads that follow
+  } read_reset_e;
+
+  task automatic read_across_reset(logic [11:0] address, int offset, read_reset_e resets, logic [31:0] value,
+                                   logic [31:0] dropped_after, logic [31:0] status_after, output bit answered);
+    logic [31:0] data;
+    bit          completed;
+    bit          done;
+    int          handshakes;
+    longint      handshake_edge;
+    string       when;
+
+    when = $sformatf("with %s %0d cycles after the request",
+                     (resets == AXI_ALONE) ? "an AXI reset" : "both resets", offset);
+    axi_tick();
+    handshakes = read_handshakes;
+    done = 1'b0;
+    fork
+      begin
+        logic [1:0] response;
+        axi_read(address, data, response, completed);
+        handshake_edge = axi_read_address_edge;
+        done = 1'b1;
+      end
+    join_none
+    repeat (offset)
+      @(negedge clk);
+
+    // resets at their minimum
+    answered = read_handshakes != handshakes;
+    if (resets != AXI_ALONE)
+      core_reset_assert();
+    fork
+      axi_reset_pulse(AXI_RESET_MIN + 1);
+    join_none
+    #(period_ns / 8.0);
+    check_axi_quiet();
+    if (resets == CORE_FIRST) begin
+      idle(CORE_RESET_MIN + 1);
+      core_reset_release();
+    end
+    while (!done || axi_rst_n !== 1'b1 || axi_abort)
+      core_cycle();
+    if (answered && !completed)
+      fail($sformatf("read of 0x%03h %s: data handshake before the reset, but no data", address, when));
+    else if (answered && !core_read_allowed(data, handshake_edge, value, zeroed_value(address)))
+      fail($sformatf("read of 0x%03h %s, answered before the reset, returns 0x%08h, expected 0x%08h", address,
+                     when, data, value));
+
+    // no response for the lost read, then reads in the first AXI cycle
+    fork
+      repeat (4) begin
+        axi_tick();
+        if (s_axi_rvalid !== 1'b0 || s_axi_bvalid !== 1'b0)
+          fail($sformatf("response after the reset of a read of 0x%03h %s, with no transfer in progress", address,
+                         when));
+      end
+      begin
+        expect_core_read(ADDR_DROPPED + 4, dropped_after, {"after the reset of a read ", when});
+        expect_core_read(ADDR_STATUS, status_after, {"after the reset of a read ", when});
+      end
+    join
+    if (resets == AXI_FIRST) begin
+      core_reset_release();
+      idle(12);
+    end
+  endtask
+
+  task automatic dropped_for_reads(output logic [31:0] dropped);
+    wait_ready();
+    scene_clear();
+    mismatch_per_mille = 100;
+    play_zone(plan_standard((next_zone_expected < 0) ? 0 : next_zone_expected, 200));
+    mismatch_per_mille = 0;
+    idle(10);
+    dropped = dropped_expected[1];
+    if (dropped == 0)
+      fail("no timestamp of partition 1 was dropped before the status reads");
+  endtask
+
+  // The AXI reset alone keeps the core status: DROPPED with the core running,
+  // STATUS in the clear after a core reset that ended earlier.
+  task automatic reads_across_axi_reset();
+    logic [31:0] dropped;
+    string       kept_dropped;
+    string       kept_status;
+
+    kept_dropped = "";
+    kept_status = "";
+    dropped_for_reads(dropped);
+    for (int offset = 0; offset < READ_SWEEP; offset++) begin
+      bit answered;
+      read_across_reset(ADDR_DROPPED + 4, offset, AXI_ALONE, dropped, dropped, 32'h0, answered);
+      kept_dropped = {kept_dropped, answered ? "1" : "0"};
+    end
+    for (int offset = 0; offset < READ_SWEEP; offset++) begin
+      bit answered;
+      if (offset % 4 == 0) begin
+        core_reset_pulse(CORE_RESET_MIN);
+        idle(12);
+      end
+      read_across_reset(ADDR_STATUS, offset, AXI_ALONE, STATUS_CLEARING, 32'h0, STATUS_CLEARING, answered);
+      kept_status = {kept_status, answered ? "1" : "0"};
+      if (edge_count > reset_release_edge + READY_RISE - 20)
+        fail("STATUS reads across an AXI reset ran past the clear");
+    end
+    info($sformatf("reads answered before an AXI reset at offsets 0 to %0d: DROPPED %s, STATUS %s", READ_SWEEP - 1,
+                   kept_dropped, kept_status));
+  endtask
+
+  // Both resets clear DROPPED and restart the clear, so DROPPED is made
+  // again for each offset. STATUS reads in the clear follow, with the AXI
+  // reset released first, so STATUS reads 0x2 after the release.
+  task automatic reads_across_both_resets();
+    string kept_dropped;
+    string kept_status;
+
+    kept_dropped = "";
+    kept_status = "";
+    for (int offset = 0; offset < READ_SWEEP; offset++) begin
+      logic [31:0] dropped;
+      bit          answered;
+      dropped_for_reads(dropped);
+      read_across_reset(ADDR_DROPPED + 4, offset, CORE_FIRST, dropped, 32'h0, STATUS_CLEARING, answered);
+      kept_dropped = {kept_dropped, answered ? "1" : "0"};
+    end
+    for (int offset = 0; offset < READ_SWEEP; offset++) begin
+      bit answered;
+      read_across_reset(ADDR_STATUS, offset, AXI_FIRST, STATUS_CLEARING, 32'h0, STATUS_IN_RESET, answered);
+      kept_status = {kept_status, answered ? "1" : "0"};
+    end
+    info($sformatf("reads answered before both resets at offsets 0 to %0d: DROPPED %s, STATUS %s", READ_SWEEP - 1,
+                   kept_dropped, kept_status));
+    wait_ready();
   endtask
