@@ -244,7 +244,8 @@ Both levels have passed sign-off, last in the release run (run 015), so
        load unless the AXI reset was seen, and a status read returns 0 when the
        core reset was seen.
      - ``resets``, ``reset_min``, ``axi``, ``reset_edges`` (status reads with
-       both resets released in either order)
+       both resets released in either order, a core reset in each cycle of a
+       commit, the AXI reset and both resets in each cycle of a status read)
    * - 30
      - Scan capture can reset the design from a scanned synchronizer flop.
      - serious
@@ -309,12 +310,18 @@ names the bench runs that apply each case. Offsets are core cycles.
    * - each cycle of a transfer between the clocks
      - status read: ``reset_min`` (offsets 0 to 8 from the read request).
        Event: ``resets`` (offsets 0 to 7 after a skip, both ``axi_clk``
-       phases). Configuration commit: not covered.
+       phases). Configuration commit: ``reset_edges`` (``rst_n`` falls in
+       each cycle from the zone start ``z`` to ``z + 5``).
      - configuration commit: ``reset_min`` (offsets -5 to 8 from a zone
        start). Event: ``reset_edges`` (from 12 cycles before the first of
-       three zone starts to 7 after the third). Status read: not covered.
+       three zone starts to 7 after the third). Status read:
+       ``reset_edges`` (offsets 0 to 10 from the request of a DROPPED_1 read
+       with the core running and of a STATUS read in the clear).
      - event: ``reset_edges`` (offsets 0 to 7 after the third zone start).
-       Configuration commit and status read: not covered.
+       Configuration commit: ``reset_edges`` (both asserted together in each
+       cycle from ``z`` to ``z + 5``). Status read: ``reset_edges`` (offsets
+       0 to 10, DROPPED_1 with ``rst_n`` released first, STATUS with the AXI
+       reset released first).
    * - access in the first cycle after the release
      - ``resets`` (``tc_zone_start`` held high across the release, zone start
        and timestamps in the first cycle of ``ts_ready``), ``reset_edges``
@@ -325,19 +332,70 @@ names the bench runs that apply each case. Offsets are core cycles.
        with the resets released in either order, timestamps held from the
        first core cycle)
 
+What the sweeps of ``reset_edges`` check:
+
+- Configuration commit. The core holds committed settings and the AXI
+  registers other, staged ones when the zone start comes. After ``rst_n``
+  alone the registers read the staged values, and after both resets the
+  defaults. An AXI reset over the first two zone starts after the clear then
+  blocks their commits, so zone 0 drains with the settings that the core
+  reset left, and its points must show the defaults at every offset. The
+  blocked commits would also bring the defaults, so this tells the defaults
+  from kept or staged settings, not a blocked commit from one that went
+  through.
+- Status read. A read whose data handshake came before the reset returns its
+  value under the core-reset rule. Any other read is lost. The AXI readies
+  and response valids fall at once, and no response comes after the
+  release. A DROPPED_1 read and a STATUS read in the first AXI cycle after
+  the release answer three cycles after their address. DROPPED_1 is kept by
+  the AXI reset alone and 0 after both, and STATUS reads 0x1 in the clear
+  and 0x2 while ``rst_n`` is still low.
+
+With the minimum lengths the data handshake of a read comes 9.5 core cycles
+after its request, so only offset 10 is answered. No sweep found a mismatch
+with the specification, in either simulator.
+
+Each of these checks failed, in the simulator, on one hand mutation of a copy
+of the RTL or of the bench, none of them kept:
+
+- ``cfg_active`` keeping its value through the core reset (points of zone 0
+  with the kept settings)
+- the AXI reset synchronizer also driven by ``rst_n`` (the registers read
+  their defaults after ``rst_n`` alone), and ``FILTER`` keeping its value
+  through the AXI reset (the staged value after both resets)
+- ``read_wait`` keeping its value through the AXI reset (a response with no
+  read in progress, and reads answered at once)
+- a synchronous reset of the AXI read channel (``arready`` and ``rvalid``
+  high just after the assertion)
+- ``STATUS_IN_RESET`` at 0x3, and DROPPED without its core reset (the reads
+  after the release)
+- the bench expecting a different value for a read answered before the
+  reset, or DROPPED cleared by the AXI reset alone, and each wait and guard
+  of the sweeps set so that it must trip
+
 What is not covered:
 
 - Every run begins with both resets, so no run applies one reset alone to a
-  random start state. The start state of a domain whose reset never came is
-  not specified.
-- No run sweeps a core reset, alone or with the AXI reset, over the cycles of
-  a configuration commit. The core reset clears ``cfg_stage`` and
-  ``cfg_active`` asynchronously, and ``resets`` checks the settings that a
-  drain takes after a core reset alone.
-- No run sweeps an AXI reset over the cycles of a core-status read, or both
-  resets over a status read or a commit. The specification drops a transfer
-  that the AXI reset cuts, and only writes cut by it are run (``reset_min``,
-  ``resets``, ``axi``).
+  random start state. The interface specifies only the domain that was
+  reset. After ``rst_n`` alone a run could check the core's ports (``ts_ready``
+  and ``pt_valid`` low at once, ``ts_ready`` rising at the 516th edge, every
+  histogram word cleared). After ``axi_rst_n`` alone it could check the AXI
+  port, ``ID`` and the configuration defaults. Nothing that crosses to the
+  other domain can be checked: its registers, status, events and the
+  settings that the core commits are unspecified until its own reset comes.
+  Such a run would replace a start with both resets, and the sign-off list
+  has no free run.
+- Only DROPPED_1 and STATUS are read across the resets, not SKIPPED_p,
+  FRAMES or the other DROPPED_p.
+- Both resets are swept together only when asserted in the same cycle, and
+  over a commit only with ``rst_n`` released first.
+- The bench's AXI reset of ``AXI_RESET_MIN`` cycles counts from a core
+  falling edge, so one that starts in the low phase of ``axi_clk`` holds
+  ``axi_rst_n`` low for 7 core cycles (64.8 ns), under the minimum of 74 ns.
+  A copy of the bench that prints each shorter reset counted 10 of them in ``reset_min`` and 22 in
+  ``reset_edges``, and none in ``resets`` or ``axi``. The design passed
+  them, but those runs apply the AXI reset partly below its minimum and not
+  exactly at it. The sweeps above hold every reset for at least the minimum.
 
 ``reset_edges`` also checks what the interface leaves open at the end of the
 clear. A zone start sampled at edge 510, 511 or 512 after ``rst_n`` rises is
