@@ -164,6 +164,28 @@ module srr_tb;
     $display("NOTE cycle %0d: %s", edge_count, message);
   endfunction
 
+  // RESET LENGTHS
+  // A run at the minimum lengths must stay legal, so every pulse that the
+  // bench applies is timed against the interface's minimum.
+  realtime core_reset_fall = 0.0;
+  realtime axi_reset_fall = 0.0;
+
+  always @(negedge rst_n)
+    core_reset_fall = $realtime;
+
+  always @(negedge axi_rst_n)
+    axi_reset_fall = $realtime;
+
+  always @(posedge rst_n)
+    if ($realtime - core_reset_fall < CORE_RESET_MIN * period_ns - 0.001)
+      fail($sformatf("rst_n low for %.3f ns, under the minimum of %.3f ns",
+                     $realtime - core_reset_fall, CORE_RESET_MIN * period_ns));
+
+  always @(posedge axi_rst_n)
+    if ($realtime - axi_reset_fall < 2 * AXI_RESET_MIN * period_ns - 0.001)
+      fail($sformatf("axi_rst_n low for %.3f ns, under the minimum of %.3f ns",
+                     $realtime - axi_reset_fall, 2 * AXI_RESET_MIN * period_ns));
+
   // RANDOM NUMBERS
   // An own generator keeps runs equal in both simulators.
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
