@@ -389,13 +389,20 @@ What is not covered:
   FRAMES or the other DROPPED_p.
 - Both resets are swept together only when asserted in the same cycle, and
   over a commit only with ``rst_n`` released first.
-- The bench's AXI reset of ``AXI_RESET_MIN`` cycles counts from a core
-  falling edge, so one that starts in the low phase of ``axi_clk`` holds
-  ``axi_rst_n`` low for 7 core cycles (64.8 ns), under the minimum of 74 ns.
-  A copy of the bench that prints each shorter reset counted 10 of them in ``reset_min`` and 22 in
-  ``reset_edges``, and none in ``resets`` or ``axi``. The design passed
-  them, but those runs apply the AXI reset partly below its minimum and not
-  exactly at it. The sweeps above hold every reset for at least the minimum.
+
+Until the release run the bench's AXI reset of ``AXI_RESET_MIN`` cycles
+counted from a core falling edge, so a pulse that started in the low phase
+of ``axi_clk`` held ``axi_rst_n`` low for 7 core cycles (64.8 ns), under
+the minimum of 74 ns. A copy of the bench that printed each shorter pulse
+counted 10 in ``reset_min`` and 22 in ``reset_edges``. The pulse now holds
+its length in time as well, and a monitor in the bench fails any run whose
+``rst_n`` or ``axi_rst_n`` pulse is shorter than its minimum. The monitor
+failed ``reset_min`` with the old pulse and ``resets`` with a core pulse
+one cycle short. It also found three core pulses of 7 cycles in the status
+sweeps of ``reset_edges`` in Verilator only, where the pulse began in the
+step in which a cycle ends and Verilator counted that end. The core pulse
+now holds its length in time too, and every run passes with the monitor in
+both simulators.
 
 ``reset_edges`` also checks what the interface leaves open at the end of the
 clear. A zone start sampled at edge 510, 511 or 512 after ``rst_n`` rises is

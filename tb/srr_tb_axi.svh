@@ -355,7 +355,7 @@
   // AXI RESET
   // Transfers in flight are abandoned, as the specification's reset rule loses them.
   task automatic axi_reset_pulse(int axi_cycles);
-    longint start_edge = edge_count;
+    realtime start = $realtime;
 
     axi_abort = 1'b1;
     axi_rst_n = 1'b0;
@@ -371,7 +371,7 @@
     end
     // A pulse that starts in the low phase of axi_clk would end one core
     // cycle short of its length, below the minimum.
-    while (edge_count - start_edge < 2 * axi_cycles)
+    while ($realtime - start < 2 * axi_cycles * period_ns - 0.001)
       @(negedge clk);
     axi_rst_n = 1'b1;
     axi_reset_edges.push_back(edge_count);

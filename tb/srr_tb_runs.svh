@@ -636,8 +636,14 @@
 
   // RESETS
   task automatic core_reset_pulse(int cycles);
+    realtime start = $realtime;
+
     core_reset_assert();
     idle(cycles);
+    // Called in the step of a cycle's end, idle can count that end in one
+    // simulator and not in the other, so the length is also held in time.
+    while ($realtime - start < cycles * period_ns - 0.001)
+      core_cycle();
     core_reset_release();
   endtask
 
