@@ -120,6 +120,7 @@
   bit     axi_abort = 1'b0;
   int     axi_busy = 0;
   int     axi_read_latency_max = 0;
+  int     axi_read_latency_last = 0;      // axi_clk cycles from the last read's address to its data
   longint axi_write_done_edge;           // core edge of the last completed write handshake
   longint axi_read_address_edge;         // core edge of the last read address handshake
 
@@ -275,6 +276,7 @@
       if (data_shake) begin
         data = s_axi_rdata;
         response = s_axi_rresp;
+        axi_read_latency_last = int'(axi_edge_count - address_edge);
         if (axi_edge_count - address_edge > axi_read_latency_max)
           axi_read_latency_max = int'(axi_edge_count - address_edge);
       end
@@ -353,6 +355,8 @@
   // AXI RESET
   // Transfers in flight are abandoned, as the specification's reset rule loses them.
   task automatic axi_reset_pulse(int axi_cycles);
+    realtime start = $realtime;
+
     axi_abort = 1'b1;
     axi_rst_n = 1'b0;
     axi_reset_edges.push_back(edge_count);
@@ -365,6 +369,10 @@
       if (cycle > 0)
         check_axi_quiet();
     end
+    // A pulse that starts in the low phase of axi_clk would end one core
+    // cycle short of its length, below the minimum.
+    while ($realtime - start < 2 * axi_cycles * period_ns - 0.001)
+      @(negedge clk);
     axi_rst_n = 1'b1;
     axi_reset_edges.push_back(edge_count);
     axi_abort = 1'b0;

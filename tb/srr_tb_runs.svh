@@ -7,6 +7,7 @@
       "resets": return 200000;
       "relabel_settings": return 400000;
       "frame": return 250000;
+      "reset_edges": return 200000;
       default: return 120000;
     endcase
   endfunction
@@ -635,8 +636,14 @@
 
   // RESETS
   task automatic core_reset_pulse(int cycles);
+    realtime start = $realtime;
+
     core_reset_assert();
     idle(cycles);
+    // Called in the step of a cycle's end, idle can count that end in one
+    // simulator and not in the other, so the length is also held in time.
+    while ($realtime - start < cycles * period_ns - 0.001)
+      core_cycle();
     core_reset_release();
   endtask
 
