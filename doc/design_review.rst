@@ -370,13 +370,66 @@ at the top's ports that shows them. Each changes internal state as described.
   at a time at its own ports would show the mutant as no-data results with
   the pixels of a later zone.
 
-Two more kinds survive the command's draw although they change ports. The
-AXI side's copy of the core reset without its reset (top, ``signal_sync``
-in ``u_axi_regs``) and a lane's ``res_valid`` without its reset (top,
-``u_part0`` lane 0; partition, lane 1) were each caught by ``reset_edges``
-when the mutation was applied by hand to a copy of the RTL, in both
-simulators, with the register keeping its value through reset. The
-command's draw of the same mutants survived every run in the release run
-(run 015), so its mutant differs from the hand mutation in a way that was
-not found. They stay listed as surviving mutants, with no test that catches
-them as drawn.
+Three more survive the draw: the AXI side's copy of the core reset without
+its reset (top 18, ``signal_sync`` in ``u_axi_regs``) and a lane's
+``res_valid`` without its reset (top 95, ``u_part0`` lane 0, and partition
+97, lane 1 of the partition tested as ``u_part0``). A flop that has lost its
+reset can behave in two ways in reset. We applied each by hand to a scratch
+copy of the RTL, on the drawn instance only, and ran the twelve runs of the
+sign-off list and ``smoke`` in Verilator:
+
+- Held. The reset branch keeps the flop's value. ``reset_edges`` catches all
+  three, because it starts from all ones and asserts both resets before the
+  first clock edge. With 18 the first STATUS read after power-up returns 0x2
+  in place of 0x1, and with 95 or 97 a result left from before the reset
+  abandons the first frame (EVENTS reads 0x10). The other twelve runs pass.
+- Clocked. The flop has no reset but keeps its clock, so it loads its next
+  state (``meta``, or ``level_valid && last_bin``) at every edge, in reset
+  as well. All thirteen runs pass for each of the three, as they did for the
+  command's draw in the release run (run 015), so we take the drawn mutants
+  to be of this kind.
+
+The clocked kind is port-equivalent under the reset rules of *Rockrose-SRR
+interface*, section "Resets", and no test can catch it. Each of the three
+flops is reset by the synchronized reset of its own domain, which falls with
+the pin and rises only at the second clock edge after the pin rises. At
+least one clock edge therefore falls inside it, however short the pulse on
+the pin and wherever it falls against the clock. At that edge the next state
+comes from flops of the same domain that are 0 in reset (``meta``, or
+``level_valid`` and ``level_bin``), so the mutant loads 0 and equals the
+design from then on. Before that edge the stale value reaches only
+registers that are held in reset (``core_reset_sync_q`` and ``s_axi_rdata``
+in the AXI domain, the result register of ``result_out`` in the partition),
+and no path from it reaches a port around them. This holds for either reset
+alone and for both, at any length. In shift and capture the synchronizers
+pass the raw pins, but the tester holds both resets high there.
+
+A monitor in the scratch copy compared each clocked mutant with the
+design's own flop in the same run. They differed only while the flop's
+domain was in reset, from the assertion to the next clock edge:
+
+- at power-up in ``reset_edges``, 3.5 ns for each of the three,
+- for 18, when the AXI reset came eight cycles into a core reset in
+  ``reset_edges``, 13.9 ns up to the next ``axi_clk`` edge,
+- for 95 and 97, when a core reset fell half a cycle after a lane result
+  was registered, in the sweep of ``reset_edges`` around the last lane
+  results of a drain, 4.6 ns.
+
+The only other difference is the random start state of ``reset_min`` up to
+the first clock edge, before any reset, when the design's flop is not reset
+either.
+
+``saturated_q`` (partition 25) and ``g_shots[0].count`` (top 102) are on
+clock gates whose enables are 0 in reset, so both kinds keep the value
+through reset there, and the reasoning in the list above applies. We ran
+both kinds of each in the same way, and all thirteen runs pass. The
+monitor saw the clocked mutant of 102 keep its counts through the resets of
+``resets``, ``reset_min`` and ``reset_edges``, and that of 25 keep its start
+state through the first reset of ``reset_min`` and ``reset_edges``, and
+differ from the design after the release, without a port showing it.
+
+Under the specified reset rules 18, 95 and 97 are then equivalent mutants at
+the ports of both levels, and 25 and 102 by the reasoning in the list. Mutant
+30 changes no port of the top, but would show at the partition's own ports
+as given above. The six stay survivors of the draw, and no bench run was
+added for them.

@@ -1,7 +1,7 @@
   // RESET EDGES
   // The run starts from the simulator's start state with no clock edge before
-  // the resets assert, so a flop that lost its reset keeps that state through
-  // the first reset.
+  // the resets assert, so a flop whose value is held in reset carries that
+  // state through the first reset.
   localparam logic [31:0] STATUS_CLEARING = 32'h0000_0001;
   localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0002;
   localparam int          EVENT_SWEEP = 8;                 // offsets of a reset after a skip
