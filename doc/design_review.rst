@@ -14,7 +14,7 @@ Bench runs are named by their plusarg, Murphi models by their name under
 the run records. ``make checks`` holds the floorplan and scan check with its
 cases and the withdrawn-macro check case, and ``make signoff-scripts`` the
 scan shift, the four-state reset check, flat timing and the clock report.
-Both levels have passed sign-off, last in the release run (run 015), so
+Both levels have passed sign-off, last in the release run (run 016), so
 ``make signoff`` in this table stands for checks that pass at both levels. A case that no test covers yet is said so in its row.
 
 .. list-table::
@@ -161,7 +161,7 @@ Both levels have passed sign-off, last in the release run (run 015), so
      - Skew allowance as source latency, one-cycle status held as a level or
        sticky bit.
      - ``axi`` (events on both edge parities stay sticky), flat timing in
-       ``make signoff-scripts`` (met in run 015), ``make signoff``
+       ``make signoff-scripts`` (met in runs 015 and 016), ``make signoff``
    * - 19
      - An AXI reset alone changed the configuration at an arbitrary core cycle,
        and unmapped accesses had no response.

@@ -9,7 +9,7 @@ macros. The TDC readout is its northern neighbor. Points leave on the south
 edge and AXI4-Lite enters on the west edge. The ports and their protocols are
 specified in *Rockrose-SRR interface*, and the design in *Rockrose-SRR
 specification*. The hand-off views below are built from the layouts of the
-release run (run 015): the partition of run 009c and the top of run 014e.
+release run (run 016): the partition of run 009c and the top of run 014e.
 
 Outline and placement
 =====================
