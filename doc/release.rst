@@ -2,13 +2,12 @@
 Rockrose-SRR release 1.0
 =========================
 
-Release 1.0 is the block as the release run built it from a clean checkout
-(run 015). ``make signoff`` on commit 5d6db0d took both levels to GDS and
-signed off the partition. The top then failed its slew, capacitance and
-setup checks, its ECO was corrected, and the top's sign-off and the
-project's scripts ran in the same checkout on commit a3373b3, which leaves
-the partition's inputs as they were. No single ``make signoff`` has run
-on the final commit.
+Release 1.0 is commit d615fcf, as one ``make signoff`` built and signed it
+off from a clean checkout with an empty ``build/`` (run 016). The target
+took both levels from the RTL to GDS, passed the sign-off command at the
+partition and then at the top, and passed the project's scripts, in 184
+minutes. ``make handoff`` then wrote every hand-off view in the same
+checkout. The layouts are those of runs 009c and 014e, rebuilt bit for bit.
 
 Contents
 ========
@@ -38,7 +37,7 @@ Both levels are signed off by the sign-off command:
   +0.070 ns, die 3,584.64 x 1,629.18 um, utilization 14.6%.
 
 The project's scripts passed on the same layouts. The figures, with coverage,
-mutants, power and IR drop, are in the README and in the record of run 015.
+mutants, power and IR drop, are in the README and in the record of run 016.
 
 Open rows
 =========
@@ -52,8 +51,8 @@ Each row of ``signoff/pending`` stays open with its figure:
 - ``check_floorplan/srr_top/flat_utilization``: 42.5% over both levels after
   placement, for the same reason.
 - ``top_drc_deep``: the deep-mode run of the kit's rules reports 512 off-grid
-  corners of one pin box inside the kit's single-port memory, and its
-  maximal deck did not end within 105 minutes (run 013).
+  corners of one pin box inside the kit's single-port memory, and nothing
+  else. Its maximal rule set ended with no marker (run 016).
 - ``handoff_check/outputs``: the Liberty views' clock-to-output arcs run up
   to 0.027 ns (partition) and 0.094 ns (top) short of each level's own
   timing, because the view writer leaves out the port wire inside the block.
@@ -64,19 +63,22 @@ Known weaknesses
 These fail no check, and are listed so that a user of the block can judge
 them:
 
-- Three drawn mutants survive at the partition and change no port of the
-  top: ``saturated_q`` and a lane's ``res_valid`` without their resets, and
-  ``send`` stuck at 1 in the zone tag's logic. The design review, section
-  "Mutants that change no port", gives the behaviour that each changes;
-  the third would show at the partition's own ports with credits returned
-  one at a time, and no bench drives the partition alone. A lane's
-  ``res_valid`` without its reset is caught by ``reset_edges`` in a hand
-  mutation that keeps the register's value through reset, but not as the
-  command draws it.
-- Reset cases that no run applies: one reset alone from a random start
-  state, a core reset swept over a configuration commit, an AXI reset swept
-  over a core-status read, and both resets over either (design review,
-  section "Reset cases").
+- Three drawn mutants survive at each level. The partition's are
+  ``saturated_q`` and lane 1's ``res_valid`` without their resets, and
+  ``send`` stuck at 1 in the zone tag's logic. The top's are the AXI side's
+  copy of the core reset and lane 0's ``res_valid`` without their resets,
+  and bank 0's shot counts without theirs. The design review, section
+  "Mutants that change no port", gives the behaviour that each changes.
+  The reset-less flops that keep their clock load 0 at the first clock edge
+  inside the reset, so no port shows them under the specified reset rules.
+  The tag mutant would show at the partition's own ports with credits
+  returned one at a time, and no bench drives the partition alone.
+- Reset cases that release 1.0's bench does not apply: one reset alone from
+  a random start state, a core reset swept over a configuration commit, an
+  AXI reset swept over a core-status read, and both resets over either
+  (design review, section "Reset cases"). Its AXI reset pulses at the
+  minimum length were one core cycle short of it when they began in the low
+  phase of ``axi_clk``.
 - The frame run plays zones of about 1,100 cycles, below the shortest
   exposure of 2,500 cycles, and only 67 of its 751 zones carry lane
   results. It keeps the default relabel settings.
@@ -86,8 +88,8 @@ them:
 - With one lane the drain takes exactly 2,048 cycles, the limit, and the
   one-lane build runs only ``smoke``, ``workload`` and
   ``relabel_settings``.
-- The twelve bench runs of the sign-off list take about 70 s together in
-  Verilator, above the command's guidance of 40 s, which lengthens its
+- The twelve bench runs of the sign-off list took 42 s together in the
+  command's bench check of the release run, above its guidance of 40 s, which lengthens its
   gate simulation and mutant checks. ``smoke`` runs in ``make bench`` and,
   with one lane, in CI, since the command takes at most 12 runs.
 - The scan capture simulation watches only the asynchronous reset and set
@@ -102,3 +104,23 @@ them:
   sign-off (+0.755 ns against +0.142 ns in run 014e), because the flow's
   later stages time the wires with the platform's cut resistances and
   nominal capacitance. Only the top's ECO extracts as sign-off does.
+
+After the release
+=================
+
+The commits after d615fcf change the testbench and the documents, not the
+design or its layout:
+
+- ``reset_edges`` sweeps a core reset, alone and with the AXI reset, over
+  each cycle of a configuration commit, and the AXI reset and both resets
+  over each cycle of a core-status read. No sweep found a difference from
+  the specification. One reset alone from a random start state is still not
+  applied, and only DROPPED_1 and STATUS are read across the resets.
+- Every reset pulse of the bench holds its minimum length, and a monitor
+  fails a run with a shorter one.
+- The design review explains the surviving reset mutants as above.
+
+The sign-off command's design, bench, coverage, mutant and gate-level checks
+ran again on these commits (run 017). The release's other checks stand on
+run 016.
+
