@@ -438,7 +438,8 @@ at the top's ports that shows them. Each changes internal state as described.
 Three more survive the draw: the AXI side's copy of the core reset without
 its reset (top 18, ``signal_sync`` in ``u_axi_regs``) and a lane's
 ``res_valid`` without its reset (top 95, ``u_part0`` lane 0, and partition
-97, lane 1 of the partition tested as ``u_part0``). A flop that has lost its
+97, lane 1 of the partition tested as ``u_part0``, numbered 98 in the draw
+of run 017). A flop that has lost its
 reset can behave in two ways in reset. We applied each by hand to a scratch
 copy of the RTL, on the drawn instance only, and ran the twelve runs of the
 sign-off list and ``smoke`` in Verilator:
