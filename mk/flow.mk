@@ -96,7 +96,7 @@ $(eval $(call stage_rules,$(1),2_2_scan,scan_swap.tcl,\
 $(eval $(call stage_rules,$(1),2_3_grid,grid.tcl,\
     $(BUILD)/$(1)/2_2_scan.odb $(ROOT)/flow/common/grid.tcl $(ROOT)/flow/$(1)/grid.tcl))
 $(eval $(call stage_rules,$(1),3_1_global,global_place.tcl,\
-    $(BUILD)/$(1)/2_3_grid.odb $(ROOT)/flow/common/global_place.tcl))
+    $(BUILD)/$(1)/2_3_grid.odb $(ROOT)/flow/common/global_place.tcl $(wildcard $(ROOT)/flow/$(1)/regions.tcl)))
 $(eval $(call stage_rules,$(1),3_2_stitch,scan_stitch.tcl,\
     $(BUILD)/$(1)/3_1_global.odb $(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/scan_cells.tcl))
 $(eval $(call stage_rules,$(1),3_3_place,place.tcl,\
@@ -144,7 +144,8 @@ $(eval $(call stage_rules,$(1),5_3_eco,eco.tcl,\
     $(BUILD)/$(1)/5_2_route.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/hold_margin.tcl \
     $(call route_common,$(1)) $(ROOT)/flow/$(1)/route.tcl $(ROOT)/flow/$(1)/eco.tcl))
 $(eval $(call stage_rules,$(1),final,final.tcl,\
-    $(BUILD)/$(1)/5_3_eco.odb $(ROOT)/flow/common/final.tcl $(call route_common,$(1)) $(ROOT)/flow/$(1)/route.tcl))
+    $(BUILD)/$(1)/5_3_eco.odb $(ROOT)/flow/common/final.tcl $(ROOT)/flow/common/parasitics.tcl \
+    $(call route_common,$(1)) $(ROOT)/flow/$(1)/route.tcl))
 
 # The GDS merges the final DEF with the layouts of the cells, the macros
 # and the hardened blocks.
@@ -183,12 +184,10 @@ $(FLOW_BUILD)/images/$(1)_routed.png: $(BUILD)/$(1)/final.odb $(ROOT)/flow/commo
 	@test $$$$(stat -c %s $$@) -lt 300000 || { echo "$$@ is over 300 KB"; exit 1; }
 
 # PARASITICS
-# One corner a session, from the DEF. OpenROAD writes them, because the
-# layout tool of tools/impl.mk has no adjust_rc (see tools/README.rst).
-$(BUILD)/$(1)/parasitics/$(1)_%.spef: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/parasitics.tcl $(block_views_$(1))
-	FLOW_CORNER=$$* FLOW_SPEF=$$@ $(call layout_env,$(1)) \
-	    openroad -no_splash -threads 1 -exit $(ROOT)/flow/common/parasitics.tcl \
-	    > $(BUILD)/$(1)/logs/parasitics_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/parasitics_$$*.log; exit 1; }
+# The final stage writes each corner's extraction from the DEF, as sign-off
+# extracts it (flow/common/final.tcl).
+$(BUILD)/$(1)/parasitics/$(1)_%.spef: $(BUILD)/$(1)/final.odb
+	@test -s $$@ || { echo "$$@ was not written by the final stage"; exit 1; }
 
 # NETLIST WITH SUPPLIES
 $(BUILD)/$(1)/final_pg.v: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/netlists.tcl
@@ -214,6 +213,18 @@ gds-$(1): $(BUILD)/$(1)/final.gds
 views-$(1): $(call views_of,$(1))
 handoff-$(1): $(BUILD)/handoff/$(1)/.done
 endef
+
+# The south-west corner of the top, with the AXI register file's registers
+# highlighted (run 018). Highlights need OpenROAD's GUI, here offscreen.
+AXI_CORNER_AREA := 0 0 1400 420
+$(FLOW_BUILD)/images/srr_top_axi_corner.png: $(BUILD)/srr_top/final.odb $(ROOT)/flow/common/picture.tcl
+	@mkdir -p $(FLOW_BUILD)/images
+	FLOW_VIEWS=$(TECH_VIEWS) FLOW_BLOCK_LEF="$(filter %.lef,$(block_views_srr_top))" \
+	    FLOW_PICTURE_DEF=$(BUILD)/srr_top/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=1000 \
+	    FLOW_PICTURE_AREA="$(AXI_CORNER_AREA)" FLOW_PICTURE_HIGHLIGHT="u_axi_regs.*" \
+	    FLOW_PICTURE_LAYERS=false QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit $(ROOT)/flow/common/picture.tcl > $(BUILD)/srr_top/logs/picture_axi_corner.log 2>&1
+	@test -s $@
 
 picture_width_srr_partition := 350
 picture_width_srr_top := 1000
@@ -296,6 +307,6 @@ handoff-check-case: $(BUILD)/handoff/manifest.txt $(HANDOFF_CHECKS)/srr_partitio
 	@echo "handoff-check-case: fails on the renamed pin, as it must"
 
 # Pictures of the routed levels for the documents.
-images: $(foreach level,$(LEVELS),$(FLOW_BUILD)/images/$(level)_routed.png)
+images: $(foreach level,$(LEVELS),$(FLOW_BUILD)/images/$(level)_routed.png) $(FLOW_BUILD)/images/srr_top_axi_corner.png
 	mkdir -p $(ROOT)/doc/images
 	cp $^ $(ROOT)/doc/images/

@@ -31,7 +31,17 @@ proc read_mode_constraints {} {
         set_timing_derate -late 1.05
     }
     set_mode func
-    source $::platform_dir/setRC.tcl
+    set_wire_values [scene_wire_factors]
+}
+
+# Until the scenes stand, every scene takes the slow corner's wires.
+proc scene_wire_factors {} {
+    if {![info exists ::scenes_defined]} { return [list {} [dict get $::capacitance_factors slow]] }
+    set pairs {}
+    foreach mode $::modes {
+        foreach corner $::corners { lappend pairs ${mode}_$corner [dict get $::capacitance_factors $corner] }
+    }
+    return $pairs
 }
 
 proc open_stage_corners {name} {
@@ -43,7 +53,27 @@ proc open_stage_corners {name} {
             define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libraries $corner]
         }
     }
+    set ::scenes_defined 1
+    set_wire_values [scene_wire_factors]
     set_mode func
+}
+
+# EXTRACTION
+# One nominal extraction, written once for each corner with the corner's
+# factor in the unit line, as sign-off writes its own, and read into the
+# scenes of that corner.
+proc extract_corners {name} {
+    extract_parasitics -ext_model_file $::rc_rules
+    set folder $::stage_dir/parasitics
+    file mkdir $folder
+    write_spef $folder/${name}_nominal.spef
+    foreach corner $::corners {
+        set factor [dict get $::capacitance_factors $corner]
+        set spef $folder/${name}_$corner.spef
+        exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $folder/${name}_nominal.spef > $spef
+        if {[catch {exec grep -m1 -c "^\\*C_UNIT $factor PF\$" $spef}]} { error "extract_corners: no unit line for $corner in $spef" }
+        foreach mode $::modes { read_spef -corner ${mode}_$corner $spef }
+    }
 }
 
 # The port budgets count from the mean clock arrival once the tree stands,

@@ -13,5 +13,5 @@ check_antennas -report_file $stage_dir/reports/5_2_antennas.rpt
 # router's patches.
 save_stage 5_2_route
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_corners 5_2_route
 stage_report 5_2_route

@@ -6,7 +6,7 @@ open_stage_corners 5_2_route
 read_constraints_after_tree
 set_dont_use $repair_dont_use
 source $flow_root/$level/route.tcl
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_corners 5_2_route
 
 # Each instance's master and place before the edits.
 proc cell_states {} {
@@ -23,6 +23,7 @@ set before [cell_states]
 remove_fillers
 global_route -start_incremental
 source $flow_root/$level/eco.tcl
+drivers_to_output_pins
 detailed_placement
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -56,5 +57,5 @@ check_antennas -report_file $stage_dir/reports/5_3_antennas.rpt
 
 save_stage 5_3_eco
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_corners 5_3_eco
 stage_report 5_3_eco

@@ -16,6 +16,9 @@ foreach name $held_inputs {
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name ${name}_port -net_name ${name}_port
 }
 
+# OUTPUT BUFFERS AT PINS
+drivers_to_output_pins
+
 # REPAIR
 # The functional constraints hold the scan enable at 0, which leaves its net
 # out of repair. It is freed for the repair alone, so that it gets a buffer
