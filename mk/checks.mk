@@ -114,7 +114,7 @@ $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 # so side by side the whole takes about half as long.
 CI_PARALLEL := $(foreach level,$(LEVELS),ci-design-$(level)) route bench-one-lane
 CI_STEPS := $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
-    checks check-route-gate-case bench-lane
+    checks check-route-gate-case timing-agreement-case bench-lane
 
 # Every step runs even after one fails, and the last line counts them.
 ci:
