@@ -12,15 +12,23 @@ MACRO_MODELS := $(ROOT)/tb/sram_trace_pkg.sv $(ROOT)/tb/models/RM_IHPSG13_2P_512
     $(ROOT)/tb/models/RM_IHPSG13_1P_1024x32_c2_bm_bist.sv
 
 # FINAL VIEWS
-# The router's flow leaves each level's final netlist and its extracted
-# parasitics beside the final layout. One extraction serves both corners
-# unless a corner's SPEF is named here.
+# The router's flow leaves each level's final netlist beside the final
+# layout. Each corner is timed on its own extraction, which the flow writes
+# from the final DEF with the technology LEF's cut resistances and the
+# corner's capacitance factor, as sign-off extracts it. The router's own
+# final.spef is nominal at every corner, so it is not read here.
 final_netlist = $(BUILD)/$(1)/final.v
-FINAL_SPEF_srr_partition_slow ?= $(BUILD)/srr_partition/final.spef
-FINAL_SPEF_srr_partition_fast ?= $(BUILD)/srr_partition/final.spef
-FINAL_SPEF_srr_top_slow ?= $(BUILD)/srr_top/final.spef
-FINAL_SPEF_srr_top_fast ?= $(BUILD)/srr_top/final.spef
-final_spefs = $(foreach level,$(CHECK_LEVELS),$(foreach corner,slow fast,$(level):$(corner)=$(FINAL_SPEF_$(level)_$(corner))))
+TIMING_CORNERS := slow fast
+FINAL_SPEF_srr_partition_slow ?= $(BUILD)/srr_partition/parasitics/srr_partition_slow.spef
+FINAL_SPEF_srr_partition_fast ?= $(BUILD)/srr_partition/parasitics/srr_partition_fast.spef
+FINAL_SPEF_srr_top_slow ?= $(BUILD)/srr_top/parasitics/srr_top_slow.spef
+FINAL_SPEF_srr_top_fast ?= $(BUILD)/srr_top/parasitics/srr_top_fast.spef
+final_spef_files = $(foreach corner,$(TIMING_CORNERS),$(FINAL_SPEF_$(1)_$(corner)))
+final_spefs = $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(TIMING_CORNERS),$(level):$(corner)=$(FINAL_SPEF_$(level)_$(corner))))
+
+# A level whose layout is routed has its corner extractions made before it
+# is timed. Until then flat timing reads the placed netlist alone.
+routed_spef_files = $(if $(wildcard $(call final_netlist,$(1))),$(call final_spef_files,$(1)))
 
 # LAYOUT NETLISTS
 # Until a level has its final netlist, the scan shift, the reset check and
@@ -104,17 +112,18 @@ flat_timing = $(CHECK_PYTHON) $(ROOT)/scripts/flat_timing.py --views $(TECH_VIEW
     --layout-stages $(foreach level,$(CHECK_LEVELS),$(level)=$(call layout_stage,$(level))) \
     --instances $(PARTITION_INSTANCES) --timer '$(TIMER)' --script $(ROOT)/scripts/flat_timing.tcl
 
-flat-timing: $(foreach level,$(CHECK_LEVELS),$(call layout_netlist,$(level)))
+flat-timing: $(foreach level,$(CHECK_LEVELS),$(call layout_netlist,$(level)) $(call routed_spef_files,$(level)))
 	$(flat_timing) --work $(CHECKS_BUILD)/flat_timing \
 	    --sdc func=$(ROOT)/flow/constraints/srr_top_func.sdc shift=$(ROOT)/flow/constraints/srr_top_shift.sdc
 
 # CLOCK REPORT
 # Measured on the final layouts only: the partition alone, and the top flat
-# with the partition's netlist and parasitics in every instance.
+# with the partition's netlist and parasitics in every instance, each corner
+# on its own extraction.
 clock_report = $(CHECK_PYTHON) $(ROOT)/scripts/clock_report.py --views $(TECH_VIEWS) \
     --instances $(PARTITION_INSTANCES) --timer '$(TIMER)' --script $(ROOT)/scripts/clock_report.tcl
 
-clock-report:
+clock-report: $(foreach level,$(CHECK_LEVELS),$(call final_spef_files,$(level)))
 	$(clock_report) --work $(CHECKS_BUILD)/clock_report \
 	    --netlist $(foreach level,$(CHECK_LEVELS),$(level)=$(call final_netlist,$(level))) --spef $(final_spefs) \
 	    --sdc $(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(level):$(mode)=$(ROOT)/flow/constraints/$(level)_$(mode).sdc))

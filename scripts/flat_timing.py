@@ -29,7 +29,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="the flow's list of kit views")
     parser.add_argument("--final", nargs=2, required=True, metavar=("PARTITION", "TOP"), help="final netlists")
-    parser.add_argument("--final-spef", nargs="+", required=True, help="LEVEL:CORNER=FILE")
+    parser.add_argument("--final-spef", nargs="+", required=True, help="LEVEL:CORNER=FILE, each corner's own extraction")
     parser.add_argument("--layout", nargs=2, required=True, metavar=("PARTITION", "TOP"), help="netlists of the latest layouts")
     parser.add_argument("--layout-stages", nargs="+", required=True, help="LEVEL=STAGE that each layout netlist comes from")
     parser.add_argument("--sdc", nargs="+", required=True, help="MODE=FILE of the top")
@@ -56,7 +56,7 @@ def main():
     final = all(pathlib.Path(path).is_file() for path in args.final + [spefs[key] for key in wanted])
     if final:
         netlists = args.final
-        inputs = "final netlists with extracted parasitics, propagated clocks"
+        inputs = "final netlists with each corner's own extraction, propagated clocks"
     else:
         netlists = args.layout
         stages = " and ".join(f"{level} {stage}" for level, stage in pairs(args.layout_stages).items())
