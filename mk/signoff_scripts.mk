@@ -47,10 +47,11 @@ $(CHECKS_BUILD)/netlists/$(1)_3_3_place.v: $(BUILD)/$(1)/3_3_place.def $(ROOT)/s
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call placed_netlist_rule,$(level))))
 
-.PHONY: signoff-scripts signoff-scripts-cases scan-shift scan-capture reset-xcheck flat-timing clock-report
+.PHONY: signoff-scripts signoff-scripts-cases scan-shift scan-capture reset-xcheck flat-timing clock-report boundary-timing
 .PHONY: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) scan-capture-$(level))
 .PHONY: reset-xcheck-rtl reset-xcheck-synthesized reset-xcheck-layout
-.PHONY: check-scan-shift-case check-scan-capture-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case
+.PHONY: check-scan-shift-case check-scan-capture-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case \
+    check-boundary-timing-case
 
 # SCAN SHIFT
 # At the top every chain that passes a partition instance is as long as its
@@ -128,6 +129,19 @@ clock-report: $(foreach level,$(CHECK_LEVELS),$(call final_spef_files,$(level)))
 	    --netlist $(foreach level,$(CHECK_LEVELS),$(level)=$(call final_netlist,$(level))) --spef $(final_spefs) \
 	    --sdc $(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(level):$(mode)=$(ROOT)/flow/constraints/$(level)_$(mode).sdc))
 
+# BOUNDARY PATHS
+# The worst paths across a partition boundary, flat beside the top alone
+# with the partition's committed views, as sign-off times the top, and the
+# partition alone with the port budgets of its own SDC.
+level_sdcs = $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(1),$(level):$(mode)=$(ROOT)/flow/constraints/$(level)_$(mode).sdc))
+boundary_timing = $(CHECK_PYTHON) $(ROOT)/scripts/boundary_timing.py --views $(TECH_VIEWS) \
+    --netlist $(foreach level,$(CHECK_LEVELS),$(level)=$(call final_netlist,$(level))) --spef $(final_spefs) \
+    --block-lib $(foreach corner,$(TIMING_CORNERS),$(corner)=$(COMMITTED_VIEWS)/srr_partition_$(corner).lib) \
+    --instances $(PARTITION_INSTANCES) --timer '$(TIMER)' --script $(ROOT)/scripts/boundary_timing.tcl
+
+boundary-timing: $(foreach level,$(CHECK_LEVELS),$(call final_spef_files,$(level)))
+	$(boundary_timing) --work $(CHECKS_BUILD)/boundary_timing --sdc $(call level_sdcs,func shift)
+
 # PARTITION ABSTRACT
 # The committed abstract against the partition's layout: every pin reached
 # at its layer's spacing, and every piece of the partition's metal under an
@@ -141,7 +155,7 @@ check-abstract: $(BUILD)/srr_partition/final.gds
 # ALL SCRIPTS
 # Every script runs even after one fails, and the last line names the failures.
 SIGNOFF_SCRIPT_STEPS := $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) scan-capture-$(level)) \
-    reset-xcheck-rtl reset-xcheck-synthesized reset-xcheck-layout flat-timing clock-report check-abstract
+    reset-xcheck-rtl reset-xcheck-synthesized reset-xcheck-layout flat-timing clock-report boundary-timing check-abstract
 
 signoff-scripts:
 	@failed=; \
@@ -208,6 +222,24 @@ check-clock-report-case: $(call layout_netlist,srr_partition)
 	    --layout "$(call layout_stage,srr_partition) layout" --netlist srr_partition=$< \
 	    --sdc srr_partition:func=$(ROOT)/tests/cases/check_clock_report_slew.sdc,check-clock-report-case,"over the slew limit")
 
+# the functional mode at the slow corner timed once, then judged again with
+# one slack of the top alone unreadable, and with the end of the flat hold
+# paths cut off
+boundary_case = $(boundary_timing) --corners slow --sdc $(call level_sdcs,func)
+check-boundary-timing-case: $(foreach level,$(CHECK_LEVELS),$(call final_spef_files,$(level)))
+	@rm -rf $(CASES_BUILD)/boundary_timing $(CASES_BUILD)/boundary_timing_unparsed $(CASES_BUILD)/boundary_timing_section
+	@mkdir -p $(CASES_BUILD)
+	@$(boundary_case) --work $(CASES_BUILD)/boundary_timing > $(CASES_BUILD)/boundary_timing_good.log 2>&1 || \
+	    { cat $(CASES_BUILD)/boundary_timing_good.log; echo "check-boundary-timing-case: the good run fails"; exit 1; }
+	cp -r $(CASES_BUILD)/boundary_timing $(CASES_BUILD)/boundary_timing_unparsed
+	sed -i -f $(ROOT)/tests/cases/check_boundary_timing_unparsed.sed $(CASES_BUILD)/boundary_timing_unparsed/func_slow_top.log
+	@$(call expect_failure,$(boundary_case) --from-logs --work $(CASES_BUILD)/boundary_timing_unparsed,check-boundary-timing-case,\
+	    "unparsed line at func_slow_top.log")
+	cp -r $(CASES_BUILD)/boundary_timing $(CASES_BUILD)/boundary_timing_section
+	sed -i -f $(ROOT)/tests/cases/check_boundary_timing_section.sed $(CASES_BUILD)/boundary_timing_section/func_slow_flat.log
+	@$(call expect_failure,$(boundary_case) --from-logs --work $(CASES_BUILD)/boundary_timing_section,check-boundary-timing-case,\
+	    "no complete section paths hold")
+
 # the committed abstract without its Metal5 obstructions
 check-abstract-cover-case: $(BUILD)/srr_partition/final.gds
 	@mkdir -p $(CASES_BUILD)
@@ -217,7 +249,7 @@ check-abstract-cover-case: $(BUILD)/srr_partition/final.gds
 	    $(abstract_layout),check-abstract-cover-case,"^FAIL  abstract/cover/Metal5")
 
 signoff-scripts-cases: check-scan-shift-case check-scan-capture-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case \
-    check-abstract-cover-case
+    check-boundary-timing-case check-abstract-cover-case
 
 # DEEP-MODE DRC OF THE TOP
 # The kit's own runner, hierarchical, on the streamed top. It fails on the

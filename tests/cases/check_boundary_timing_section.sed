@@ -1,0 +1,1 @@
+/^SECTION paths hold end/d

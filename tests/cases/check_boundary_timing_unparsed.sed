@@ -1,0 +1,1 @@
+0,/^QUERY\t/s/^\(QUERY\t[^\t]*\t\)[^\t]*/\1slack/
