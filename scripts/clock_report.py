@@ -73,7 +73,7 @@ def main():
     if missing:
         print(f"clock_report: FAIL, no {args.layout} to measure: missing {' '.join(sorted(set(missing)))}")
         sys.exit(1)
-    inputs = args.layout + (" without parasitics" if args.no_parasitics else " with extracted parasitics")
+    inputs = args.layout + (" without parasitics" if args.no_parasitics else " with each corner's own extraction")
     print(f"inputs: {inputs}")
 
     # RUNS
