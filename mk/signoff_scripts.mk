@@ -15,8 +15,7 @@ MACRO_MODELS := $(ROOT)/tb/sram_trace_pkg.sv $(ROOT)/tb/models/RM_IHPSG13_2P_512
 # The router's flow leaves each level's final netlist beside the final
 # layout. Each corner is timed on its own extraction, which the flow writes
 # from the final DEF with the technology LEF's cut resistances and the
-# corner's capacitance factor, as sign-off extracts it. The router's own
-# final.spef is nominal at every corner, so it is not read here.
+# corner's capacitance factor, as sign-off extracts it.
 final_netlist = $(BUILD)/$(1)/final.v
 TIMING_CORNERS := slow fast
 FINAL_SPEF_srr_partition_slow ?= $(BUILD)/srr_partition/parasitics/srr_partition_slow.spef
