@@ -10,6 +10,7 @@ include tools/impl.mk
 include mk/bench.mk
 include mk/model.mk
 include mk/flow.mk
+include mk/handoff.mk
 include mk/checks.mk
 include mk/signoff_scripts.mk
 include mk/signoff.mk

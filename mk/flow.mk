@@ -15,8 +15,7 @@ views_note_srr_top := Written by make handoff
 views_of = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 spefs_of = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/parasitics/$(1)_$(corner).spef)
 handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_pg.v \
-    $(call views_of,$(1)) $(call spefs_of,$(1)) \
-    $(ROOT)/flow/constraints/$(1)_func.sdc $(ROOT)/flow/constraints/$(1)_shift.sdc
+    $(call views_of,$(1)) $(call spefs_of,$(1))
 
 # The top is laid out against the partition's views as committed, so that
 # both levels can be laid out side by side.
@@ -204,7 +203,7 @@ $(BUILD)/handoff/$(1)/.done: $(call handoff_sources,$(1))
 	cp $(BUILD)/$(1)/final.v $(BUILD)/handoff/$(1)/$(1).v
 	cp $(BUILD)/$(1)/final_pg.v $(BUILD)/handoff/$(1)/$(1)_pg.v
 	cp $(call views_of,$(1)) $(call spefs_of,$(1)) $(BUILD)/handoff/$(1)/
-	cp $(ROOT)/flow/constraints/$(1)_func.sdc $(ROOT)/flow/constraints/$(1)_shift.sdc $(BUILD)/handoff/$(1)/
+	cp $$(filter %.sdc,$$^) $(BUILD)/handoff/$(1)/
 	$(CHECK_WITHDRAWN) $(BUILD)/handoff/$(1)/$(1).gds $(BUILD)/handoff/$(1)/$(1).v $(BUILD)/handoff/$(1)/$(1)_pg.v
 	touch $$@
 

@@ -329,7 +329,7 @@ def run_timing(args, corner, probes_file, work):
                        HANDOFF_BLOCK_LIBS=" ".join(lib.replace("CORNER", corner) for lib in args.block_lib),
                        HANDOFF_DEF=args.def_file,
                        HANDOFF_SPEF=os.path.join(args.handoff, f"{args.level}_{corner}.spef"),
-                       HANDOFF_SDC=os.path.join(args.handoff, f"{args.level}_func.sdc"),
+                       HANDOFF_SDC=os.path.join(args.handoff, f"{args.level}_func_{corner}.sdc"),
                        HANDOFF_PROBES=probes_file)
     with open(out, "w") as log:
         code = subprocess.call(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", args.timing_script],
@@ -373,7 +373,7 @@ def main():
         netlist_pg = verilog_ports(view("_pg.v"), level)
         rtl = rtl_ports(args.rtl_ports, level)
         parasitics = {corner: read_spef(view(f"_{corner}.spef")) for corner in CORNERS}
-        load = output_load(view("_func.sdc"))
+        load = output_load(view("_func_slow.sdc"))
     except (OSError, ValueError, AttributeError, ImportError) as error:
         report("read", False, str(error))
         return 1
