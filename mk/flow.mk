@@ -262,7 +262,8 @@ handoff_block_args_srr_top := --block-lef $(BUILD)/handoff/srr_partition/srr_par
 check_handoff_args = --level $(1) --def $(BUILD)/$(1)/final.def \
     --rtl-ports $(HANDOFF_CHECKS)/$(1)_rtl_ports.json \
     --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --tech-views $(TECH_VIEWS) \
-    --timing-script $(ROOT)/scripts/handoff_timing.tcl $(handoff_block_args_$(1))
+    --timing-script $(ROOT)/scripts/handoff_timing.tcl $(handoff_block_args_$(1)) \
+    --flow-sdc-dir $(ROOT)/flow/constraints --sdc-timing-script $(ROOT)/scripts/handoff_sdc_timing.tcl
 
 .PHONY: handoff-check handoff-check-case $(foreach level,$(LEVELS),handoff-check-$(level))
 define handoff_check_rules

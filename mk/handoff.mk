@@ -31,3 +31,27 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 .PHONY: $(foreach level,$(LEVELS),handoff-sdc-$(level))
 $(foreach level,$(LEVELS),$(eval handoff-sdc-$(level): $(call handoff_sdcs_of,$(level))))
 
+# The partition's stand-alone SDCs with one reference pin moved to a macro's
+# clock pin (func, slow) and one hold budget dropped (shift, typ) must fail
+# on those two SDCs.
+SDC_CASES := $(HANDOFF_CHECKS)/sdc_cases
+.PHONY: handoff-check-sdc-case
+handoff-check-sdc-case: $(BUILD)/handoff/manifest.txt $(HANDOFF_CHECKS)/srr_partition_rtl_ports.json
+	@mkdir -p $(SDC_CASES)
+	sed -f $(ROOT)/tests/cases/check_handoff_sdc_reference.sed $(BUILD)/handoff/srr_partition/srr_partition_func_slow.sdc \
+	    > $(SDC_CASES)/srr_partition_func_slow.sdc
+	sed -f $(ROOT)/tests/cases/check_handoff_sdc_dropped.sed $(BUILD)/handoff/srr_partition/srr_partition_shift_typ.sdc \
+	    > $(SDC_CASES)/srr_partition_shift_typ.sdc
+	@for sdc in func_slow shift_typ; do \
+	    if cmp -s $(SDC_CASES)/srr_partition_$$sdc.sdc $(BUILD)/handoff/srr_partition/srr_partition_$$sdc.sdc; then \
+	        echo "handoff-check-sdc-case: the case left srr_partition_$$sdc.sdc as it was"; exit 1; fi; \
+	done
+	@if $(CHECK_HANDOFF) $(call check_handoff_args,srr_partition) --handoff $(BUILD)/handoff/srr_partition \
+	    --standalone-sdc $(SDC_CASES)/srr_partition_func_slow.sdc --standalone-sdc $(SDC_CASES)/srr_partition_shift_typ.sdc \
+	    --work $(SDC_CASES) > $(SDC_CASES)/check.log; then \
+	    cat $(SDC_CASES)/check.log; echo "handoff-check-sdc-case: the check passed both bad SDCs"; exit 1; fi
+	@for item in "sdc/func/slow/references .*1 differ" "sdc/func/slow/slacks" "sdc/shift/typ/slacks"; do \
+	    grep "^FAIL  $$item" $(SDC_CASES)/check.log || \
+	    { cat $(SDC_CASES)/check.log; echo "handoff-check-sdc-case: no failure of $$item"; exit 1; }; \
+	done
+	@echo "handoff-check-sdc-case: fails on the moved reference pin and on the dropped budget, as it must"
