@@ -196,7 +196,7 @@ are in *Rockrose-SRR interface*, section "Resets".
 Port budgets
 ============
 
-The SDC of each level and mode is handed off with the views. The top's
+The hand-off SDCs of each level hold these budgets. The top's
 external delays are the specification's, except for the scan pins, whose
 figures are the project's own:
 
@@ -259,10 +259,15 @@ these budgets. The scan pins carry nothing in ``func`` and are timed as the
 other south-edge pins. *Constraints*, sections "Ports" and "Partition port
 budgets", gives the reasons and the partition's own budgets.
 
-The SDC takes its clock references from ``at_mean_arrival``, which it sources
-from the sign-off installation (``/opt/signoff/sdc.tcl``). A chip flow without
-it must replace those words with ``-clock`` and the nearest register's clock
-pin as ``-reference_pin``.
+Every budget counts from the mean arrival of the clock at the block's
+registers. The flow's SDCs find that point with the sign-off installation's
+helper, so they cannot be read without it. ``make handoff`` therefore writes
+one SDC for each mode and corner, in a timing session on the routed layout
+with that corner's extraction and Liberty. Each port delay in it names
+``-clock`` and, as ``-reference_pin``, the register clock pin nearest the
+mean arrival at that corner, and the clocks are propagated. These files
+source nothing and are read as they are. The reference pin moves from corner
+to corner, so a chip flow must read the SDC of the corner that it times.
 
 The readout must present ``tc_subphase`` aligned with the timestamps as they
 reach the block's pins, and zones in order (0 to 719, then 0 again), at least
@@ -355,8 +360,13 @@ kept in the repository.
        sign-off extracts them. The rules hold one nominal model, and the
        capacitance is scaled by 1.12 at the slow corner and by 0.88 at the
        fast one. The top's SPEF stops at the partitions' pins.
-   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - the constraints of modes ``func`` and ``shift``
+   * - ``<level>_func_slow.sdc``, ``<level>_func_typ.sdc``,
+       ``<level>_func_fast.sdc``, ``<level>_shift_slow.sdc``,
+       ``<level>_shift_typ.sdc``, ``<level>_shift_fast.sdc``
+     - the constraints of modes ``func`` and ``shift`` at each corner, with
+       the port budgets counted from that corner's reference pin. The first
+       line of each names ``make handoff`` and ``scripts/handoff_sdc.tcl``,
+       which wrote it from ``flow/constraints/<level>_<mode>.sdc``.
 
 The Liberty views are written from the functional constraints without their
 driving cells, so that the slow library does not count into every arc. Their
@@ -395,14 +405,34 @@ Checks of the views
        output of each output at 20 fF and zero clock slew, early and late,
        and the setup and hold of each input, within 10 ps. A port without an
        arc must have no timed path.
+   * - SDC
+     - the flow's SDC of the same mode, each read with the corner's SPEF on
+       the level's DEF. The hand-off SDC must hold no ``source`` and no
+       helper command, and is read in a session in which both would fail.
+       Each of its port delays must name the reference pin that the helper
+       picks, and the worst setup and hold slack of every input and output
+       must match within 0.001 ns.
 
-It does not compare the SDC with anything, the views of mode ``shift`` (there
-are none), the Liberty's pin capacitances and limits, the LEF's antenna
-figures, or the GDS beyond its box and labels, which sign-off's DRC and LVS
-cover. The top's sign-off also holds the committed partition views to the
+It does not compare the views of mode ``shift`` (there are none), the
+Liberty's pin capacitances and limits, the LEF's antenna figures, or the GDS
+beyond its box and labels, which sign-off's DRC and LVS cover. The top's sign-off also holds the committed partition views to the
 rebuilt ones (its ``rebuilt`` check). ``make handoff-check-case`` runs the
 check on the partition with one pin of its abstract renamed, where it must
-fail on the pin names.
+fail on the pin names. ``make handoff-check-sdc-case`` runs it with the
+reference pin of the timestamps' minimum delay moved to an SRAM's clock pin in
+``srr_partition_func_slow.sdc`` and the outputs' hold budget dropped from
+``srr_partition_shift_typ.sdc``, where it must fail on both.
+
+Both SDC sessions time the same layout and parasitics, so a faithful SDC
+gives the same slacks, and the 0.001 ns limit leaves room only for the
+timer's rounding. On the layouts of release run 016 the largest difference
+is below 0.0001 ns at every level, mode and corner, and the reference pins
+are those of sign-off's own reading. The moved pin of the case above shifts
+the timestamps' setup slack by 0.114 ns. A pin on a register whose clock
+arrives within 0.001 ns of the right one would pass the slack item, and the
+timer keeps one reference pin for each port and clock, the last one given,
+so a wrong pin on a ``-max`` line that a ``-min`` line follows leaves the
+slacks as they were. The check therefore compares the pins as well.
 
 Each view session reads its own corner's extraction, and on the layout of
 run 014e every item passes except the clock-to-output arcs. The model
