@@ -17,7 +17,20 @@ foreach name $held_inputs {
 }
 
 # OUTPUT BUFFERS AT PINS
+# Each output's buffer stays a buf_4 at its pin, with nothing between it
+# and the pin. Resized to buf_1 by later repairs, or behind hold cells
+# placed up to 137 um away, the last drivers charged port wires that the
+# Liberty views leave out, and their output arcs ran up to 0.094 ns short
+# (run 018). Hold delay for the outputs then goes in ahead of the buffer.
 drivers_to_output_pins
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set net [$bterm getNet]
+    set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+    if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] getName] ne "sg13g2_buf_4"} continue
+    set_dont_touch [get_cells [[[lindex $drivers 0] getInst] getName]]
+    set_dont_touch [get_nets [$net getName]]
+}
 
 # REPAIR
 # The functional constraints hold the scan enable at 0, which leaves its net
