@@ -10,14 +10,15 @@ set_dont_use $repair_dont_use
 # that run straight into a partition keep theirs too: at the top they stand
 # in the rows of the 20 um north margin and of the south strip.
 buffer_ports -inputs
-buffer_ports -outputs -buffer_cell sg13g2_buf_4
+if {![info exists output_buffer_cell]} { set output_buffer_cell sg13g2_buf_4 }
+buffer_ports -outputs -buffer_cell $output_buffer_cell
 foreach name $held_inputs {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name ${name}_port -net_name ${name}_port
 }
 
 # OUTPUT BUFFERS AT PINS
-# Each output's buffer stays a buf_4 at its pin, with nothing between it
+# Each output's buffer stays as placed at its pin, with nothing between it
 # and the pin. Resized to buf_1 by later repairs, or behind hold cells
 # placed up to 137 um away, the last drivers charged port wires that the
 # Liberty views leave out, and their output arcs ran up to 0.094 ns short
@@ -27,7 +28,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
     set net [$bterm getNet]
     set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
-    if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] getName] ne "sg13g2_buf_4"} continue
+    if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] getName] ne $output_buffer_cell} continue
     set_dont_touch [get_cells [[[lindex $drivers 0] getInst] getName]]
     set_dont_touch [get_nets [$net getName]]
 }

@@ -59,6 +59,11 @@ set row_break_pitch 100.0              ;# no run of abutted cells longer than th
 set row_break_sites 3
 set held_inputs {scan_en scan_mode}  ;# under case analysis in the functional mode
 
+# The west edge holds 108 AXI pins in 138 um, so the port buffers of the AXI
+# outputs stand up to 46 um from their pins. A buf_4 there ran 0.012 ns
+# slower than the Liberty view says (run 018d), so the outputs get a buf_8.
+set output_buffer_cell sg13g2_buf_8
+
 # HARDENED BLOCKS
 set blocks {srr_partition}
 
