@@ -6,7 +6,8 @@ The architecture was reviewed against the requirements before design work
 began, by readers who had no part in it. They worked concrete cases through it
 and reported only faults they could show. Rows 1 to 26 are the findings of that
 review and rows 27 to 31 those of the second review, held after the
-architecture changed. The fixes are in *Rockrose-SRR specification* and
+architecture changed. Rows 32 to 35 were read from the records and reports of
+release 1.0 after it was released. The fixes are in *Rockrose-SRR specification* and
 *Rockrose-SRR interface*.
 
 Bench runs are named by their plusarg, Murphi models by their name under
@@ -267,6 +268,55 @@ Both levels have passed sign-off, last in the release run (run 016), so
        ``relabel_settings`` (RELABEL committed while a frame's first rows
        leave, the rest of the frame keeps the old settings and the next
        frame, opened at zone 0 without a reset, takes the new ones)
+   * - 32
+     - The flow and sign-off disagree on the top by 0.6 ns (+0.755 against
+       +0.142 ns on the AXI read path in run 016). The stages time wires with
+       a tenth of the technology LEF's cut resistance and nominal
+       capacitance, so their repairs aim at other wires than the signed-off
+       ones, and the AXI read path crossed 900 um of the south strip twice
+       on weak drivers.
+     - serious
+     - Every stage reads the LEF's cuts and the corner's capacitance factor,
+       and the final stage extracts each corner as sign-off does. The AXI
+       register file is steered to the west end of the south strip by its
+       pins.
+     - run 018 (worst slacks of flow and sign-off within 0.005 ns at the
+       slow corner on both levels; gaps at the top's typical setup and slow
+       shift hold named with their cause), ``timing_agreement`` after each
+       level in ``make signoff`` (release run 019), with
+       ``timing-agreement-case``
+   * - 33
+     - The project's flat timing and clock report read the flow's nominal
+       extraction, so the flat setup slack (+0.731 ns) was looser than the
+       top's own (+0.142 ns), and the two were never compared path by path.
+     - serious
+     - Both read each corner's own extraction in both modes. Boundary paths
+       are compared flat, top alone and partition alone.
+     - ``make flat-timing``, ``make clock-report`` and ``make
+       boundary-timing`` in ``make signoff-scripts``, with
+       ``check-boundary-timing-case`` (release run 019)
+   * - 34
+     - Two hand-off views are not usable as delivered. The Liberty output
+       arcs run up to 0.094 ns short of the level's own timing, and the
+       hand-off SDC sources the sign-off installation's helper.
+     - serious
+     - Each output's port buffer stands at its pin and is kept as placed,
+       with no cell between it and the pin. ``make handoff`` writes one
+       stand-alone SDC for each mode and corner.
+     - ``make handoff-check`` (run 018, release run 019), with
+       ``handoff-check-sdc-case``; the top's AXI outputs remain open in
+       ``signoff/pending``
+   * - 35
+     - Two tests that the requirements ask for are missing: each reset alone
+       at its minimum from a random start state, and a test that shows
+       partition mutant 30, which needs result credits returned one at a
+       time.
+     - moderate
+     - Four sign-off runs start with one reset alone from a random start
+       (``reset_alone``), and a bench of the partition alone returns credits
+       one at a time (``credits``).
+     - ``hazards``, ``coates``, ``axi`` and ``random`` with
+       ``+reset_alone``, ``credits`` (release run 019)
 
 Reset cases
 -----------

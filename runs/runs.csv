@@ -36,3 +36,11 @@ run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 014c,srr_top,routed,0.154,0.000,0.087,1,0,159854,14.6,"partition views from each corner's extraction; one Metal2 track short beside the lower relabel macro, 2 slew misses"
 014d,srr_top,routed,0.360,0.000,0.062,0,0,159772,14.6,"Metal2 adjustment 0.4, repair_design ahead of the ECO's timing repairs"
 014e,srr_top,routed,0.755,0.000,0.074,0,0,159945,14.6,"ECO extracts with the LEF cut resistances, slew and capacitance margin 20%, setup margin 0.3 ns; sign-off slack +0.142 ns"
+018a,srr_partition,routed,1.327,0.000,0.085,0,0,316702,63.6,"every stage times wires with the LEF's cuts and the corner's capacitance factor, final report on OpenROAD's corner extractions; sign-off slack +1.327 ns"
+018a,srr_top,routed,0.967,0.000,0.088,0,0,161121,14.8,"sign-off wires, AXI region kept through the flow, partition views of run 016; sign-off slack +0.969 ns"
+018b,srr_top,routed,0.923,0.000,0.083,0,0,-,14.9,"AXI region for global placement only, partition views of 018a; sign-off slack +0.925 ns"
+018c,srr_partition,routed,1.324,0.000,0.085,0,0,-,63.6,"output drivers moved onto their pins in placement and in the ECO; sign-off slack +1.324 ns"
+018c,srr_top,routed,0.927,0.000,0.057,0,0,-,14.9,"output drivers moved onto their pins; sign-off slack +0.927 ns, hand-off outputs -0.063 ns"
+018d,srr_partition,routed,1.394,0.000,0.089,0,0,317183,63.7,"output buffers kept as placed with their pin nets; sign-off slack +1.395 ns, hand-off check 68 of 68"
+018d,srr_top,routed,0.951,0.000,0.069,0,0,162385,14.9,"output buffers kept as placed; sign-off slack +0.956 ns, hand-off outputs -0.012 ns"
+018e,srr_top,routed,0.952,0.000,0.062,0,0,163136,14.9,"top output buffers buf_8; sign-off slack +0.953 ns, hand-off check 68 of 68"
