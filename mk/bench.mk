@@ -144,6 +144,59 @@ bench-lane-sim: $(LANE_SOURCES)
 	status=$$?; \
 	$(call lane_judge,$$log,simulator lane_tb)
 
+# PARTITION TESTBENCH
+# srr_partition alone, with its result credits returned one at a time.
+PARTITION_BUILD := $(BENCH_BUILD)/partition
+PARTITION_TOP := partition_tb
+PARTITION_RTL := rtl/srr_pkg.sv rtl/clock_gate.sv rtl/sram_2p_512x32.sv rtl/ts_ingress.sv rtl/bank_ctrl.sv \
+                 rtl/hist_bank.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/corr_lane.sv rtl/result_out.sv \
+                 rtl/srr_partition.sv
+PARTITION_SOURCES := tb/sram_trace_pkg.sv tb/srr_ref_pkg.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv \
+                     $(PARTITION_RTL) tb/partition_tb.sv
+PARTITION_BINARY := $(PARTITION_BUILD)/verilator/V$(PARTITION_TOP)
+PARTITION_RUNS := test=credits,seed=1 test=credits,seed=2 test=credits,seed=3
+
+.PHONY: bench-partition bench-partition-verilator bench-partition-sim
+
+bench-partition:
+	@status=0; \
+	$(MAKE) --no-print-directory bench-partition-verilator || status=1; \
+	$(MAKE) --no-print-directory bench-partition-sim || status=1; \
+	exit $$status
+
+$(PARTITION_BINARY): $(PARTITION_SOURCES)
+	mkdir -p $(PARTITION_BUILD)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  --top-module $(PARTITION_TOP) -Mdir $(PARTITION_BUILD)/verilator \
+	  $(BENCH_CELLS) $(PARTITION_SOURCES) > $(PARTITION_BUILD)/verilator.log 2>&1 \
+	  || (tail -40 $(PARTITION_BUILD)/verilator.log; exit 1)
+
+bench-partition-verilator: $(PARTITION_BINARY)
+	@failed=0; \
+	for run in $(PARTITION_RUNS); do \
+	  args="+$${run//,/ +} +period_ns=$(BENCH_PERIOD)"; \
+	  log=$(PARTITION_BUILD)/verilator-$${run//[,+=]/_}.log; \
+	  start=$$(date +%s.%N); \
+	  $(PARTITION_BINARY) $$args > $$log 2>&1; \
+	  status=$$?; \
+	  ( $(call lane_judge,$$log,verilator $$run) ) || failed=1; \
+	done; \
+	exit $$failed
+
+bench-partition-sim: $(PARTITION_SOURCES)
+	@mkdir -p $(PARTITION_BUILD) $(SIM_CACHE)
+	@printf '%s\n' $(BENCH_CELLS) $(PARTITION_SOURCES) > $(PARTITION_BUILD)/files.f
+	@failed=0; \
+	for run in $(PARTITION_RUNS); do \
+	  args="+$${run//,/ +} +period_ns=$(BENCH_PERIOD)"; \
+	  log=$(PARTITION_BUILD)/sim-$${run//[,+=]/_}.log; \
+	  start=$$(date +%s.%N); \
+	  $(call sim_run,$(PARTITION_BUILD)/files.f,$(PARTITION_TOP),1,,$$args) > $$log 2>&1; \
+	  status=$$?; \
+	  ( $(call lane_judge,$$log,simulator $$run) ) || failed=1; \
+	done; \
+	exit $$failed
+
 # ONE-LANE BENCH
 # The bench is built a second time against a copy of the package with one
 # lane. The RTL keeps two lanes, so the copy is made under build/ and rtl/ is

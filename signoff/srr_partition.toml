@@ -57,6 +57,15 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_1024x32_c2_bm_bist.sv"]
 
+# BENCHES
+# The partition alone, with every result credited back on its own. The top
+# returns a zone's credits together, so only this bench makes a no-data
+# result wait for its credit after slot 2.
+[[extra_bench]]
+top = "partition_tb"
+files = ["tb/sram_trace_pkg.sv", "tb/srr_ref_pkg.sv", "tb/partition_tb.sv"]
+plusargs = ["+test=credits +seed=1", "+test=credits +seed=2", "+test=credits +seed=3"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
