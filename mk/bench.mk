@@ -15,12 +15,19 @@ BENCH_CELLS := $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
 # one entry per run, plusargs joined by commas. The sign-off command takes
 # at most 12 runs, so its list in signoff/designs leaves out smoke, which
 # runs here and, with one lane, in CI.
-BENCH_RUNS := test=smoke test=hazards test=coates test=workload test=hold test=relabel \
-              test=resets test=reset_min,verilator+rand+reset+2,verilator+seed+7 test=axi \
-              test=random,seed=1 test=relabel_settings test=frame
+# Four runs begin with one reset alone from a random start state (the
+# reset_alone start of the bench), each with its own seed.
+BENCH_ALONE_CORE_3 := test=hazards,reset_alone=core,verilator+rand+reset+2,verilator+seed+3
+BENCH_ALONE_CORE_13 := test=coates,reset_alone=core,verilator+rand+reset+2,verilator+seed+13
+BENCH_ALONE_AXI_5 := test=axi,reset_alone=axi,verilator+rand+reset+2,verilator+seed+5
+BENCH_ALONE_AXI_11 := test=random,seed=1,reset_alone=axi,verilator+rand+reset+2,verilator+seed+11
+BENCH_RUNS := test=smoke $(BENCH_ALONE_CORE_3) $(BENCH_ALONE_CORE_13) test=workload test=hold test=relabel \
+              test=resets test=reset_min,verilator+rand+reset+2,verilator+seed+7 $(BENCH_ALONE_AXI_5) \
+              $(BENCH_ALONE_AXI_11) test=relabel_settings test=frame
 
 # runs whose design starts from a random state in the simulator
-BENCH_RANDOM_START := test=reset_min,verilator+rand+reset+2,verilator+seed+7
+BENCH_RANDOM_START := test=reset_min,verilator+rand+reset+2,verilator+seed+7 $(BENCH_ALONE_CORE_3) \
+                      $(BENCH_ALONE_CORE_13) $(BENCH_ALONE_AXI_5) $(BENCH_ALONE_AXI_11)
 
 # a run that starts from all ones in both simulators
 BENCH_RUNS += test=reset_edges,verilator+rand+reset+1

@@ -232,6 +232,10 @@
   // rise and every flop, also one behind a closed clock gate, sees the
   // falling edge of its asynchronous reset.
   task automatic start_run();
+    if (reset_alone != "") begin
+      start_reset_alone();
+      return;
+    end
     repeat (4)
       @(negedge clk);
     rst_n = 1'b0;
@@ -258,6 +262,83 @@
     axi_release_at_tick();
     core_reset_release();
     wait_ready();
+  endtask
+
+  // ONE RESET ALONE FROM THE START STATE
+  // The design keeps the simulator's start state, and one domain is reset
+  // alone at its minimum length while the other runs on from its start state.
+  // Until its own reset the other domain is unspecified, and so is all that
+  // crosses from it, so only the reset domain's own ports are judged. The
+  // other domain is then reset alone in the same way, and the run goes on
+  // with both known.
+  string reset_alone = "";             // "core" or "axi", the domain reset first
+
+  task automatic start_reset_alone();
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    axi_abort = 1'b1;
+    axi_idle_signals();
+    repeat (4)
+      core_cycle();
+    info($sformatf("start state at the ports: ts_ready %b pt_valid %b awready %b wready %b arready %b bvalid %b rvalid %b",
+                   ts_ready, pt_valid, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    if (reset_alone == "core") begin
+      core_reset_alone();
+      axi_reset_alone();
+    end else if (reset_alone == "axi") begin
+      axi_reset_alone();
+      core_reset_alone();
+      // EVENTS keeps what the core raised from its start state
+      queue_write(ADDR_EVENTS, 32'h0000_001F);
+    end else begin
+      fail($sformatf("reset_alone=%s, expected core or axi", reset_alone));
+    end
+    expect_defaults();
+  endtask
+
+  // ts_ready and pt_valid fall with rst_n, and ts_ready rises at its edge
+  // after the release, with every histogram word cleared before.
+  task automatic core_reset_alone();
+    realtime start;
+
+    start = $realtime;
+    core_reset_assert();
+    #(period_ns / 16.0);
+    if (ts_ready !== 1'b0 || pt_valid !== 1'b0)
+      fail($sformatf("core port active at once after rst_n alone fell: ts_ready %b pt_valid %b", ts_ready,
+                     pt_valid));
+    idle(CORE_RESET_MIN);
+    while ($realtime - start < CORE_RESET_MIN * period_ns - 0.001)
+      core_cycle();
+    core_reset_release();
+    wait_ready();
+    if (!ready_seen_after_reset)
+      fail("ts_ready did not rise after rst_n alone");
+    else if (ready_rise_edge - reset_release_edge != READY_RISE)
+      fail($sformatf("ts_ready rose at edge %0d after rst_n alone, expected %0d", ready_rise_edge - reset_release_edge,
+                     READY_RISE));
+    info($sformatf("rst_n alone for %.3f ns, ts_ready at edge %0d after the release", CORE_RESET_MIN * period_ns,
+                   ready_rise_edge - reset_release_edge));
+  endtask
+
+  // The AXI readies and response valids fall with axi_rst_n, and a read in
+  // the first AXI cycle after the release returns ID.
+  task automatic axi_reset_alone();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+
+    fork
+      begin
+        #(period_ns / 16.0);
+        check_axi_quiet();
+      end
+    join_none
+    axi_reset_pulse(AXI_RESET_MIN);
+    axi_read(ADDR_ID, data, response, completed);
+    if (!completed || response !== RESP_OKAY || data !== ID_VALUE)
+      fail($sformatf("first AXI read after axi_rst_n alone: 0x%08h resp %b, expected ID", data, response));
   endtask
 
   task automatic axi_release_at_tick();
@@ -362,6 +443,7 @@
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("reset_alone=%s", reset_alone));
     if (lanes != 1 && lanes != 2)
       fail($sformatf("lanes=%0d, the design has 1 or 2", lanes));
     else begin

@@ -66,16 +66,16 @@
       "tests/cases/lane_cases.txt"
     ],
     "plusargs": [
-      "+test=hazards",
-      "+test=coates",
+      "+test=hazards +reset_alone=core +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=coates +reset_alone=core +verilator+rand+reset+2 +verilator+seed+13",
       "+test=workload",
       "+test=hold",
       "+test=relabel",
       "+test=resets",
       "+test=reset_edges +verilator+rand+reset+1",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=axi",
-      "+test=random +seed=1",
+      "+test=axi +reset_alone=axi +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random +seed=1 +reset_alone=axi +verilator+rand+reset+2 +verilator+seed+11",
       "+test=relabel_settings",
       "+test=frame"
     ]
