@@ -227,6 +227,7 @@
   // RUN STEPS
   lane_config_t    run_lane;
   relabel_config_t run_relabel;
+  string           reset_alone = "";     // "core" or "axi", the domain reset first
 
   // Both resets are high for a few cycles first, so the reset synchronizers
   // rise and every flop, also one behind a closed clock gate, sees the
@@ -271,8 +272,6 @@
   // crosses from it, so only the reset domain's own ports are judged. The
   // other domain is then reset alone in the same way, and the run goes on
   // with both known.
-  string reset_alone = "";             // "core" or "axi", the domain reset first
-
   task automatic start_reset_alone();
     scan_en = 1'b0;
     scan_mode = 1'b0;
