@@ -294,8 +294,10 @@ names the bench runs that apply each case. Offsets are core cycles.
      - ``reset_min`` (at once and 3 cycles apart), ``reset_edges`` (in
        traffic, around a skip)
    * - random start state
-     - not covered
-     - not covered
+     - ``reset_alone=core`` (the AXI domain left in its start state, seeds 3
+       and 13 in ``hazards`` and ``coates``)
+     - ``reset_alone=axi`` (the core left in its start state, seeds 5 and 11
+       in ``axi`` and ``random``)
      - ``reset_min`` (random start, seed 7, at once at the minimum),
        ``reset_edges`` (all ones, asserted before the first clock edge, core
        released first)
@@ -373,18 +375,41 @@ of the RTL or of the bench, none of them kept:
   reset, or DROPPED cleared by the AXI reset alone, and each wait and guard
   of the sweeps set so that it must trip
 
+What the ``reset_alone`` start checks. A run given ``+reset_alone=core`` or
+``+reset_alone=axi`` starts from the simulator's random state with both
+clocks running, and resets the named domain alone at its minimum length. The
+interface specifies only the domain that was reset, so only its own ports are
+judged while the other domain keeps its start state:
+
+- after ``rst_n`` alone, ``ts_ready`` and ``pt_valid`` are low at once and
+  through the reset, ``ts_ready`` rises at the 516th edge after the release,
+  and every histogram half-word was cleared before it
+- after ``axi_rst_n`` alone, the AXI readies and response valids are low at
+  once and through the reset, and a read of ``ID`` in the first AXI cycle
+  after the release answers
+
+Nothing that crosses from the domain still in its start state is judged: its
+registers, status, events and the settings that the core commits. That domain
+is then reset alone at its minimum in the same way, so the first reset of the
+run acts on a design that is random in both domains and the second on one
+random domain beside a known one. The run then reads ``ID``, the
+configuration defaults and the quiet status (clearing ``EVENTS`` first when
+the AXI reset came first, since ``EVENTS`` keeps what the core raised from its
+start state) and goes on with its own traffic against the reference model.
+The sign-off list has no free run, so four runs begin this way in place of
+both resets at once. A scratch copy of the RTL with ``ready_join`` on the AXI
+reset failed the check of ``ts_ready`` at the assertion of ``rst_n`` alone from
+the all-ones start in both simulators. It passed from the random starts of
+seeds 3 and 13 in Verilator and seed 7 in the other simulator, in which
+``ts_ready`` starts low, so the check finds such a fault only from a start
+with ``ts_ready`` high (the all-ones start of the gate-level runs, or about
+one random start in sixteen).
+
 What is not covered:
 
-- Every run begins with both resets, so no run applies one reset alone to a
-  random start state. The interface specifies only the domain that was
-  reset. After ``rst_n`` alone a run could check the core's ports (``ts_ready``
-  and ``pt_valid`` low at once, ``ts_ready`` rising at the 516th edge, every
-  histogram word cleared). After ``axi_rst_n`` alone it could check the AXI
-  port, ``ID`` and the configuration defaults. Nothing that crosses to the
-  other domain can be checked: its registers, status, events and the
-  settings that the core commits are unspecified until its own reset comes.
-  Such a run would replace a start with both resets, and the sign-off list
-  has no free run.
+- The other simulator starts every random-start run from its seed 7, so the
+  four ``reset_alone`` runs see one start state there, with ``ts_ready`` low
+  and the AXI readies high.
 - Only DROPPED_1 and STATUS are read across the resets, not SKIPPED_p,
   FRAMES or the other DROPPED_p.
 - Both resets are swept together only when asserted in the same cycle, and
@@ -413,8 +438,9 @@ which the specification allows.
 Mutants that change no port
 ---------------------------
 
-Three mutants of the sign-off draw survive every run, and we found no input
-at the top's ports that shows them. Each changes internal state as described.
+Three mutants of the sign-off draw survived every run of the release, and we
+found no input at the top's ports that shows them. Each changes internal state
+as described.
 
 - ``bank_ctrl``, ``g_shots[0].count`` without its reset. Bank 0's shot counts
   restart when the bank takes a zone, and the lanes read them only while the
@@ -431,9 +457,10 @@ at the top's ports that shows them. Each changes internal state as described.
   slot 3 that waits for a credit. ``result_collect`` takes a partition's four
   results of a zone in a row, and its ready falls only at the first result
   of a zone, so the credits come back in whole zones and a partition in the
-  no-data state waits only at slot 0. A partition whose credits came back one
-  at a time at its own ports would show the mutant as no-data results with
-  the pixels of a later zone.
+  no-data state waits only at slot 0. A partition whose credits come back one
+  at a time at its own ports shows the mutant as no-data results with the
+  pixels of a later zone. The partition's own bench (``partition_tb``, run
+  ``credits``) does this, and catches it (below).
 
 Three more survive the draw: the AXI side's copy of the core reset without
 its reset (top 18, ``signal_sync`` in ``u_axi_regs``) and a lane's
@@ -495,7 +522,18 @@ state through the first reset of ``reset_min`` and ``reset_edges``, and
 differ from the design after the release, without a port showing it.
 
 Under the specified reset rules 18, 95 and 97 are then equivalent mutants at
-the ports of both levels, and 25 and 102 by the reasoning in the list. Mutant
-30 changes no port of the top, but would show at the partition's own ports
-as given above. The six stay survivors of the draw, and no bench run was
-added for them.
+the ports of both levels, and 25 and 102 by the reasoning in the list. These
+five stay survivors of the draw, and no bench run was added for them.
+
+Mutant 30 changes no port of the top. The partition's sign-off configuration
+therefore has an extra bench, ``partition_tb``, with the partition alone. Its
+run ``credits`` credits every result back on its own after a random gap of 1
+to 12 cycles, and holds the credits through two overruns, so the zone before
+the skips drains late and its no-data results each wait for a credit, slot 3
+included. Every result is checked against the reference lane model, with
+``sts_skipped`` and ``sts_dropped`` at the end. With the mutant applied by
+hand to a scratch copy of ``result_out``, all three seeds fail in both
+simulators, on a no-data result that carries the pixel and zone of a later
+zone, and they pass on the RTL. The command counts an extra bench for
+mutants and coverage but not at a release, so at a release 30 is a survivor
+again.
