@@ -295,9 +295,9 @@ names the bench runs that apply each case. Offsets are core cycles.
        traffic, around a skip)
    * - random start state
      - ``reset_alone=core`` (the AXI domain left in its start state, seeds 3
-       and 13 in ``hazards`` and ``coates``)
+       and 13 in ``hazards`` and ``coates``, run 018)
      - ``reset_alone=axi`` (the core left in its start state, seeds 5 and 11
-       in ``axi`` and ``random``)
+       in ``axi`` and ``random``, run 018)
      - ``reset_min`` (random start, seed 7, at once at the minimum),
        ``reset_edges`` (all ones, asserted before the first clock edge, core
        released first)
@@ -534,6 +534,9 @@ included. Every result is checked against the reference lane model, with
 ``sts_skipped`` and ``sts_dropped`` at the end. With the mutant applied by
 hand to a scratch copy of ``result_out``, all three seeds fail in both
 simulators, on a no-data result that carries the pixel and zone of a later
-zone, and they pass on the RTL. The command counts an extra bench for
-mutants and coverage but not at a release, so at a release 30 is a survivor
+zone, and they pass on the RTL. In the partition's bench and mutant checks of
+run 018 the command's own copy of mutant 30 was caught by ``credits`` with
+seed 1, and the draw rose from 28 to 29 of 30 caught. The command counts an
+extra bench for mutants and coverage but not at a release, and notes 93.3 %
+(28 of 30) for the design's own bench alone, so at a release 30 is a survivor
 again.

@@ -37,11 +37,12 @@ BENCH_BINARY := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 
 .PHONY: bench bench-verilator bench-sim bench-build
 
-# both simulators run to the end before a failure is reported
+# both simulators and the partition bench run to the end before a failure is reported
 bench:
 	@status=0; \
 	$(MAKE) --no-print-directory bench-verilator || status=1; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
+	$(MAKE) --no-print-directory bench-partition || status=1; \
 	exit $$status
 
 bench-build: $(BENCH_BINARY)
