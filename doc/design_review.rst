@@ -397,7 +397,11 @@ configuration defaults and the quiet status (clearing ``EVENTS`` first when
 the AXI reset came first, since ``EVENTS`` keeps what the core raised from its
 start state) and goes on with its own traffic against the reference model.
 The sign-off list has no free run, so four runs begin this way in place of
-both resets at once. A scratch copy of the RTL with ``ready_join`` on the AXI
+both resets at once. The bench checks of both levels passed them in run 018,
+whose twelve runs took 26.6 s at the partition and 24.5 s at the top. The
+four changed runs took 0.3 to 2.8 s each there, against 0.7 to 3.0 s with
+both resets at the start in run 017 on a busier machine, so the start adds
+no time that those figures show. A scratch copy of the RTL with ``ready_join`` on the AXI
 reset failed the check of ``ts_ready`` at the assertion of ``rst_n`` alone from
 the all-ones start in both simulators. It passed from the random starts of
 seeds 3 and 13 in Verilator and seed 7 in the other simulator, in which
