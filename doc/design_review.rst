@@ -283,7 +283,7 @@ Both levels have passed sign-off, last in the release run (run 016), so
      - run 018 (worst slacks of flow and sign-off within 0.005 ns at the
        slow corner on both levels; gaps at the top's typical setup and slow
        shift hold named with their cause), ``timing_agreement`` after each
-       level in ``make signoff`` (release run 019), with
+       level in ``make signoff`` (release run 020), with
        ``timing-agreement-case``
    * - 33
      - The project's flat timing and clock report read the flow's nominal
@@ -294,7 +294,7 @@ Both levels have passed sign-off, last in the release run (run 016), so
        are compared flat, top alone and partition alone.
      - ``make flat-timing``, ``make clock-report`` and ``make
        boundary-timing`` in ``make signoff-scripts``, with
-       ``check-boundary-timing-case`` (release run 019)
+       ``check-boundary-timing-case`` (release run 020)
    * - 34
      - Two hand-off views are not usable as delivered. The Liberty output
        arcs run up to 0.094 ns short of the level's own timing, and the
@@ -303,7 +303,7 @@ Both levels have passed sign-off, last in the release run (run 016), so
      - Each output's port buffer stands at its pin and is kept as placed,
        with no cell between it and the pin. ``make handoff`` writes one
        stand-alone SDC for each mode and corner.
-     - ``make handoff-check`` (run 018, release run 019), with
+     - ``make handoff-check`` (run 018, release run 020), with
        ``handoff-check-sdc-case``; the top's AXI outputs remain open in
        ``signoff/pending``
    * - 35
@@ -316,7 +316,7 @@ Both levels have passed sign-off, last in the release run (run 016), so
        (``reset_alone``), and a bench of the partition alone returns credits
        one at a time (``credits``).
      - ``hazards``, ``coates``, ``axi`` and ``random`` with
-       ``+reset_alone``, ``credits`` (release run 019)
+       ``+reset_alone``, ``credits`` (release run 020)
 
 Reset cases
 -----------
@@ -345,9 +345,9 @@ names the bench runs that apply each case. Offsets are core cycles.
        traffic, around a skip)
    * - random start state
      - ``reset_alone=core`` (the AXI domain left in its start state, seeds 3
-       and 13 in ``hazards`` and ``coates``, run 018)
+       and 13 in ``hazards`` and ``coates``, run 019)
      - ``reset_alone=axi`` (the core left in its start state, seeds 5 and 11
-       in ``axi`` and ``random``, run 018)
+       in ``axi`` and ``random``, run 019)
      - ``reset_min`` (random start, seed 7, at once at the minimum),
        ``reset_edges`` (all ones, asserted before the first clock edge, core
        released first)
@@ -447,7 +447,7 @@ configuration defaults and the quiet status (clearing ``EVENTS`` first when
 the AXI reset came first, since ``EVENTS`` keeps what the core raised from its
 start state) and goes on with its own traffic against the reference model.
 The sign-off list has no free run, so four runs begin this way in place of
-both resets at once. The bench checks of both levels passed them in run 018,
+both resets at once. The bench checks of both levels passed them in run 019,
 whose twelve runs took 26.6 s at the partition and 24.5 s at the top. The
 four changed runs took 0.3 to 2.8 s each there, against 0.7 to 3.0 s with
 both resets at the start in run 017 on a busier machine, so the start adds
@@ -589,7 +589,7 @@ included. Every result is checked against the reference lane model, with
 hand to a scratch copy of ``result_out``, all three seeds fail in both
 simulators, on a no-data result that carries the pixel and zone of a later
 zone, and they pass on the RTL. In the partition's bench and mutant checks of
-run 018 the command's own copy of mutant 30 was caught by ``credits`` with
+run 019 the command's own copy of mutant 30 was caught by ``credits`` with
 seed 1, and the draw rose from 28 to 29 of 30 caught. The command counts an
 extra bench for mutants and coverage but not at a release, and notes 93.3 %
 (28 of 30) for the design's own bench alone, so at a release 30 is a survivor
