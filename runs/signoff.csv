@@ -4,35 +4,35 @@ srr_partition,bench_lanes,2
 srr_partition,bench_skipped_zones,0
 srr_partition,bench_ts_stall_cycles,0
 srr_partition,bench_update_latency_cycles,5
-srr_partition,cell_area_um2,310101
+srr_partition,cell_area_um2,317183
 srr_partition,core_area_um2,1.10083e+06
 srr_partition,die_area_um2,1.10937e+06
 srr_partition,drain_lane_cycles,2048
 srr_partition,excepted_endpoints,0
 srr_partition,exceptions,2
-srr_partition,hold_slack_ns,0.092494
+srr_partition,hold_slack_ns,0.091847
 srr_partition,period_ns,9.259
-srr_partition,power_mw,12.8215
-srr_partition,setup_slack_ns,0.814698
+srr_partition,power_mw,13.068
+srr_partition,setup_slack_ns,1.395
 srr_partition,synth_cells,14967
 srr_partition,timed_endpoints,16532
-srr_partition,wire_length_um,748385
+srr_partition,wire_length_um,749862
 srr_top,bench_drain_cycles,1024
 srr_top,bench_lanes,2
 srr_top,bench_skipped_zones,0
 srr_top,bench_ts_stall_cycles,0
 srr_top,bench_update_latency_cycles,5
-srr_top,cell_area_um2,159945
+srr_top,cell_area_um2,163136
 srr_top,core_area_um2,5.80981e+06
 srr_top,die_area_um2,5.84002e+06
 srr_top,drain_lane_cycles,2048
 srr_top,excepted_endpoints,3340
 srr_top,exceptions,8
-srr_top,hold_slack_ns,0.06998
+srr_top,hold_slack_ns,0.101355
 srr_top,max_delays_ns,25
 srr_top,period_ns,9.259
-srr_top,power_mw,53.7906
-srr_top,setup_slack_ns,0.142002
+srr_top,power_mw,54.8605
+srr_top,setup_slack_ns,0.953319
 srr_top,synth_cells,4422
 srr_top,timed_endpoints,10948
-srr_top,wire_length_um,1.18458e+06
+srr_top,wire_length_um,1.22194e+06
