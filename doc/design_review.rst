@@ -15,7 +15,7 @@ Bench runs are named by their plusarg, Murphi models by their name under
 the run records. ``make checks`` holds the floorplan and scan check with its
 cases and the withdrawn-macro check case, and ``make signoff-scripts`` the
 scan shift, the four-state reset check, flat timing and the clock report.
-Both levels have passed sign-off, last in the release run (run 016), so
+Both levels have passed sign-off, last in the release run (run 020), so
 ``make signoff`` in this table stands for checks that pass at both levels. A case that no test covers yet is said so in its row.
 
 .. list-table::

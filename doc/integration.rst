@@ -9,7 +9,8 @@ macros. The TDC readout is its northern neighbor. Points leave on the south
 edge and AXI4-Lite enters on the west edge. The ports and their protocols are
 specified in *Rockrose-SRR interface*, and the design in *Rockrose-SRR
 specification*. The hand-off views below are built from the layouts of the
-release run (run 016): the partition of run 009c and the top of run 014e.
+release run of release 1.1 (run 020): the partition of run 018d and the top
+of run 018e.
 
 Outline and placement
 =====================
@@ -425,7 +426,7 @@ reference pin of the timestamps' minimum delay moved to an SRAM's clock pin in
 
 Both SDC sessions time the same layout and parasitics, so a faithful SDC
 gives the same slacks, and the 0.001 ns limit leaves room only for the
-timer's rounding. On the layouts of release run 016 the largest difference
+timer's rounding. On the layouts of release run 020 the largest difference
 is below 0.0001 ns at every level, mode and corner, and the reference pins
 are those of sign-off's own reading. The moved pin of the case above shifts
 the timestamps' setup slack by 0.114 ns. A pin on a register whose clock
@@ -434,13 +435,11 @@ timer keeps one reference pin for each port and clock, the last one given,
 so a wrong pin on a ``-max`` line that a ``-min`` line follows leaves the
 slacks as they were. The check therefore compares the pins as well.
 
-Each view session reads its own corner's extraction, and on the layout of
-run 014e every item passes except the clock-to-output arcs. The model
-indexes those arcs by the whole load on the output's driver, which includes
-the port wire inside the block, while a chip timer gives it only the load
-outside the pin. An arc with a long port wire is therefore short by the
-delay that the wire's own capacitance adds: up to 0.027 ns at the partition
-(``sts_skipped[8]``, slow) and 0.094 ns at the top (``s_axi_rdata[1]``,
-slow; 0.030 ns at the fast corner). A chip team should add that margin to
-the outputs when it times against the views. The miss stays listed in
-``signoff/pending``.
+Each view session reads its own corner's extraction, and on the layouts of
+run 020 every item passes at both levels. The model indexes the
+clock-to-output arcs by the whole load on the output's driver, which
+includes the port wire inside the block, while a chip timer gives it only
+the load outside the pin. Each output's port buffer therefore stands at its
+pin, a ``buf_8`` on the top's west edge, with nothing between it and the
+pin, and the arcs agree with each level's own timing within 0.008 ns at
+every corner. In release 1.0 they ran up to 0.094 ns short.
