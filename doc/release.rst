@@ -1,6 +1,127 @@
-=========================
-Rockrose-SRR release 1.0
-=========================
+==========================
+Rockrose-SRR release notes
+==========================
+
+Release 1.1
+===========
+
+Release 1.1 is commit f2ffa70, as one ``make signoff`` built and signed it
+off from a clean checkout with an empty ``build/`` (run 020). The RTL is
+unchanged from release 1.0. The flow, both layouts, the hand-off views and
+the testbench changed.
+
+What changed
+------------
+
+- Every stage of the flow times the wires as sign-off does: the technology
+  LEF's cut resistances and the corner's capacitance factor, 1.12 at the
+  slow corner and 0.88 at the fast one. The final stage extracts each
+  corner with OpenROAD exactly as sign-off does, and the flow's final worst
+  slacks agree with the command's within 0.005 ns at the slow corner on
+  both levels (run 018). After each level's sign-off, ``make signoff``
+  writes the comparison for every mode and corner.
+- The top's AXI register file stands at the west end of the south strip, by
+  its pins. Its read-address paths went from +0.142 ns at sign-off to
+  +3.69 ns, and the top's worst setup path is now a relabel memory read.
+- Every output's port buffer stands at its pin and is kept as placed, a
+  ``buf_8`` on the top's crowded west edge. The Liberty views' output arcs
+  agree with each level's own timing within 0.008 ns at every corner.
+- ``make handoff`` writes a stand-alone SDC of each level, mode and corner,
+  with every port budget resolved to its clock and reference pin, and
+  ``make handoff-check`` times each against the flow's SDC without the
+  sign-off installation.
+- Flat timing and the clock report read each corner's own extraction, and
+  ``make boundary-timing`` compares every worst path across a partition
+  boundary flat, at the top alone and at the partition alone.
+- Four sign-off bench runs at each level start with one reset alone at its
+  minimum from a random start state. A bench of the partition alone returns
+  result credits one at a time and catches partition mutant 30 (run 019).
+
+Sign-off
+--------
+
+Both levels are signed off by the sign-off command:
+
+- ``srr_partition``: SIGNOFF PASS, 28 checks passed, setup +1.395 ns, hold
+  +0.092 ns, die 760.32 x 1,459.08 um, utilization 59.6% placed and 63.7%
+  after the tree and repair.
+- ``srr_top``: SIGNOFF PASS, 30 checks passed, setup +0.953 ns, hold
+  +0.101 ns, die 3,584.64 x 1,629.18 um, utilization 14.9%.
+
+The project's scripts passed on the same layouts, and ``make handoff-check``
+passed every item at both levels. The figures, with coverage, mutants,
+power and IR drop, are in the README and in the record of run 020.
+
+Open rows
+---------
+
+Each row of ``signoff/pending`` stays open with its figure:
+
+- ``check_floorplan/srr_top/utilization``: the top's own utilization is
+  14.9% after the tree and repair (run 018e) against 62%. Its own logic is
+  about a fifth of the estimate, and three floorplans missed the target (see
+  the specification, section "Top utilization").
+- ``check_floorplan/srr_top/flat_utilization``: 42.5% over both levels after
+  placement, for the same reason.
+- ``top_drc_deep``: the deep-mode run of the kit's rules reported 512
+  off-grid corners of one pin box inside the kit's single-port memory on
+  the release 1.0 top, and nothing else. It was not run on the top of
+  release 1.1.
+
+``handoff_check/outputs`` is closed: ``make handoff-check`` passes every
+item at both levels.
+
+Known weaknesses
+----------------
+
+These fail no check, and are listed so that a user of the block can judge
+them:
+
+- The flow reads each mode's constraints once for all its corners, so a port
+  budget's reference register is chosen once, where sign-off chooses it at
+  each corner. At the top's typical corner the flow's functional setup
+  reads +2.106 ns against sign-off's +2.174 ns (the ``ts_ready`` output),
+  the one gap over 0.05 ns. The flow's output hold at the top is up to
+  0.04 ns more pessimistic than sign-off's, by the 0.05 ns of shared clock
+  tree that its output hold margin adds.
+- The router's own extraction reads up to 2% more capacitance than
+  sign-off's on long nets (0.17 ns on the worst path of the release 1.0
+  top). The stages repair on it; only the final report reads OpenROAD's.
+- The partition's Liberty views are written in the functional mode. The
+  worst shift setup is 1.1 ns tighter flat than at the top alone with the
+  views (+12.59 against +13.69 ns). A development run of the boundary
+  comparison that took in recovery paths put it on the reset recovery of
+  ``rst_n`` into a partition; the path was not traced further, and the
+  released comparison covers register-to-register paths only. On those flat
+  timing and the top alone agree within 0.01 ns, and the partition's own
+  output budgets are looser than the top's wires on setup by 1 to 4 ns and
+  kinder on hold by up to 0.09 ns at the fast corner.
+- Surviving mutants: the partition's 25, 30 and 97 in the release run's
+  draw, and the top's. The credits bench catches 30, but the command counts
+  an extra bench for mutants only outside a release. The reset-less flops
+  that keep their clock load 0 at the first clock edge inside the reset, so
+  no port shows them (design review, section "Mutants that change no
+  port").
+- The ``reset_alone`` check of ``ts_ready`` finds a wrong reset domain only
+  from a start where ``ts_ready`` is high, about one random start in
+  sixteen. The other simulator starts every random-start run from one seed.
+  Only the first reset of such a run acts on a design random in both
+  domains.
+- Only DROPPED_1 and STATUS are read across the resets, and both resets are
+  swept together only when asserted in the same cycle.
+- The frame run plays zones of about 1,100 cycles, below the shortest
+  exposure of 2,500 cycles. The lane testbench checks its probe pixels
+  against the bench's SystemVerilog reference only. With one lane the drain
+  takes exactly 2,048 cycles, the limit.
+- The scan capture simulation watches only the asynchronous reset and set
+  pins, with one pattern.
+- The partition abstract leaves each pin's own wire open inside its
+  clearance, and grows obstructions around wide metal in every direction.
+- The top's port buffers on the west edge stand up to 67 um from their pins,
+  because 108 AXI pins share 138 um of edge.
+
+Release 1.0
+===========
 
 Release 1.0 is commit d615fcf, as one ``make signoff`` built and signed it
 off from a clean checkout with an empty ``build/`` (run 016). The target
@@ -10,7 +131,7 @@ minutes. ``make handoff`` then wrote every hand-off view in the same
 checkout. The layouts are those of runs 009c and 014e, rebuilt bit for bit.
 
 Contents
-========
+--------
 
 - The RTL of ``srr_partition`` and ``srr_top`` (frozen at commit 0858151),
   its testbench, the lane testbench and the protocol models.
@@ -27,7 +148,7 @@ Contents
   design review table and the run records.
 
 Sign-off
-========
+--------
 
 Both levels are signed off by the sign-off command:
 
@@ -40,7 +161,7 @@ The project's scripts passed on the same layouts. The figures, with coverage,
 mutants, power and IR drop, are in the README and in the record of run 016.
 
 Open rows
-=========
+---------
 
 Each row of ``signoff/pending`` stays open with its figure:
 
@@ -58,7 +179,7 @@ Each row of ``signoff/pending`` stays open with its figure:
   timing, because the view writer leaves out the port wire inside the block.
 
 Known weaknesses
-================
+----------------
 
 These fail no check, and are listed so that a user of the block can judge
 them:
@@ -106,7 +227,7 @@ them:
   nominal capacitance. Only the top's ECO extracts as sign-off does.
 
 After the release
-=================
+-----------------
 
 The commits after d615fcf change the testbench and the documents, not the
 design or its layout:
