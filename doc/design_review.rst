@@ -298,7 +298,7 @@ Both levels have passed sign-off, last in the release run (run 020), so
    * - 34
      - Two hand-off views are not usable as delivered. The Liberty output
        arcs run up to 0.094 ns short of the level's own timing, and the
-       hand-off SDC sources the sign-off installation's helper.
+       hand-off SDC sources the sign-off installation's clock-arrival procedures.
      - serious
      - Each output's port buffer stands at its pin and is kept as placed,
        with no cell between it and the pin. ``make handoff`` writes one

@@ -262,7 +262,7 @@ budgets", gives the reasons and the partition's own budgets.
 
 Every budget counts from the mean arrival of the clock at the block's
 registers. The flow's SDCs find that point with the sign-off installation's
-helper, so they cannot be read without it. ``make handoff`` therefore writes
+clock-arrival procedures, so they cannot be read without it. ``make handoff`` therefore writes
 one SDC for each mode and corner, in a timing session on the routed layout
 with that corner's extraction and Liberty. Each port delay in it names
 ``-clock`` and, as ``-reference_pin``, the register clock pin nearest the
@@ -409,9 +409,9 @@ Checks of the views
    * - SDC
      - the flow's SDC of the same mode, each read with the corner's SPEF on
        the level's DEF. The hand-off SDC must hold no ``source`` and no
-       helper command, and is read in a session in which both would fail.
-       Each of its port delays must name the reference pin that the helper
-       picks, and the worst setup and hold slack of every input and output
+       clock-arrival command, and is read in a session in which both would fail.
+       Each of its port delays must name the reference pin that the procedures
+       pick, and the worst setup and hold slack of every input and output
        must match within 0.001 ns.
 
 It does not compare the views of mode ``shift`` (there are none), the

@@ -1,9 +1,9 @@
 # HAND-OFF CONSTRAINTS
 # The flow's SDCs count the port budgets from the mean clock arrival through
-# the sign-off installation's helper. The hand-off gets one SDC for each mode
-# and corner in which the helper's result on the routed layout is written
+# the sign-off installation's clock-arrival procedures. The hand-off gets one SDC for each mode
+# and corner in which their result on the routed layout is written
 # out, so that a chip flow reads it without that installation.
-SIGNOFF_HELPER := /opt/signoff/sdc.tcl
+SIGNOFF_ARRIVAL := /opt/signoff/sdc.tcl
 MODES := func shift
 handoff_sdc = $(BUILD)/$(1)/constraints/$(1)_$(2)_$(3).sdc
 handoff_sdcs_of = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(call handoff_sdc,$(1),$(mode),$(corner))))
@@ -11,9 +11,9 @@ handoff_sdcs_of = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(call han
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc_rules
 $(call handoff_sdc,$(1),$(2),$(3)): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/parasitics/$(1)_$(3).spef \
-        $(ROOT)/flow/constraints/$(1)_$(2).sdc $(ROOT)/scripts/handoff_sdc.tcl $(TECH_VIEWS) $(block_views_$(1))
+        $(ROOT)/flow/constraints/$(1)_$(2).sdc $(ROOT)/scripts/handoff_sdc.tcl $(ROOT)/scripts/handoff_layout.tcl $(TECH_VIEWS) $(block_views_$(1))
 	@mkdir -p $(BUILD)/$(1)/constraints $(BUILD)/$(1)/logs
-	HANDOFF_CORNER=$(3) HANDOFF_TECH_VIEWS=$(TECH_VIEWS) HANDOFF_HELPER=$(SIGNOFF_HELPER) \
+	HANDOFF_CORNER=$(3) HANDOFF_TECH_VIEWS=$(TECH_VIEWS) HANDOFF_ARRIVAL=$(SIGNOFF_ARRIVAL) \
 	    HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_SPEF=$(BUILD)/$(1)/parasitics/$(1)_$(3).spef \
 	    HANDOFF_BLOCK_LEFS="$(filter %.lef,$(block_views_$(1)))" \
 	    HANDOFF_BLOCK_LIBS="$(filter %_$(3).lib,$(block_views_$(1)))" \

@@ -321,17 +321,22 @@ def liberty_figure(pin, clock_pin, kind, load):
     return min(figures) if kind == "output_early" else max(figures)
 
 
+def layout_environment(args, corner, **extra):
+    """The variables by which scripts/handoff_layout.tcl reads the level at one corner."""
+    return dict(os.environ,
+                HANDOFF_CORNER=corner,
+                HANDOFF_TECH_VIEWS=args.tech_views,
+                HANDOFF_BLOCK_LEFS=" ".join(args.block_lef),
+                HANDOFF_BLOCK_LIBS=" ".join(lib.replace("CORNER", corner) for lib in args.block_lib),
+                HANDOFF_DEF=args.def_file,
+                HANDOFF_SPEF=os.path.join(args.handoff, f"{args.level}_{corner}.spef"),
+                **extra)
+
+
 def run_timing(args, corner, probes_file, work):
     out = os.path.join(work, f"{args.level}_{corner}.timing")
-    environment = dict(os.environ,
-                       HANDOFF_CORNER=corner,
-                       HANDOFF_TECH_VIEWS=args.tech_views,
-                       HANDOFF_BLOCK_LEFS=" ".join(args.block_lef),
-                       HANDOFF_BLOCK_LIBS=" ".join(lib.replace("CORNER", corner) for lib in args.block_lib),
-                       HANDOFF_DEF=args.def_file,
-                       HANDOFF_SPEF=os.path.join(args.handoff, f"{args.level}_{corner}.spef"),
-                       HANDOFF_SDC=standalone_sdc(args, "func", corner),
-                       HANDOFF_PROBES=probes_file)
+    environment = layout_environment(args, corner, HANDOFF_SDC=standalone_sdc(args, "func", corner),
+                                     HANDOFF_PROBES=probes_file)
     with open(out, "w") as log:
         code = subprocess.call(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", args.timing_script],
                                env=environment, stdout=log, stderr=subprocess.STDOUT)
@@ -345,7 +350,7 @@ def run_timing(args, corner, probes_file, work):
 
 
 # STAND-ALONE CONSTRAINTS
-HELPER_WORDS = re.compile(r"at_mean_arrival|mean_clock_arrival|clock_arrival|\{\*\}")
+ARRIVAL_WORDS = re.compile(r"at_mean_arrival|mean_clock_arrival|clock_arrival|\{\*\}")
 DELAY_REFERENCE = re.compile(r"^\s*set_(?:input|output)_delay\b.*?-clock\s+(\S+)(?:\s+-reference_pin\s+\[get_pins\s+\{([^}]*)\}\])?")
 
 
@@ -365,22 +370,15 @@ def standalone_problems(text):
             continue
         if re.match(r"\s*source\b", line):
             problems.append(f"line {number} sources a file")
-        if HELPER_WORDS.search(line):
-            problems.append(f"line {number} calls the helper")
+        if ARRIVAL_WORDS.search(line):
+            problems.append(f"line {number} calls a clock-arrival procedure")
     return problems
 
 
 def run_slacks(args, mode, corner, sdc, standalone):
     out = os.path.join(args.work, f"{args.level}_{mode}_{corner}.{'standalone' if standalone else 'flow'}.slacks")
-    environment = dict(os.environ,
-                       HANDOFF_CORNER=corner,
-                       HANDOFF_TECH_VIEWS=args.tech_views,
-                       HANDOFF_BLOCK_LEFS=" ".join(args.block_lef),
-                       HANDOFF_BLOCK_LIBS=" ".join(lib.replace("CORNER", corner) for lib in args.block_lib),
-                       HANDOFF_DEF=args.def_file,
-                       HANDOFF_SPEF=os.path.join(args.handoff, f"{args.level}_{corner}.spef"),
-                       HANDOFF_SDC=sdc,
-                       HANDOFF_STANDALONE="1" if standalone else "0")
+    environment = layout_environment(args, corner, HANDOFF_SDC=sdc,
+                                     HANDOFF_STANDALONE="1" if standalone else "0")
     with open(out, "w") as log:
         code = subprocess.call(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", args.sdc_timing_script],
                                env=environment, stdout=log, stderr=subprocess.STDOUT)
@@ -406,15 +404,15 @@ def check_standalone(args, mode, corner, flow, standalone):
     text = open(path).read()
     problems = standalone_problems(text)
     if slacks is None:
-        problems.append(f"the session without the helper did not finish, see {log}")
+        problems.append(f"the session without the clock-arrival procedures did not finish, see {log}")
     report(f"{item}/standalone", not problems,
-           f"{os.path.basename(path)} read without the helper" if not problems else "; ".join(problems[:6]))
+           f"{os.path.basename(path)} read without the clock-arrival procedures" if not problems else "; ".join(problems[:6]))
     if flow_slacks is None:
         report(f"{item}/references", False, f"the session with the flow's SDC did not finish, see {flow_log}")
         report(f"{item}/slacks", False, f"the session with the flow's SDC did not finish, see {flow_log}")
         return
 
-    # Reference pins against the helper's choice
+    # Reference pins against the procedures' choice
     delays, wrong = 0, []
     for line in text.splitlines():
         found = DELAY_REFERENCE.match(line)
@@ -424,12 +422,12 @@ def check_standalone(args, mode, corner, flow, standalone):
         clock, pin = found.group(1), found.group(2) or "none"
         expected = references.get(clock)
         if pin != expected:
-            wrong.append(f"{clock}: {pin} where the helper picks {expected}")
+            wrong.append(f"{clock}: {pin} where the procedures pick {expected}")
     report(f"{item}/references", delays > 0 and not wrong,
            f"{delays} port delays, {' '.join(f'{clock} from {pin}' for clock, pin in sorted(references.items()))}"
            + (f"; {len(wrong)} differ: " + "; ".join(wrong[:3]) if wrong else ""))
     if slacks is None:
-        report(f"{item}/slacks", False, f"the session without the helper did not finish, see {log}")
+        report(f"{item}/slacks", False, f"the session without the clock-arrival procedures did not finish, see {log}")
         return
 
     # Port slacks against the flow's SDC
@@ -592,7 +590,7 @@ def main():
 
     # STAND-ALONE CONSTRAINTS AGAINST THE FLOW'S
     # Each hand-off SDC must time every port as the flow's SDC does with the
-    # helper, at the same corner on the same layout.
+    # clock-arrival procedures, at the same corner on the same layout.
     sessions = [(mode, corner, standalone) for mode in MODES for corner in CORNERS for standalone in (False, True)]
 
     def session(key):

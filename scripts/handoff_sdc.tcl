@@ -1,23 +1,14 @@
 set corner $::env(HANDOFF_CORNER)
 set flow_sdc $::env(HANDOFF_FLOW_SDC)
-set helper $::env(HANDOFF_HELPER)
+set arrival $::env(HANDOFF_ARRIVAL)
 source $::env(HANDOFF_TECH_VIEWS)
 
-# LAYOUT AND PARASITICS
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lef { read_lef $lef }
-foreach lef $::env(HANDOFF_BLOCK_LEFS) { read_lef $lef }
-read_def $::env(HANDOFF_DEF)
-read_liberty [set cell_lib_$corner]
-foreach lib [set macro_lib_$corner] { read_liberty $lib }
-foreach lib $::env(HANDOFF_BLOCK_LIBS) { read_liberty $lib }
-read_spef $::env(HANDOFF_SPEF)
+source [file join [file dirname [info script]] handoff_layout.tcl]
 
 # CONSTRAINTS
 # The flow's SDC is run one command at a time, as read_sdc would, after the
 # clock tree. Each command is written out again with the port budgets that
-# the sign-off helper found on this layout in place of its variables.
+# the sign-off clock-arrival procedures found on this layout in place of its variables.
 set clock_tree_built 1
 set handle [open $flow_sdc]
 set text [read $handle]
@@ -29,7 +20,7 @@ proc resolved_text {value} {
         switch -- $option {
             -clock { lappend words -clock [get_name [get_clocks $argument]] }
             -reference_pin { lappend words -reference_pin "\[get_pins {[get_full_name $argument]}\]" }
-            default { error "the helper gave an option that this script does not know: $option" }
+            default { error "the procedures gave an option that this script does not know: $option" }
         }
     }
     join $words
@@ -45,9 +36,9 @@ foreach line [split $text \n] {
         continue
     }
 
-    # HELPER
+    # CLOCK ARRIVAL
     if {[regexp {^\s*source\s+(\S+)\s*$} $command -> path]} {
-        if {[file normalize $path] ne [file normalize $helper]} {
+        if {[file normalize $path] ne [file normalize $arrival]} {
             error "$flow_sdc sources $path, which a stand-alone SDC cannot hold"
         }
         uplevel #0 $command
@@ -69,13 +60,13 @@ foreach line [split $text \n] {
             lappend lines "# the register clock pin nearest the mean clock arrival, reached at\
                 [format %.3f $latency] ns at the $corner corner."
         } else {
-            lappend lines "# Port budgets of $clock count from its source: the helper found no register of it."
+            lappend lines "# Port budgets of $clock count from its source: the procedures found no register of it."
         }
         set command {}
         continue
     }
     if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::} $command]} {
-        error "$flow_sdc calls the helper in a form that this script does not resolve: $command"
+        error "$flow_sdc calls the procedures in a form that this script does not resolve: $command"
     }
 
     # PLAIN COMMANDS

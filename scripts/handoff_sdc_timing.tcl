@@ -2,20 +2,11 @@ set corner $::env(HANDOFF_CORNER)
 set sdc [file normalize $::env(HANDOFF_SDC)]
 source $::env(HANDOFF_TECH_VIEWS)
 
-# LAYOUT AND PARASITICS
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lef { read_lef $lef }
-foreach lef $::env(HANDOFF_BLOCK_LEFS) { read_lef $lef }
-read_def $::env(HANDOFF_DEF)
-read_liberty [set cell_lib_$corner]
-foreach lib [set macro_lib_$corner] { read_liberty $lib }
-foreach lib $::env(HANDOFF_BLOCK_LIBS) { read_liberty $lib }
-read_spef $::env(HANDOFF_SPEF)
+source [file join [file dirname [info script]] handoff_layout.tcl]
 
 # CONSTRAINTS
 # The flow's SDC is read after the clock tree, as sign-off reads it. A
-# stand-alone SDC is read with every other file barred and the helper's
+# stand-alone SDC is read with every other file barred and the clock-arrival
 # commands stubbed out, so that a hand-off that still leans on the sign-off
 # installation fails here instead of reading it.
 set clock_tree_built 1
@@ -30,7 +21,7 @@ if {$::env(HANDOFF_STANDALONE)} {
         proc $command {args} "error {the stand-alone SDC calls $command}"
     }
     read_sdc $sdc
-    if {[namespace exists ::clock_arrival]} { error "the stand-alone SDC loaded the sign-off helper" }
+    if {[namespace exists ::clock_arrival]} { error "the stand-alone SDC loaded the sign-off clock-arrival procedures" }
 } else {
     read_sdc $sdc
     foreach clock [all_clocks] {

@@ -1,16 +1,7 @@
 set corner $::env(HANDOFF_CORNER)
 source $::env(HANDOFF_TECH_VIEWS)
 
-# LAYOUT AND PARASITICS
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lef { read_lef $lef }
-foreach lef $::env(HANDOFF_BLOCK_LEFS) { read_lef $lef }
-read_def $::env(HANDOFF_DEF)
-read_liberty [set cell_lib_$corner]
-foreach lib [set macro_lib_$corner] { read_liberty $lib }
-foreach lib $::env(HANDOFF_BLOCK_LIBS) { read_liberty $lib }
-read_spef $::env(HANDOFF_SPEF)
+source [file join [file dirname [info script]] handoff_layout.tcl]
 
 # CLOCKS, CASE ANALYSIS AND LOADS
 # Only these lines of the functional mode are taken. The port budgets are
