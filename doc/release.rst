@@ -119,6 +119,9 @@ them:
   clearance, and grows obstructions around wide metal in every direction.
 - The top's port buffers on the west edge stand up to 67 um from their pins,
   because 108 AXI pins share 138 um of edge.
+- ``tb/partition_tb.sv`` repeats the error, note and random-number
+  functions of ``tb/srr_tb.sv`` and ``tb/lane_tb.sv`` (about 30 lines), as
+  ``lane_tb`` already did, in place of a shared include.
 
 Release 1.0
 ===========
