@@ -87,6 +87,16 @@ the cause given in run 018: the flow picks the port budget's reference
 register once for all corners. The ten worst setup endpoints of each level
 agree within 0.004 ns.
 
+After the run
+-------------
+
+Commit 1b22b5a gives the hand-off's three timing scripts one shared reader
+of a level at one corner and renames the sign-off SDC procedures in their
+messages. ``make handoff``, ``make handoff-check`` and ``make
+handoff-check-sdc-case`` were run again on it in the release checkout and
+passed: 68 of 68 items at each level, and the bad case failed on its two
+faults, as it must.
+
 Not run
 -------
 
