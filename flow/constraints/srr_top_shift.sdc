@@ -51,11 +51,10 @@ set_output_delay {*}$scan_outside -min 0.0 $functional_outputs
 
 # RESETS
 # With scan_mode high the raw reset pins reach every flop's reset pin through
-# both levels' reset trees, and the tester holds them inactive while shifting.
-# It moves them only with its other pins, at most 12 ns after a scan_clk edge,
-# and the next edge comes 40 ns after that one. A bound of 20 ns from the pins
-# to every reset pin leaves 8 ns of that for recovery and the clock's
-# uncertainty. The functional mode's 5 ns bound reaches only the synchronizers.
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n axi_rst_n}]
-# Asynchronous reset pins have no hold check while the tester holds them still.
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+# both levels' reset trees. The tester holds them inactive while shifting and
+# moves them only with its other pins, so they are timed as those pins are,
+# and recovery and removal count the clock latency at both ends, as the
+# partition's views do.
+set reset_ports [get_ports {rst_n axi_rst_n}]
+set_input_delay {*}$scan_outside -max 12.0 $reset_ports
+set_input_delay {*}$scan_outside -min 0.0 $reset_ports
