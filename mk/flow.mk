@@ -12,7 +12,9 @@ flow_sdc = $(ROOT)/flow/constraints/$(1)_func.sdc
 CORNERS := slow typ fast
 views_note_srr_partition := Written by make views and copied under views/ by make views-commit
 views_note_srr_top := Written by make handoff
-views_of = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+shift_views_of = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_shift_$(corner).lib)
+views_of = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+    $(call shift_views_of,$(1))
 spefs_of = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/parasitics/$(1)_$(corner).spef)
 handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_pg.v \
     $(call views_of,$(1)) $(call spefs_of,$(1))
@@ -21,16 +23,26 @@ handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/
 # both levels can be laid out side by side.
 COMMITTED_VIEWS := $(ROOT)/views
 committed_views_of = $(COMMITTED_VIEWS)/$(1).lef $(foreach corner,$(CORNERS),$(COMMITTED_VIEWS)/$(1)_$(corner).lib)
+committed_shift_views_of = $(foreach corner,$(CORNERS),$(COMMITTED_VIEWS)/$(1)_shift_$(corner).lib)
 
 black_boxes_srr_partition :=
 black_boxes_srr_top := srr_partition
 block_views_srr_partition :=
 block_views_srr_top := $(call committed_views_of,srr_partition)
+block_shift_views_srr_partition :=
+block_shift_views_srr_top := $(call committed_shift_views_of,srr_partition)
 
 layout_env = FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1) FLOW_VIEWS=$(TECH_VIEWS) \
     FLOW_SDC=$(call flow_sdc,$(1)) FLOW_BLOCK_VIEWS=$(COMMITTED_VIEWS)
+# $(1) level, $(2) mode. The shift views are written from the shift SDC
+# with scan_en free, so that they carry its arcs to the scan flops' enables
+# and the clock gates' test enables, which the tester's switch between shift
+# and capture must meet.
+view_free_pins_func :=
+view_free_pins_shift := scan_en
 view_env = FLOW_VIEWS=$(ROOT)/flow/common/block_views.tcl FLOW_KIT_VIEWS=$(TECH_VIEWS) \
-    FLOW_VIEW_BLOCKS="$(black_boxes_$(1))"
+    FLOW_VIEW_BLOCKS="$(black_boxes_$(1))" FLOW_VIEW_MODE=$(2) FLOW_SDC=$(ROOT)/flow/constraints/$(1)_$(2).sdc \
+    FLOW_VIEW_FREE="$(view_free_pins_$(2))"
 
 .PHONY: tech synth place route gds views handoff images outline check-withdrawn-case FORCE
 FORCE:
@@ -159,14 +171,23 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/stream_gds.
 
 # VIEWS
 # Each timing view is written in a session of its own, with one corner
-# loaded; the abstract comes with the slow one, and reads the widths of the
-# block's metal from its GDS. The blocks' Liberty of the same corner is read
-# with the kit's, so that the top's arcs run through the partitions.
+# loaded; the abstract comes with the functional slow one, and reads the
+# widths of the block's metal from its GDS. The blocks' Liberty of the same
+# mode and corner is read with the kit's, so that the top's arcs run through
+# the partitions.
+$(call shift_views_of,$(1)): $(BUILD)/$(1)/views/$(1)_shift_%.lib: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/views.tcl \
+        $(ROOT)/flow/common/block_views.tcl $(ROOT)/flow/constraints/$(1)_shift.sdc $(block_shift_views_$(1)) \
+        $(BUILD)/$(1)/parasitics/$(1)_%.spef
+	@mkdir -p $(BUILD)/$(1)/views
+	FLOW_CORNER=$$* FLOW_VIEWS_NOTE="$(views_note_$(1))" $(call layout_env,$(1)) $(call view_env,$(1),shift) \
+	    $(PNR) $(ROOT)/flow/common/views.tcl \
+	    > $(BUILD)/$(1)/logs/views_shift_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/views_shift_$$*.log; exit 1; }
+
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(ROOT)/flow/common/views.tcl \
         $(ROOT)/flow/common/abstract_clearance.py $(ROOT)/flow/common/block_views.tcl $(block_views_$(1)) \
         $(BUILD)/$(1)/parasitics/$(1)_%.spef
 	@mkdir -p $(BUILD)/$(1)/views
-	FLOW_CORNER=$$* FLOW_VIEWS_NOTE="$(views_note_$(1))" $(call layout_env,$(1)) $(call view_env,$(1)) \
+	FLOW_CORNER=$$* FLOW_VIEWS_NOTE="$(views_note_$(1))" $(call layout_env,$(1)) $(call view_env,$(1),func) \
 	    $(PNR) $(ROOT)/flow/common/views.tcl \
 	    > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
@@ -236,8 +257,9 @@ views: views-srr_partition
 
 # COMMITTED VIEWS
 # The routed partition's views, copied under views/ for the top's flow and
-# for the hand-off. Each names on its first line the targets that write and
-# copy it.
+# for the hand-off, the shift views for the top's shift views and timing
+# comparisons. Each names on its first line the targets that write and copy
+# it.
 .PHONY: views-commit
 views-commit: $(call views_of,srr_partition)
 	mkdir -p $(COMMITTED_VIEWS)

@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] session.tcl]
 set corner $::env(FLOW_CORNER)
+set mode $::env(FLOW_VIEW_MODE)
 set views $stage_dir/views
 file mkdir $views
+
+# The functional views keep the names that the level above reads.
+set view [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
 
 # One corner a session: with several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
@@ -12,10 +16,26 @@ foreach lib [set macro_lib_$corner] { read_liberty $lib }
 # CONSTRAINTS
 # The driving cells name the slow library and would count into every arc
 # of the view, so the view is written from a copy without them.
+# The pins in FLOW_VIEW_FREE lose their case analysis in the copy, so that
+# the view carries the arcs that the layout has from them.
+set free_pins $::env(FLOW_VIEW_FREE)
+set freed {}
+set lines {}
 set handle [open $::env(FLOW_SDC)]
-set lines [lmap line [split [read $handle] \n] { if {[string match set_driving_cell* [string trim $line]]} continue; set line }]
+foreach line [split [read $handle] \n] {
+    set command [string trim $line]
+    if {[string match set_driving_cell* $command]} continue
+    if {[regexp {^set_case_analysis\s+\S+\s+\[get_ports\s+(\w+)\]$} $command -> port] && $port in $free_pins} {
+        lappend freed $port
+        continue
+    }
+    lappend lines $line
+}
 close $handle
-set view_sdc $views/${level}_$corner.sdc
+foreach port $free_pins {
+    if {$port ni $freed} { error "$::env(FLOW_SDC) holds no case analysis on $port to lift" }
+}
+set view_sdc $views/$view.sdc
 set handle [open $view_sdc w]
 puts $handle [join $lines \n]
 close $handle
@@ -28,13 +48,13 @@ set clock_tree_built 1
 read_sdc $view_sdc
 
 # VIEWS
-write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+write_timing_model -library_name $view $views/$view.lib
 # The abstract keeps the block's shapes, not whole layers, so that the
 # level above can route between its straps. The writer's merged
 # obstructions cover the inner end of every pin, and the level above keeps
 # only the least spacing from them, so they are cleared around each pin and
 # grown around the block's wide metal (runs 009b, 010b and 010e).
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
     write_abstract_lef $views/${level}_merged.lef
     exec python3 $flow_root/common/abstract_clearance.py --lef $views/${level}_merged.lef \
         --tech-lef $tech_lef --gds $stage_dir/final.gds --topcell $level \
@@ -44,8 +64,8 @@ if {$corner eq "slow"} {
 # OWN FIRST LINE
 # The views are committed under views/ as they are, so each names the make
 # targets that write and copy it in place of the writer's own first line.
-set written [list $views/${level}_$corner.lib {/* } { */}]
-if {$corner eq "slow"} { lappend written $views/$level.lef {# } {} }
+set written [list $views/$view.lib {/* } { */}]
+if {$corner eq "slow" && $mode eq "func"} { lappend written $views/$level.lef {# } {} }
 foreach {path open close} $written {
     set handle [open $path]
     set lines [split [read -nonewline $handle] \n]
