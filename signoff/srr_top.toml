@@ -44,8 +44,10 @@ model = ["tb/models/RM_IHPSG13_1P_1024x32_c2_bm_bist.sv"]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
-# The top is laid out against the partition's committed views, which must
-# equal those of the routed partition.
+# The top is laid out against the partition's committed functional views,
+# which must equal those of the routed partition, as must the committed shift
+# views. Sign-off takes one Liberty per corner for a block, so every mode
+# is timed through the functional one.
 [[macro]]
 name = "srr_partition"
 lef = "views/srr_partition.lef"
@@ -67,6 +69,18 @@ built = "build/srr_partition/views/srr_partition_typ.lib"
 [[rebuilt]]
 committed = "views/srr_partition_fast.lib"
 built = "build/srr_partition/views/srr_partition_fast.lib"
+
+[[rebuilt]]
+committed = "views/srr_partition_shift_slow.lib"
+built = "build/srr_partition/views/srr_partition_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/srr_partition_shift_typ.lib"
+built = "build/srr_partition/views/srr_partition_shift_typ.lib"
+
+[[rebuilt]]
+committed = "views/srr_partition_shift_fast.lib"
+built = "build/srr_partition/views/srr_partition_shift_fast.lib"
 
 # SCAN
 [[inserted]]
