@@ -131,11 +131,17 @@ clock-report: $(foreach level,$(CHECK_LEVELS),$(call final_spef_files,$(level)))
 # BOUNDARY PATHS
 # The worst paths across a partition boundary, flat beside the top alone
 # with the partition's committed views, as sign-off times the top, and the
-# partition alone with the port budgets of its own SDC.
+# partition alone with the port budgets of its own SDC. The top alone is
+# judged through the partition's view of each mode, and timed for
+# information through the functional one, which sign-off reads in every mode.
 level_sdcs = $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(1),$(level):$(mode)=$(ROOT)/flow/constraints/$(level)_$(mode).sdc))
+boundary_view_func := srr_partition
+boundary_view_shift := srr_partition_shift
 boundary_timing = $(CHECK_PYTHON) $(ROOT)/scripts/boundary_timing.py --views $(TECH_VIEWS) \
     --netlist $(foreach level,$(CHECK_LEVELS),$(level)=$(call final_netlist,$(level))) --spef $(final_spefs) \
-    --block-lib $(foreach corner,$(TIMING_CORNERS),$(corner)=$(COMMITTED_VIEWS)/srr_partition_$(corner).lib) \
+    --block-lib $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),\
+        $(mode):$(corner)=$(COMMITTED_VIEWS)/$(boundary_view_$(mode))_$(corner).lib)) \
+    --signoff-lib $(foreach corner,$(TIMING_CORNERS),$(corner)=$(COMMITTED_VIEWS)/srr_partition_$(corner).lib) \
     --instances $(PARTITION_INSTANCES) --timer '$(TIMER)' --script $(ROOT)/scripts/boundary_timing.tcl
 
 boundary-timing: $(foreach level,$(CHECK_LEVELS),$(call final_spef_files,$(level)))
@@ -222,22 +228,37 @@ check-clock-report-case: $(call layout_netlist,srr_partition)
 	    --sdc srr_partition:func=$(ROOT)/tests/cases/check_clock_report_slew.sdc,check-clock-report-case,"over the slew limit")
 
 # the functional mode at the slow corner timed once, then judged again with
-# one slack of the top alone unreadable, and with the end of the flat hold
-# paths cut off
+# one slack of the top alone unreadable, with the end of the flat removal paths
+# of the resets cut off, and with one flat setup path between registers
+# made tighter than the top alone
 boundary_case = $(boundary_timing) --corners slow --sdc $(call level_sdcs,func)
+boundary_case_faults := unparsed section tighter
+boundary_case_log_unparsed := func_slow_top.log
+boundary_case_log_section := func_slow_flat.log
+boundary_case_log_tighter := func_slow_flat.log
+boundary_case_reason_unparsed := "unparsed line at func_slow_top.log"
+boundary_case_reason_section := "no complete section paths reset removal"
+boundary_case_reason_tighter := "flat timing tighter than the top alone at func/slow register_register setup 1"
 check-boundary-timing-case: $(foreach level,$(CHECK_LEVELS),$(call final_spef_files,$(level)))
-	@rm -rf $(CASES_BUILD)/boundary_timing $(CASES_BUILD)/boundary_timing_unparsed $(CASES_BUILD)/boundary_timing_section
+	@rm -rf $(CASES_BUILD)/boundary_timing $(foreach fault,$(boundary_case_faults),$(CASES_BUILD)/boundary_timing_$(fault))
 	@mkdir -p $(CASES_BUILD)
 	@$(boundary_case) --work $(CASES_BUILD)/boundary_timing > $(CASES_BUILD)/boundary_timing_good.log 2>&1 || \
 	    { cat $(CASES_BUILD)/boundary_timing_good.log; echo "check-boundary-timing-case: the good run fails"; exit 1; }
-	cp -r $(CASES_BUILD)/boundary_timing $(CASES_BUILD)/boundary_timing_unparsed
-	sed -i -f $(ROOT)/tests/cases/check_boundary_timing_unparsed.sed $(CASES_BUILD)/boundary_timing_unparsed/func_slow_top.log
-	@$(call expect_failure,$(boundary_case) --from-logs --work $(CASES_BUILD)/boundary_timing_unparsed,check-boundary-timing-case,\
-	    "unparsed line at func_slow_top.log")
-	cp -r $(CASES_BUILD)/boundary_timing $(CASES_BUILD)/boundary_timing_section
-	sed -i -f $(ROOT)/tests/cases/check_boundary_timing_section.sed $(CASES_BUILD)/boundary_timing_section/func_slow_flat.log
-	@$(call expect_failure,$(boundary_case) --from-logs --work $(CASES_BUILD)/boundary_timing_section,check-boundary-timing-case,\
-	    "no complete section paths hold")
+	@for fault in $(boundary_case_faults); do \
+	    cp -r $(CASES_BUILD)/boundary_timing $(CASES_BUILD)/boundary_timing_$$fault || exit 1; \
+	done
+	sed -i -f $(ROOT)/tests/cases/check_boundary_timing_unparsed.sed \
+	    $(CASES_BUILD)/boundary_timing_unparsed/$(boundary_case_log_unparsed)
+	sed -i -f $(ROOT)/tests/cases/check_boundary_timing_section.sed \
+	    $(CASES_BUILD)/boundary_timing_section/$(boundary_case_log_section)
+	sed -i -f $(ROOT)/tests/cases/check_boundary_timing_tighter.sed \
+	    $(CASES_BUILD)/boundary_timing_tighter/$(boundary_case_log_tighter)
+	@$(foreach fault,$(boundary_case_faults),\
+	    cmp -s $(CASES_BUILD)/boundary_timing/$(boundary_case_log_$(fault)) \
+	        $(CASES_BUILD)/boundary_timing_$(fault)/$(boundary_case_log_$(fault)) && \
+	        { echo "check-boundary-timing-case: $(fault) changed nothing"; exit 1; } || true;)
+	@$(foreach fault,$(boundary_case_faults),$(call expect_failure,$(boundary_case) --from-logs \
+	    --work $(CASES_BUILD)/boundary_timing_$(fault),check-boundary-timing-case-$(fault),$(boundary_case_reason_$(fault)));)
 
 # the committed abstract without its Metal5 obstructions
 check-abstract-cover-case: $(BUILD)/srr_partition/final.gds

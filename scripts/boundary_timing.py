@@ -10,11 +10,16 @@ import sys
 PARTITION = "srr_partition"
 TOP = "srr_top"
 CHECKS = {"setup": "max", "hold": "min"}
+CLASSES = {"register_register": ("setup", "hold"), "port_register": ("setup", "hold"),
+           "register_port": ("setup", "hold"), "reset": ("recovery", "removal")}
+DELAYS = {"setup": "max", "hold": "min", "recovery": "max", "removal": "min"}
+PATH_SECTIONS = [f"paths {name} {check}" for name, checks in CLASSES.items() for check in checks]
 
 WNS = re.compile(r"^BOUNDARY wns (setup|hold) (-?\d+\.\d+)$")
 PINS = re.compile(r"^BOUNDARY (pins|registers) (\d+)$")
-SECTION = re.compile(r"^SECTION (paths setup|paths hold|queries) (begin|end)(?: (\d+))?$")
-PATH = re.compile(r"^PATH\t(setup|hold)\t(\d+)\t(\w+)\t(-?\d+\.\d+)\t(\S+)\t(\S+)\t(\S+:(?:in|out)(?: \S+:(?:in|out))*)$")
+SECTION = re.compile(r"^SECTION (paths \w+ \w+|queries) (begin|end)(?: (\d+))?$")
+PATH = re.compile(r"^PATH\t(\w+)\t(setup|hold|recovery|removal)\t(\d+)\t(\w+)\t(-?\d+\.\d+)\t(\S+)\t(\S+)"
+                  r"\t(\S+:(?:in|out)(?: \S+:(?:in|out))*)$")
 QUERY = re.compile(r"^QUERY\t(\S+)\t(?:(-?\d+\.\d+)\t(\w+)\t(\S+)\t(\S+)|none\t-\t-\t-)$")
 RECORD = re.compile(r"^(BOUNDARY|SECTION|PATH|QUERY)\b")
 
@@ -80,10 +85,11 @@ def read_log(log, sections):
                     raise Unreadable(f"section {name} counts {count} records, {len(records[name])} read, at {where}")
                 current, state[name] = None, "closed"
         elif current and current.startswith("paths") and (match := PATH.match(line)):
-            check, rank, role, slack, start, end, crossings = match.groups()
-            if f"paths {check}" != current:
-                raise Unreadable(f"{check} path in section {current} at {where}")
-            records[current].append({"check": check, "rank": int(rank), "role": role, "slack": float(slack),
+            kind, check, rank, role, slack, start, end, crossings = match.groups()
+            if f"paths {kind} {check}" != current:
+                raise Unreadable(f"{kind} {check} path in section {current} at {where}")
+            records[current].append({"class": kind, "check": check, "rank": int(rank), "role": role,
+                                     "slack": float(slack),
                                      "start": start, "end": end,
                                      "crossings": [item.rsplit(":", 1) for item in crossings.split(" ")]})
         elif current == "queries" and (match := QUERY.match(line)):
@@ -101,7 +107,7 @@ def read_log(log, sections):
 
 def queries_of(path, instances):
     """The same path in the top alone and in each partition instance alone."""
-    delay = CHECKS[path["check"]]
+    delay = DELAYS[path["check"]]
     start, end, crossings = path["start"], path["end"], path["crossings"]
     start_owner, end_owner = owner(start, instances), owner(end, instances)
 
@@ -144,16 +150,26 @@ def slack_text(value):
     return "none" if value is None else f"{value:+.3f}"
 
 
+def worst(values):
+    values = [value for value in values if value is not None]
+    return f"{min(values):+.3f}" if values else "-"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="the flow's list of kit views")
     parser.add_argument("--netlist", nargs="+", required=True, help="LEVEL=FILE")
     parser.add_argument("--spef", nargs="+", required=True, help="LEVEL:CORNER=FILE, each corner's own extraction")
     parser.add_argument("--sdc", nargs="+", required=True, help="LEVEL:MODE=FILE")
-    parser.add_argument("--block-lib", nargs="+", required=True, help="CORNER=FILE, the partition's committed view")
+    parser.add_argument("--block-lib", nargs="+", required=True,
+                        help="MODE:CORNER=FILE, the partition's view of that mode, which the top alone is judged by")
+    parser.add_argument("--signoff-lib", nargs="+", required=True,
+                        help="CORNER=FILE, the partition's view that the top's sign-off reads in every mode")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--instances", nargs="+", required=True)
-    parser.add_argument("--count", type=int, default=10, help="paths of each check")
+    parser.add_argument("--count", type=int, default=10, help="paths of each class and check")
+    parser.add_argument("--tolerance", type=float, default=0.05,
+                        help="ns by which flat timing may be tighter than the top alone")
     parser.add_argument("--timer", required=True, help="command with {script}")
     parser.add_argument("--script", required=True, help="the timer's Tcl script")
     parser.add_argument("--work", required=True)
@@ -165,21 +181,28 @@ def main():
     spefs = {key: absolute(path) for key, path in pairs(args.spef).items()}
     sdcs = {key: absolute(path) for key, path in pairs(args.sdc).items()}
     libs = {key: absolute(path) for key, path in pairs(args.block_lib).items()}
+    signoff_libs = {key: absolute(path) for key, path in pairs(args.signoff_lib).items()}
     modes = list(dict.fromkeys(key.partition(":")[2] for key in sdcs))
 
     # INPUTS
     needed = [netlists.get(level, f"(no {level} netlist)") for level in (PARTITION, TOP)]
     for corner in args.corners:
         needed += [spefs.get(f"{level}:{corner}", f"(no {level} {corner} SPEF)") for level in (PARTITION, TOP)]
-        needed.append(libs.get(corner, f"(no {corner} view of {PARTITION})"))
+        needed.append(signoff_libs.get(corner, f"(no {corner} view of {PARTITION} for sign-off)"))
+        needed += [libs.get(f"{mode}:{corner}", f"(no {mode} {corner} view of {PARTITION})") for mode in modes]
     for mode in modes:
         needed += [sdcs.get(f"{level}:{mode}", f"(no {level} {mode} SDC)") for level in (PARTITION, TOP)]
     missing = [path for path in needed if not pathlib.Path(path).is_file()]
     if missing and not args.from_logs:
         print(f"boundary_timing: FAIL, missing {' '.join(sorted(set(missing)))}")
         sys.exit(1)
-    print(f"inputs: final netlists with each corner's own extraction; the top alone with {PARTITION}'s "
-          f"committed Liberty views; {PARTITION} alone with its own SDC")
+    print(f"inputs: final netlists with each corner's own extraction; {PARTITION} alone with its own SDC; "
+          f"the top alone with {PARTITION}'s views:")
+    for mode in modes:
+        for corner in args.corners:
+            judged, signoff = libs.get(f"{mode}:{corner}", "-"), signoff_libs.get(corner, "-")
+            also = "" if judged == signoff else f", and for information {pathlib.Path(signoff).name} as sign-off reads it"
+            print(f"  {mode}/{corner}: {pathlib.Path(judged).name}{also}")
 
     # RUNS
     work = pathlib.Path(args.work).absolute()
@@ -200,14 +223,14 @@ def main():
                     CHECK_ROLE="flat", CHECK_CORNER=corner, CHECK_TOP=TOP, CHECK_SDC=sdcs[f"{TOP}:{mode}"],
                     CHECK_NETLISTS=f"{netlists[PARTITION]} {netlists[TOP]}", CHECK_SPEFS=" ".join(spef_pairs)),
                     not args.from_logs)
-                flat_wns, flat = read_log(flat_log, ["paths setup", "paths hold"])
-                paths = flat["paths setup"] + flat["paths hold"]
+                flat_wns, flat = read_log(flat_log, PATH_SECTIONS)
+                paths = [path for name in PATH_SECTIONS for path in flat[name]]
 
                 # QUERIES
                 top_queries, partition_queries, segment_ids = [], [], {}
                 for path in paths:
                     delay, top, partition = queries_of(path, args.instances)
-                    key = f"{path['check']}{path['rank']}"
+                    key = f"{path['class']}_{path['check']}{path['rank']}"
                     top_queries.append("\t".join([f"{key}_top", delay, *top]))
                     segment_ids[key] = [f"{key}_{instance}_{number}" for number, (instance, _) in enumerate(partition)]
                     for identifier, (_, query) in zip(segment_ids[key], partition):
@@ -215,12 +238,20 @@ def main():
                 (work / f"{scene}_top.queries").write_text("\n".join(top_queries) + "\n")
                 (work / f"{scene}_partition.queries").write_text("\n".join(partition_queries) + "\n")
 
-                top_log = run_timer(args, work, f"{scene}_top", dict(common,
-                    CHECK_ROLE="top", CHECK_CORNER=corner, CHECK_TOP=TOP, CHECK_SDC=sdcs[f"{TOP}:{mode}"],
-                    CHECK_NETLISTS=netlists[TOP], CHECK_SPEFS=f". {spefs[f'{TOP}:{corner}']}",
-                    CHECK_BLOCK_LIB=libs[corner], CHECK_QUERIES=str(work / f"{scene}_top.queries")),
-                    not args.from_logs)
-                top_wns, top = read_log(top_log, ["queries"])
+                # The top alone with the mode's view is judged. Sign-off reads one
+                # view for every mode, so where that one differs the top alone is
+                # timed through it as well, for information.
+                top_sessions = {"top": libs[f"{mode}:{corner}"]}
+                if signoff_libs[corner] != libs[f"{mode}:{corner}"]:
+                    top_sessions["top_signoff"] = signoff_libs[corner]
+                top_answers = {}
+                for session, lib in top_sessions.items():
+                    log = run_timer(args, work, f"{scene}_{session}", dict(common,
+                        CHECK_ROLE="top", CHECK_CORNER=corner, CHECK_TOP=TOP, CHECK_SDC=sdcs[f"{TOP}:{mode}"],
+                        CHECK_NETLISTS=netlists[TOP], CHECK_SPEFS=f". {spefs[f'{TOP}:{corner}']}",
+                        CHECK_BLOCK_LIB=lib, CHECK_QUERIES=str(work / f"{scene}_top.queries")),
+                        not args.from_logs)
+                    top_answers[session] = read_log(log, ["queries"])
                 partition_log = run_timer(args, work, f"{scene}_partition", dict(common,
                     CHECK_ROLE="partition", CHECK_CORNER=corner, CHECK_TOP=PARTITION,
                     CHECK_SDC=sdcs[f"{PARTITION}:{mode}"], CHECK_NETLISTS=netlists[PARTITION],
@@ -231,102 +262,111 @@ def main():
             except (Unreadable, KeyError) as error:
                 problems.append(f"{mode}/{corner}: {error}")
                 continue
+            top_answers.setdefault("top_signoff", top_answers["top"])
 
+            # Each session must answer every one of its queries exactly once.
+            asked_top = [line.split("\t", 1)[0] for line in top_queries]
+            asked_partition = [line.split("\t", 1)[0] for line in partition_queries]
             answers = {}
-            for record in top["queries"] + partition["queries"]:
-                if record["id"] in answers:
-                    problems.append(f"{mode}/{corner}: query {record['id']} answered twice")
-                answers[record["id"]] = record
-            asked = [line.split("\t", 1)[0] for line in top_queries + partition_queries]
-            unanswered = [identifier for identifier in asked if identifier not in answers]
-            if unanswered:
-                problems.append(f"{mode}/{corner}: no answer to {' '.join(unanswered)}")
+            complete = True
+            for session, (_, records), asked in [(name, found, asked_top) for name, found in top_answers.items()] + \
+                    [("partition", (partition_wns, partition), asked_partition)]:
+                answers[session] = {}
+                for record in records["queries"]:
+                    if record["id"] in answers[session]:
+                        problems.append(f"{mode}/{corner}: query {record['id']} answered twice in {session}")
+                    answers[session][record["id"]] = record
+                unanswered = [identifier for identifier in asked if identifier not in answers[session]]
+                if unanswered:
+                    problems.append(f"{mode}/{corner}: no answer in {session} to {' '.join(unanswered)}")
+                    complete = False
+            if not complete:
                 continue
-            levels_wns.append((mode, corner, flat_wns, top_wns, partition_wns))
+            levels_wns.append((mode, corner, flat_wns, top_answers["top"][0], top_answers["top_signoff"][0],
+                               partition_wns))
 
             # TABLE ROWS
             for path in paths:
-                key = f"{path['check']}{path['rank']}"
-                top_answer = answers[f"{key}_top"]
-                segments = [answers[identifier] for identifier in segment_ids[key]]
+                key = f"{path['class']}_{path['check']}{path['rank']}"
+                segments = [answers["partition"][identifier] for identifier in segment_ids[key]]
                 partition_slack = None
                 if segments and all(segment["slack"] is not None for segment in segments):
                     partition_slack = min(segment["slack"] for segment in segments)
-                rows.append(dict(path, mode=mode, corner=corner, top=top_answer["slack"],
+                rows.append(dict(path, mode=mode, corner=corner, top=answers["top"][f"{key}_top"]["slack"],
+                                 signoff=answers["top_signoff"][f"{key}_top"]["slack"],
                                  partition=partition_slack, segments=len(segments)))
-            if len(flat["paths setup"]) < args.count or len(flat["paths hold"]) < args.count:
-                print(f"  note: {mode}/{corner} has {len(flat['paths setup'])} setup and "
-                      f"{len(flat['paths hold'])} hold paths across a partition boundary")
 
     # FINDINGS
-    # Flat timing is kinder than a level alone where it reads more slack, or
-    # times a path that the level alone does not.
-    # The reverse, a level alone kinder than flat timing, is listed too.
-    findings = []
-    reverse = []
+    # A path that the top alone does not time, or times kinder than flat
+    # timing by more than the tolerance, is a fault of the views or the
+    # constraints. The partition alone and the view that sign-off reads
+    # are compared for information only.
+    faults = []
     for row in rows:
-        for level, slack in (("top alone", row["top"]), ("partition alone", row["partition"])):
-            if level == "partition alone" and not row["segments"]:
-                continue
-            if slack is None:
-                findings.append((row, level, f"flat {row['slack']:+.3f} ns, {level} times no such path"))
-            elif row["slack"] > slack:
-                findings.append((row, level, f"flat {row['slack']:+.3f} ns, {level} {slack:+.3f} ns "
-                                             f"({row['slack'] - slack:.3f} ns kinder)"))
-            elif row["slack"] < slack:
-                reverse.append((row, level, f"flat {row['slack']:+.3f} ns, {level} {slack:+.3f} ns "
-                                            f"({slack - row['slack']:.3f} ns kinder)"))
+        if row["top"] is None:
+            faults.append((row, f"flat {row['slack']:+.3f} ns, the top alone times no such path"))
+        elif row["slack"] < row["top"] - args.tolerance:
+            faults.append((row, f"flat {row['slack']:+.3f} ns, top alone {row['top']:+.3f} ns "
+                                f"(flat timing tighter by {row['top'] - row['slack']:.3f} ns)"))
 
     # REPORT
     report = work / "boundary_timing.rpt"
-    lines = ["Worst slack of each session (ns)", "",
-             f"{'mode':6} {'corner':6} {'check':6} {'flat':>8} {'top':>8} {'partition':>9}"]
-    for mode, corner, flat_wns, top_wns, partition_wns in levels_wns:
+    lines = ["Worst slack of each session (ns); top(s/o) is the top alone through the view that sign-off reads", "",
+             f"{'mode':6} {'corner':6} {'check':6} {'flat':>8} {'top':>8} {'top(s/o)':>8} {'partition':>9}"]
+    for mode, corner, flat_wns, top_wns, signoff_wns, partition_wns in levels_wns:
         for check in CHECKS:
             lines.append(f"{mode:6} {corner:6} {check:6} {flat_wns[check]:+8.3f} {top_wns[check]:+8.3f} "
-                         f"{partition_wns[check]:+9.3f}")
-    lines += ["", f"Worst {args.count} paths of each check across a partition boundary (slack in ns)", "",
-              f"{'mode':6} {'corner':6} {'check':6} {'rank':>4} {'role':9} {'flat':>8} {'top':>8} {'partition':>9}"
-              f"  startpoint > boundary pins > endpoint"]
+                         f"{signoff_wns[check]:+8.3f} {partition_wns[check]:+9.3f}")
+    lines += ["", f"Worst {args.count} paths of each class and check across a partition boundary (slack in ns)", "",
+              f"{'mode':6} {'corner':6} {'class':17} {'check':8} {'rank':>4} {'role':13} {'flat':>8} {'top':>8} "
+              f"{'top(s/o)':>8} {'partition':>9}  startpoint > boundary pins > endpoint"]
     for row in rows:
         crossings = " > ".join(f"{pin} ({side})" for pin, side in row["crossings"])
         partition = slack_text(row["partition"]) if row["segments"] else "-"
-        lines.append(f"{row['mode']:6} {row['corner']:6} {row['check']:6} {row['rank']:4} {row['role']:9} "
-                     f"{row['slack']:+8.3f} {slack_text(row['top']):>8} {partition:>9}"
-                     f"  {row['start']} > {crossings} > {row['end']}")
-    lines += ["", "Findings: flat timing kinder than a level alone", ""]
-    lines += [f"{row['mode']}/{row['corner']} {row['check']} {row['rank']} ({row['start']} to {row['end']}): {text}"
-              for row, _level, text in findings] or ["none"]
-    lines += ["", "A level alone kinder than flat timing", ""]
-    lines += [f"{row['mode']}/{row['corner']} {row['check']} {row['rank']} ({row['start']} to {row['end']}): {text}"
-              for row, _level, text in reverse] or ["none"]
+        lines.append(f"{row['mode']:6} {row['corner']:6} {row['class']:17} {row['check']:8} {row['rank']:4} "
+                     f"{row['role']:13} {row['slack']:+8.3f} {slack_text(row['top']):>8} "
+                     f"{slack_text(row['signoff']):>8} {partition:>9}  {row['start']} > {crossings} > {row['end']}")
+    lines += ["", f"Faults: the top alone does not time a path, or flat timing is tighter by over {args.tolerance} ns", ""]
+    lines += [f"{row['mode']}/{row['corner']} {row['class']} {row['check']} {row['rank']} "
+              f"({row['start']} to {row['end']}): {text}" for row, text in faults] or ["none"]
     lines += ["", "Problems", ""] + (problems or ["none"])
     report.write_text("\n".join(lines) + "\n")
 
     # SUMMARY
-    # Per scene: paths compared, how many read kinder flat than in the top
-    # or the partition alone and the reverse, and the largest margin by
-    # which flat timing is kinder than the top alone.
-    print(f"  {'mode':6} {'corner':6} {'check':6} {'flat WNS':>9} {'top WNS':>8} {'part WNS':>9} {'paths':>5} "
-          f"{'flat>top':>8} {'flat>part':>9} {'top>flat':>8} {'part>flat':>9} {'flat-top':>8}")
-    for mode, corner, flat_wns, top_wns, partition_wns in levels_wns:
-        for check in CHECKS:
-            scene = [row for row in rows if (row["mode"], row["corner"], row["check"]) == (mode, corner, check)]
-            counts = [sum(1 for row, level, _ in found if row in scene and level == name)
-                      for found in (findings, reverse) for name in ("top alone", "partition alone")]
-            margin = max((row["slack"] - row["top"] for row in scene if row["top"] is not None), default=0)
-            print(f"  {mode:6} {corner:6} {check:6} {flat_wns[check]:+9.3f} {top_wns[check]:+8.3f} "
-                  f"{partition_wns[check]:+9.3f} {len(scene):5} {counts[0]:8} {counts[1]:9} {counts[2]:8} "
-                  f"{counts[3]:9} {margin:+8.3f}")
+    # Per scene, class and check: paths compared, those that the top alone
+    # does not time, those tighter flat than at the top alone by over the
+    # tolerance, and the least of flat minus each level's slack.
+    print(f"  {'mode':6} {'corner':6} {'class':17} {'check':8} {'paths':>5} {'unseen':>6} {'tighter':>7} "
+          f"{'flat-top':>8} {'flat-top(s/o)':>13} {'flat-part':>9}")
+    for mode, corner, *_ in levels_wns:
+        for name, checks in CLASSES.items():
+            for check in checks:
+                scene = [row for row in rows
+                         if (row["mode"], row["corner"], row["class"], row["check"]) == (mode, corner, name, check)]
+                unseen = sum(1 for row in scene if row["top"] is None)
+                tighter = sum(1 for row, _ in faults if row in scene and row["top"] is not None)
+                gaps = [worst([row["slack"] - row[level] for row in scene if row[level] is not None])
+                        for level in ("top", "signoff", "partition")]
+                print(f"  {mode:6} {corner:6} {name:17} {check:8} {len(scene):5} {unseen:6} {tighter:7} "
+                      f"{gaps[0]:>8} {gaps[1]:>13} {gaps[2]:>9}")
+    for row, text in faults:
+        print(f"  fault: {row['mode']}/{row['corner']} {row['class']} {row['check']} {row['rank']} "
+              f"({row['start']} to {row['end']}): {text}")
     for line in problems:
         print(f"  {line}")
 
     # JUDGEMENT
-    summary = (f"{len(rows)} boundary paths in {len(levels_wns)} of {len(modes) * len(args.corners)} scenes, "
-               f"{len(findings)} findings where flat timing is kinder than a level alone, {len(reverse)} the reverse; "
-               f"table in {report}")
-    if problems or len(levels_wns) != len(modes) * len(args.corners):
+    scenes = len(modes) * len(args.corners)
+    summary = (f"{len(rows)} boundary paths in {len(levels_wns)} of {scenes} scenes, {len(faults)} where the top "
+               f"alone times no such path or flat timing is tighter by over {args.tolerance} ns; table in {report}")
+    if problems or len(levels_wns) != scenes:
         print(f"boundary_timing: FAIL, {problems[0] if problems else 'a scene is missing'}; {summary}")
+        sys.exit(1)
+    if faults:
+        row, text = faults[0]
+        reason = "the top alone times no such path" if row["top"] is None else "flat timing tighter than the top alone"
+        print(f"boundary_timing: FAIL, {reason} at {row['mode']}/{row['corner']} {row['class']} {row['check']} "
+              f"{row['rank']}; {summary}")
         sys.exit(1)
     print(f"boundary_timing: PASS, {summary}")
 

@@ -31,9 +31,9 @@ puts "BOUNDARY wns hold [format %.3f [sta::worst_slack -min]]"
 proc field {text} { string map {\t { } \n { }} $text }
 
 # BOUNDARY PATHS OF THE FLAT DESIGN
-# Register to register only, and setup and hold checks only: a port path
-# is held to its budget at the top, and the release of the partitions' reset
-# is a recovery check.
+# Four classes of path across a partition boundary: register to register,
+# top input port to register, register to top output port, each with setup
+# and hold, and the resets into the partitions with recovery and removal.
 # The data part of each path is walked from its startpoint, and every net
 # that passes from one partition instance or the top to another gives a
 # crossing at the instance pin of that net. The clock pins of the instances
@@ -48,6 +48,8 @@ if {$role eq "flat"} {
         }
     }
     set registers [all_registers]
+    set inputs [all_inputs -no_clocks]
+    set outputs [all_outputs]
     puts "BOUNDARY pins [llength $boundary]"
     puts "BOUNDARY registers [llength $registers]"
 
@@ -61,42 +63,51 @@ if {$role eq "flat"} {
     }
     set count $::env(CHECK_PATH_COUNT)
 
-    foreach {check delay} {setup max hold min} {
-        puts "SECTION paths $check begin"
-        set ends [find_timing_paths -path_delay $delay -from $registers -through $boundary -to $registers \
-            -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
-        set rank 0
-        foreach end $ends {
-            if {$rank == $count} break
-            if {[$end check_role] ne $check} continue
-            set start [get_full_name [get_property $end startpoint]]
-            set pins [lreverse [[$end path] pins]]
-            set names [lmap pin $pins { get_full_name $pin }]
-            set first [lsearch -exact $names $start]
-            if {$first < 0} { error "boundary_timing: startpoint $start is not on its own path" }
+    set classes [list \
+        register_register [list -from $registers -to $registers] {setup max hold min} \
+        port_register [list -from $inputs -to $registers] {setup max hold min} \
+        register_port [list -from $registers -to $outputs] {setup max hold min} \
+        reset [list -to $registers] {recovery max removal min}]
+    foreach {class ends_at checks} $classes {
+        foreach {check delay} $checks {
+            puts "SECTION paths $class $check begin"
+            set ends [find_timing_paths -path_delay $delay {*}$ends_at -through $boundary \
+                -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+            set rank 0
+            foreach end $ends {
+                if {$rank == $count} break
+                set end_role [string map {" " _} [$end check_role]]
+                set recovery [expr {$end_role in {recovery removal}}]
+                if {$recovery != ($class eq "reset")} continue
+                set start [get_full_name [get_property $end startpoint]]
+                set pins [lreverse [[$end path] pins]]
+                set names [lmap pin $pins { get_full_name $pin }]
+                set first [lsearch -exact $names $start]
+                if {$first < 0} { error "boundary_timing: startpoint $start is not on its own path" }
 
-            set crossings {}
-            set previous ""
-            set previous_net ""
-            foreach pin [lrange $pins $first end] name [lrange $names $first end] {
-                set owner .
-                foreach instance $instances {
-                    if {[string match $instance/* $name]} { set owner $instance }
+                set crossings {}
+                set previous ""
+                set previous_net ""
+                foreach pin [lrange $pins $first end] name [lrange $names $first end] {
+                    set owner .
+                    foreach instance $instances {
+                        if {[string match $instance/* $name]} { set owner $instance }
+                    }
+                    set net [expr {[$pin net] eq "NULL" ? "" : [get_full_name [$pin net]]}]
+                    if {$previous ne "" && $owner ne $previous} {
+                        if {$previous ne "."} { lappend crossings [instance_pin $previous $previous_net]:out }
+                        if {$owner ne "."} { lappend crossings [instance_pin $owner $net]:in }
+                    }
+                    set previous $owner
+                    set previous_net $net
                 }
-                set net [expr {[$pin net] eq "NULL" ? "" : [get_full_name [$pin net]]}]
-                if {$previous ne "" && $owner ne $previous} {
-                    if {$previous ne "."} { lappend crossings [instance_pin $previous $previous_net]:out }
-                    if {$owner ne "."} { lappend crossings [instance_pin $owner $net]:in }
-                }
-                set previous $owner
-                set previous_net $net
+                if {![llength $crossings]} continue
+                incr rank
+                puts [join [list PATH $class $check $rank $end_role [format %.3f [get_property $end slack]] \
+                    [field $start] [field [get_full_name [get_property $end endpoint]]] [field [join $crossings " "]]] \t]
             }
-            if {![llength $crossings]} continue
-            incr rank
-            puts [join [list PATH $check $rank [string map {" " _} [$end check_role]] [format %.3f [get_property $end slack]] \
-                [field $start] [field [get_full_name [get_property $end endpoint]]] [field [join $crossings " "]]] \t]
+            puts "SECTION paths $class $check end $rank"
         }
-        puts "SECTION paths $check end $rank"
     }
 }
 

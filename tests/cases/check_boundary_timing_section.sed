@@ -1,1 +1,1 @@
-/^SECTION paths hold end/d
+/^SECTION paths reset removal end/d
