@@ -91,11 +91,58 @@ shift   1            1               flops take their scan inputs, clock gates a
 The partition has no ``scan_mode`` pin. The top gives it the reset that the
 top's ``scan_mode`` selects.
 
+Resets
+------
+
+``rst_n`` resets the core and ``axi_rst_n`` the AXI registers. The two modes
+reach the reset pins of the flops in different ways, so they are constrained
+differently:
+
+======  ==============================  ==============================  ==========================================
+mode    what the raw pins reach         constraint                      check at a partition's ``rst_n``
+======  ==============================  ==============================  ==========================================
+func    the synchronizers only          ``set_max_delay                 register to register, from ``u_core_reset``
+                                        -ignore_clock_latency 5.0``,
+                                        ``set_false_path -hold``
+shift   every reset pin of both levels  input delay against             input to register, from ``rst_n``
+                                        ``scan_clk``, 12.0 / 0.0 ns
+======  ==============================  ==============================  ==========================================
+
+In the functional mode both pins are asynchronous and each is released
+through its own ``reset_sync``, so only the way to the synchronizers needs a
+bound, and the pins have no hold check. The bound reaches the two
+synchronizer flops of each domain and the first stage of the ``signal_sync``
+that samples each raw pin in the other domain, which holds back
+configuration and status around that reset. Those windows are counted in
+whole core cycles, and the bound keeps the pin's arrival at the sampling
+flop under one cycle. From the synchronizers on, every reset pin,
+the partitions' included, is timed as a register path with recovery and
+removal. The timer does not follow the synchronizers' clear arcs.
+
+With ``scan_mode`` high the synchronizers pass the raw pins, which then
+drive every reset tree of both levels. The tester holds them inactive while
+shifting and moves them only with its other pins, no earlier than a
+``scan_clk`` edge and at most 12 ns after it. They therefore carry the same
+input delays as the other pins, against the mean clock arrival, and
+recovery and removal are timed like any register path, with the clock's
+latency at both ends. Recovery leaves 40 - 12 - 0.28 = 27.72 ns for the top's
+reset tree, the partition's and the recovery time, and removal holds with
+the 0 ns minimum.
+
+The shift mode had a 20 ns bound with ``-ignore_clock_latency`` until run
+021. Flat timing measured it to each flop's reset pin with no clock latency,
+while the partition's views give ``rst_n`` a setup arc from which the
+partition's own clock insertion is already taken off. The two therefore
+disagreed by that insertion, 1.10 ns at the slow corner. Cutting removal in
+shift, as the functional mode does, is not possible with an input delay,
+because sign-off keeps the hold check of every port that is timed against a
+clock.
+
 Exceptions
 ----------
 
-Besides the case analysis above, there are two exceptions, both at the top
-and in both modes:
+Besides the case analysis above, the functional mode of the top has the two
+reset exceptions, and there are no others:
 
 ===========================================  ====================================================
 exception                                    reason
@@ -106,13 +153,7 @@ from ``rst_n`` and ``axi_rst_n``             release is timed from ``reset_sync`
 ``set_false_path -hold`` from the same pins  An asynchronous pin has no hold check.
 ===========================================  ====================================================
 
-The 5 ns bound covers the raw pin's way to its synchronizers and, through the
-synchronizer flops' clear arcs, to every reset pin. Each raw pin is also
-sampled by a two-flop ``signal_sync`` in the other domain, which holds back
-configuration and status around that reset. Those windows are counted in
-whole core cycles, and the bound keeps the pin's arrival at the sampling flop
-under one cycle. There is no multicycle path and no false path inside a
-clock.
+There is no multicycle path and no false path inside a clock.
 
 Partition port budgets
 ----------------------
@@ -162,6 +203,15 @@ core edge and the next ``axi_clk`` edge.
 
 In shift every pin of the partition is budgeted at 14 ns in and out: the top's
 12 ns at its scan pins plus 2 ns for the top's wiring.
+
+The reset is the exception to both figures. In run 021 the top's reset tree
+took 3.76 ns at the slow corner from ``rst_n`` to the farthest partition's
+pin in shift, and the synchronized reset reached it 0.37 ns later than its
+functional budget allows. Flat timing therefore reads the partitions'
+recovery 2.07 ns (shift) and 0.37 ns (func) tighter than the partition
+alone. We left the budgets as they are, because both recovery checks keep
+over 1.5 ns of slack flat and the partition's layout would have to be
+rebuilt.
 
 These budgets assume that the top's clock tree brings the partitions'
 registers to the same mean arrival as its own. The top's tree must allow for
