@@ -18,6 +18,10 @@ foreach lib [set macro_lib_$corner] { read_liberty $lib }
 # of the view, so the view is written from a copy without them.
 # The pins in FLOW_VIEW_FREE lose their case analysis in the copy, so that
 # the view carries the arcs that the layout has from them.
+# A clock on several ports is written as one clock a port, the first
+# keeping its name. The writer gives a clock's arcs to its first port alone
+# and times the paths from the others at its largest clock slew (2.5 ns),
+# which put the top's AXI arcs 0.6 ns late at the slow corner.
 set free_pins $::env(FLOW_VIEW_FREE)
 set freed {}
 set lines {}
@@ -25,6 +29,14 @@ set handle [open $::env(FLOW_SDC)]
 foreach line [split [read $handle] \n] {
     set command [string trim $line]
     if {[string match set_driving_cell* $command]} continue
+    if {[regexp {^create_clock\s+-name\s+(\S+)\s+(.*)\[get_ports\s+\{([^\}]+)\}\]$} $command -> name options ports]
+            && [llength $ports] > 1} {
+        foreach port $ports {
+            set clock [expr {$port eq [lindex $ports 0] ? $name : "${name}_$port"}]
+            lappend lines "create_clock -name $clock $options\[get_ports $port\]"
+        }
+        continue
+    }
     if {[regexp {^set_case_analysis\s+\S+\s+\[get_ports\s+(\w+)\]$} $command -> port] && $port in $free_pins} {
         lappend freed $port
         continue
