@@ -285,20 +285,23 @@ integration-tables: $(BUILD)/handoff/manifest.txt
 	    --block-netlist $(BUILD)/handoff/srr_partition/srr_partition.v --output $(ROOT)/doc
 
 # HAND-OFF CHECKS
-# Each level's views against its DEF, GDS, netlists, RTL and own timing at
-# each corner. The top is timed with the partition's hand-off views.
+# Each level's views against its DEF, GDS, netlists, RTL and own timing in
+# each mode at each corner. The top is timed with the partition's hand-off
+# views of the same mode.
 HANDOFF_CHECKS := $(BUILD)/checks/handoff
 CHECK_HANDOFF = $(CHECK_PYTHON) $(ROOT)/scripts/check_handoff.py
 handoff_block_args_srr_partition :=
 handoff_block_args_srr_top := --block-lef $(BUILD)/handoff/srr_partition/srr_partition.lef \
-    --block-lib $(BUILD)/handoff/srr_partition/srr_partition_CORNER.lib
+    --block-lib $(BUILD)/handoff/srr_partition/srr_partition_CORNER.lib \
+    --block-shift-lib $(BUILD)/handoff/srr_partition/srr_partition_shift_CORNER.lib
 check_handoff_args = --level $(1) --def $(BUILD)/$(1)/final.def \
+    $(foreach mode,func shift,$(foreach pin,$(view_free_pins_$(mode)),--free-pin $(mode):$(pin))) \
     --rtl-ports $(HANDOFF_CHECKS)/$(1)_rtl_ports.json \
     --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --tech-views $(TECH_VIEWS) \
     --timing-script $(ROOT)/scripts/handoff_timing.tcl $(handoff_block_args_$(1)) \
     --flow-sdc-dir $(ROOT)/flow/constraints --sdc-timing-script $(ROOT)/scripts/handoff_sdc_timing.tcl
 
-.PHONY: handoff-check handoff-check-case $(foreach level,$(LEVELS),handoff-check-$(level))
+.PHONY: handoff-check handoff-check-case handoff-check-shift-case $(foreach level,$(LEVELS),handoff-check-$(level))
 define handoff_check_rules
 $(HANDOFF_CHECKS)/$(1)_rtl_ports.json: $(RTL_FILES)
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -327,6 +330,25 @@ handoff-check-case: $(BUILD)/handoff/manifest.txt $(HANDOFF_CHECKS)/srr_partitio
 	@grep "^FAIL  lef/pins/names .*missing 1: res_valid; extra 1: res_valid_renamed" $(HANDOFF_CHECKS)/cases/pin_renamed.log || \
 	    { cat $(HANDOFF_CHECKS)/cases/pin_renamed.log; echo "handoff-check-case: the check failed for another reason"; exit 1; }
 	@echo "handoff-check-case: fails on the renamed pin, as it must"
+
+# The partition's slow shift view with the setup of scan_en made about
+# 0.09 ns short must fail on that arc alone.
+handoff-check-shift-case: $(BUILD)/handoff/manifest.txt $(HANDOFF_CHECKS)/srr_partition_rtl_ports.json
+	@mkdir -p $(HANDOFF_CHECKS)/shift_case
+	sed -f $(ROOT)/tests/cases/check_handoff_shift_arc.sed $(BUILD)/handoff/srr_partition/srr_partition_shift_slow.lib \
+	    > $(HANDOFF_CHECKS)/shift_case/srr_partition_shift_slow.lib
+	@if cmp -s $(HANDOFF_CHECKS)/shift_case/srr_partition_shift_slow.lib $(BUILD)/handoff/srr_partition/srr_partition_shift_slow.lib; then \
+	    echo "handoff-check-shift-case: the case left the view as it was"; exit 1; fi
+	@if $(CHECK_HANDOFF) $(call check_handoff_args,srr_partition) --handoff $(BUILD)/handoff/srr_partition \
+	    --liberty $(HANDOFF_CHECKS)/shift_case/srr_partition_shift_slow.lib --work $(HANDOFF_CHECKS)/shift_case \
+	    > $(HANDOFF_CHECKS)/shift_case/check.log; then \
+	    cat $(HANDOFF_CHECKS)/shift_case/check.log; echo "handoff-check-shift-case: the check passed the changed arc"; exit 1; fi
+	@grep "^FAIL  timing/shift/slow/setup .*1 off by over 0.010, worst first: scan_en:clk:setup:-0\.[0-9]*$$" \
+	    $(HANDOFF_CHECKS)/shift_case/check.log || \
+	    { cat $(HANDOFF_CHECKS)/shift_case/check.log; echo "handoff-check-shift-case: no failure of scan_en's setup"; exit 1; }
+	@test $$(grep -c "^FAIL" $(HANDOFF_CHECKS)/shift_case/check.log) -eq 1 || \
+	    { grep "^FAIL" $(HANDOFF_CHECKS)/shift_case/check.log; echo "handoff-check-shift-case: the check failed for another reason too"; exit 1; }
+	@echo "handoff-check-shift-case: fails on scan_en's setup in the shift view, as it must"
 
 # Pictures of the routed levels for the documents.
 images: $(foreach level,$(LEVELS),$(FLOW_BUILD)/images/$(level)_routed.png) $(FLOW_BUILD)/images/srr_top_axi_corner.png

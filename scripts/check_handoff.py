@@ -321,22 +321,24 @@ def liberty_figure(pin, clock_pin, kind, load):
     return min(figures) if kind == "output_early" else max(figures)
 
 
-def layout_environment(args, corner, **extra):
+def layout_environment(args, corner, block_libs=None, **extra):
     """The variables by which scripts/handoff_layout.tcl reads the level at one corner."""
     return dict(os.environ,
                 HANDOFF_CORNER=corner,
                 HANDOFF_TECH_VIEWS=args.tech_views,
                 HANDOFF_BLOCK_LEFS=" ".join(args.block_lef),
-                HANDOFF_BLOCK_LIBS=" ".join(lib.replace("CORNER", corner) for lib in args.block_lib),
+                HANDOFF_BLOCK_LIBS=" ".join(lib.replace("CORNER", corner) for lib in
+                                            (args.block_lib if block_libs is None else block_libs)),
                 HANDOFF_DEF=args.def_file,
                 HANDOFF_SPEF=os.path.join(args.handoff, f"{args.level}_{corner}.spef"),
                 **extra)
 
 
-def run_timing(args, corner, probes_file, work):
-    out = os.path.join(work, f"{args.level}_{corner}.timing")
-    environment = layout_environment(args, corner, HANDOFF_SDC=standalone_sdc(args, "func", corner),
-                                     HANDOFF_PROBES=probes_file)
+def run_timing(args, mode, corner, probes_file, work):
+    out = os.path.join(work, f"{args.level}_{mode}_{corner}.timing")
+    environment = layout_environment(args, corner, block_libs=args.block_lib if mode == "func" else args.block_shift_lib,
+                                     HANDOFF_SDC=standalone_sdc(args, mode, corner), HANDOFF_PROBES=probes_file,
+                                     HANDOFF_FREE=" ".join(free_pins(args, mode)))
     with open(out, "w") as log:
         code = subprocess.call(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", args.timing_script],
                                env=environment, stdout=log, stderr=subprocess.STDOUT)
@@ -347,6 +349,20 @@ def run_timing(args, corner, probes_file, work):
     for port, clock_pin, kind, value in re.findall(r"^probe (\S+) (\S+) (\S+) (\S+)$", text, re.M):
         figures[(port, clock_pin, kind)] = None if value == "none" else float(value)
     return figures, out
+
+
+# Pins that a mode's view leaves free of the case analysis in its SDC
+def free_pins(args, mode):
+    return [pin for entry in args.free_pin for entry_mode, pin in [entry.split(":", 1)] if entry_mode == mode]
+
+
+# The functional views keep the names without a mode.
+def view_name(level, mode, corner):
+    return f"{level}_{corner}.lib" if mode == "func" else f"{level}_{mode}_{corner}.lib"
+
+
+def view_item(mode, corner):
+    return corner if mode == "func" else f"{mode}/{corner}"
 
 
 # STAND-ALONE CONSTRAINTS
@@ -458,6 +474,11 @@ def main():
     parser.add_argument("--tech-views", required=True)
     parser.add_argument("--block-lef", action="append", default=[])
     parser.add_argument("--block-lib", action="append", default=[], help="with CORNER for the corner")
+    parser.add_argument("--block-shift-lib", action="append", default=[],
+                        help="the block's shift view, with CORNER for the corner")
+    parser.add_argument("--free-pin", action="append", default=[],
+                        help="MODE:PIN, a pin whose case analysis the mode's view leaves out")
+    parser.add_argument("--liberty", action="append", default=[], help="in place of the hand-off Liberty of the same name")
     parser.add_argument("--timing-script", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--tolerance", type=float, default=0.010, help="ns")
@@ -479,12 +500,15 @@ def main():
         lef = read_lef(args.lef or view(".lef"), level)
         layout = read_def(args.def_file)
         tops, box, labels = read_gds(view(".gds"), level, read_layer_map(args.layer_map))
-        liberty = {corner: read_liberty(view(f"_{corner}.lib"), level) for corner in CORNERS}
+        replaced = {os.path.basename(path): path for path in args.liberty}
+        liberty = {(mode, corner): read_liberty(replaced.get(view_name(level, mode, corner),
+                                                             os.path.join(handoff, view_name(level, mode, corner))), level)
+                   for mode in MODES for corner in CORNERS}
         netlist = verilog_ports(view(".v"), level)
         netlist_pg = verilog_ports(view("_pg.v"), level)
         rtl = rtl_ports(args.rtl_ports, level)
         parasitics = {corner: read_spef(view(f"_{corner}.spef")) for corner in CORNERS}
-        load = output_load(standalone_sdc(args, "func", "slow"))
+        load = {mode: output_load(standalone_sdc(args, mode, "slow")) for mode in MODES}
     except (OSError, ValueError, AttributeError, ImportError) as error:
         report("read", False, str(error))
         return 1
@@ -515,12 +539,14 @@ def main():
     lef_signals = {name: pin["direction"] for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     lef_supplies = {name for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
     netlist_bits = {bit: direction for name, (direction, width) in netlist.items() for bit in bits(name, width)}
-    for corner in CORNERS:
-        pins, pg_pins = liberty[corner]
-        compare_sets(f"lib/{corner}/pins", lef_signals, pins, "pins")
-        compare_maps(f"lib/{corner}/directions", lef_signals, {name: pin["direction"] for name, pin in pins.items()}, "pins")
-        compare_sets(f"lib/{corner}/pg_pins", lef_supplies, pg_pins, "supply pins")
-        compare_sets(f"lib/{corner}/netlist_ports", netlist_bits, pins, "pins")
+    for mode in MODES:
+        for corner in CORNERS:
+            pins, pg_pins = liberty[(mode, corner)]
+            item = f"lib/{view_item(mode, corner)}"
+            compare_sets(f"{item}/pins", lef_signals, pins, "pins")
+            compare_maps(f"{item}/directions", lef_signals, {name: pin["direction"] for name, pin in pins.items()}, "pins")
+            compare_sets(f"{item}/pg_pins", lef_supplies, pg_pins, "supply pins")
+            compare_sets(f"{item}/netlist_ports", netlist_bits, pins, "pins")
 
     # NETLISTS AGAINST RTL
     compare_sets("netlist/ports", rtl, netlist, "ports")
@@ -547,27 +573,40 @@ def main():
                f"total {spef['capacitance']:.3f} pF, {ratio:.4f} of typical")
 
     # LIBERTY AGAINST THE LEVEL'S OWN TIMING
-    clock_pins = sorted({arc["related"] for pin in liberty["slow"][0].values() for arc in pin["arcs"]
-                         if arc["type"] in ("rising_edge", "setup_rising", "hold_rising")})
-    probes = probes_of(liberty["slow"][0], clock_pins)
-    probes_file = os.path.join(args.work, f"{level}.probes.tcl")
-    with open(probes_file, "w") as handle:
-        handle.write("set probes {\n" + "".join(f"    {{{port}}} {clock} {kind}\n" for port, clock, kind in probes) + "}\n")
+    # Each mode's views are held to the level timed with that mode's clocks,
+    # case analysis and load, the shift views through the blocks' shift views.
+    probes = {}
+    for mode in MODES:
+        slow_pins = liberty[(mode, "slow")][0]
+        clock_pins = sorted({arc["related"] for pin in slow_pins.values() for arc in pin["arcs"]
+                             if arc["type"] in ("rising_edge", "setup_rising", "hold_rising")})
+        probes[mode] = probes_of(slow_pins, clock_pins)
+    sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
+
+    def timing_session(key):
+        mode, corner = key
+        probes_file = os.path.join(args.work, f"{level}_{mode}.probes.tcl")
+        return run_timing(args, mode, corner, probes_file, args.work)
+
+    for mode in MODES:
+        with open(os.path.join(args.work, f"{level}_{mode}.probes.tcl"), "w") as handle:
+            handle.write("set probes {\n" + "".join(f"    {{{port}}} {clock} {kind}\n" for port, clock, kind in probes[mode]) + "}\n")
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        timings = dict(zip(CORNERS, pool.map(lambda corner: run_timing(args, corner, probes_file, args.work), CORNERS)))
-    for corner in CORNERS:
-        figures, log = timings[corner]
+        timings = dict(zip(sessions, pool.map(timing_session, sessions)))
+    for mode, corner in sessions:
+        item = f"timing/{view_item(mode, corner)}"
+        figures, log = timings[(mode, corner)]
         if figures is None:
-            report(f"timing/{corner}", False, f"the timing session did not finish, see {log}")
+            report(item, False, f"the timing session did not finish, see {log}")
             continue
-        pins = liberty[corner][0]
+        pins = liberty[(mode, corner)][0]
         for group, kinds in (("outputs", ("output_late", "output_early")), ("setup", ("setup",)), ("hold", ("hold",))):
             worst, count, misses = 0.0, 0, []
-            for port, clock_pin, kind in probes:
+            for port, clock_pin, kind in probes[mode]:
                 for measured_kind in ("output_late", "output_early") if kind == "output" else (kind,):
                     if measured_kind not in kinds:
                         continue
-                    modelled = liberty_figure(pins[port], clock_pin, measured_kind, load)
+                    modelled = liberty_figure(pins[port], clock_pin, measured_kind, load[mode])
                     measured = figures.get((port, clock_pin, measured_kind))
                     if modelled is None or measured is None:
                         misses.append((float("inf"), f"{port}:{clock_pin}:{measured_kind}:{'no path' if measured is None else 'no arc'}"))
@@ -578,14 +617,14 @@ def main():
                         worst = difference
                     if abs(difference) > args.tolerance:
                         misses.append((abs(difference), f"{port}:{clock_pin}:{measured_kind}:{difference:+.3f}"))
-            report(f"timing/{corner}/{group}", not misses,
+            report(f"{item}/{group}", not misses,
                    f"{count} arcs, worst Liberty minus layout {worst:+.3f} ns"
                    + (f"; {len(misses)} off by over {args.tolerance:.3f}, worst first: "
                       + " ".join(text for _, text in sorted(misses, reverse=True)[:6]) if misses else ""))
-        free = [port for port, clock_pin, kind in probes
+        free = [port for port, clock_pin, kind in probes[mode]
                 if kind.startswith("free") and figures.get((port, clock_pin, "free")) is not None]
-        report(f"timing/{corner}/missing_arcs", not free,
-               f"{sum(1 for probe in probes if probe[2].startswith('free'))} ports without arcs"
+        report(f"{item}/missing_arcs", not free,
+               f"{sum(1 for probe in probes[mode] if probe[2].startswith('free'))} ports without arcs"
                + (f"; timed in the layout: {' '.join(free[:8])}" if free else ""))
 
     # STAND-ALONE CONSTRAINTS AGAINST THE FLOW'S

@@ -40,10 +40,11 @@ foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
 }
 
+# A search gives the worst path of each path group, not the worst first.
 proc worst_slack {side direction port} {
-    set ends [find_timing_paths -path_delay $side $direction $port]
-    if {![llength $ends]} { return none }
-    format %.6f [expr {[[lindex $ends 0] slack] * 1e9}]
+    set slacks [lmap end [find_timing_paths -path_delay $side $direction $port] { $end slack }]
+    if {![llength $slacks]} { return none }
+    format %.6f [expr {[tcl::mathfunc::min {*}$slacks] * 1e9}]
 }
 
 foreach {ports direction} [list [all_inputs] -from [all_outputs] -to] {

@@ -4,14 +4,31 @@ source $::env(HANDOFF_TECH_VIEWS)
 source [file join [file dirname [info script]] handoff_layout.tcl]
 
 # CLOCKS, CASE ANALYSIS AND LOADS
-# Only these lines of the functional mode are taken. The port budgets are
-# left out, so that each port is timed from or to its clock pin alone, as
-# a Liberty arc is.
+# Only these lines of the mode's SDC are taken. The port budgets are left
+# out, so that each port is timed from or to its clock pin alone, as a
+# Liberty arc is. The pins in HANDOFF_FREE keep no case analysis, as in the
+# mode's views.
+set free_pins $::env(HANDOFF_FREE)
+set freed {}
 set handle [open $::env(HANDOFF_SDC)]
 foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+(\w+)\]\s*$} $line -> port] && $port in $free_pins} {
+        lappend freed $port
+        continue
+    }
+    # One clock a port, as the views have them
+    if {[regexp {^\s*create_clock\s+-name\s+(\S+)\s+(.*)\[get_ports\s+\{([^\}]+)\}\]\s*$} $line -> name options ports]} {
+        foreach port $ports {
+            eval create_clock -name [expr {$port eq [lindex $ports 0] ? $name : "${name}_$port"}] $options \[get_ports $port\]
+        }
+        continue
+    }
     if {[regexp {^\s*(create_clock|set_case_analysis|set_load)\s} $line]} { eval $line }
 }
 close $handle
+foreach port $free_pins {
+    if {$port ni $freed} { error "$::env(HANDOFF_SDC) holds no case analysis on $port" }
+}
 set_propagated_clock [all_clocks]
 
 set clock_of {}
@@ -27,12 +44,17 @@ foreach clock [all_clocks] {
 # path is launched from another clock.
 source $::env(HANDOFF_PROBES)
 
-# A path end lives only until the next search, so its figures are taken
-# at once.
+# A search gives the worst path of each path group, not the worst first,
+# and a reset pin reaches both the recovery checks' group and the clock's,
+# so the worst figure of all is taken. A path end lives only until the next
+# search, so its figures are taken at once.
 proc worst {side figure args} {
-    set ends [find_timing_paths -path_delay $side {*}$args]
-    if {![llength $ends]} { return {} }
-    [lindex $ends 0] $figure
+    set values [lmap end [find_timing_paths -path_delay $side {*}$args] { $end $figure }]
+    if {![llength $values]} { return {} }
+    if {$figure eq "slack" || $side eq "min"} {
+        return [tcl::mathfunc::min {*}$values]
+    }
+    tcl::mathfunc::max {*}$values
 }
 
 proc report_probe {port clock_pin kind value} {
