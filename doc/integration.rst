@@ -352,6 +352,11 @@ kept in the repository.
        -55 C) corners, each written in a session with its corner alone.
        The top's model is timed through the partitions' models of the same
        corner.
+   * - ``<level>_shift_slow.lib``, ``<level>_shift_typ.lib``,
+       ``<level>_shift_fast.lib``
+     - the timing model of the ports in mode ``shift`` at the same corners,
+       written in the same way. The top's model is timed through the
+       partitions' shift models.
    * - ``<level>.v``, ``<level>_pg.v``
      - the final netlist without and with supply pins. The top's netlist
        holds the four partition instances as leaf cells.
@@ -369,12 +374,126 @@ kept in the repository.
        line of each names ``make handoff`` and ``scripts/handoff_sdc.tcl``,
        which wrote it from ``flow/constraints/<level>_<mode>.sdc``.
 
-The Liberty views are written from the functional constraints without their
+Each Liberty view is written from its mode's constraints without their
 driving cells, so that the slow library does not count into every arc. Their
 delay arcs carry no on-chip variation, since the chip derates them as it
 derates a cell, and their setup and hold arcs include the block's own 5%
-derates. The partition's LEF and Liberty are also kept under ``views/``,
-where the top's flow reads them.
+derates. The library is named as its file, and the cell as its level. The
+partition's LEF and all six of its Liberty views are also kept under
+``views/``. The top's layout flow reads the LEF and the functional views
+there, and the top's sign-off holds all seven files to the rebuilt ones.
+
+Timing views by mode
+--------------------
+
+Each level has one Liberty view for each mode and corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mode
+     - Views
+     - Written from
+   * - ``func``
+     - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - ``flow/constraints/<level>_func.sdc``
+   * - ``shift``
+     - ``<level>_shift_slow.lib``, ``<level>_shift_typ.lib``,
+       ``<level>_shift_fast.lib``
+     - ``flow/constraints/<level>_shift.sdc`` without its case analysis on
+       ``scan_en``
+
+The case analysis holds ``scan_en`` at 1 in ``shift``, which would leave it
+without arcs, so the shift views are written with ``scan_en`` free. They then
+carry its setup and hold against the clock pins, which a chip's scan timing
+needs for the switch between shift and capture. They also carry the arcs of
+the functional pins to the flops' functional inputs, which are not selected
+while shifting. A chip that times shift with these views therefore checks
+those pins at the 25 MHz scan clock as well, which is conservative.
+
+In ``shift`` one scan clock enters both ``clk`` and ``axi_clk`` of the top.
+The timing-model writer gives a clock on several ports its arcs at the first
+port alone, and times the paths from the others at its largest clock slew,
+which put the AXI arcs 0.6 ns late at the slow corner. The views are
+therefore written from a copy of the SDC with one clock a port, and every arc
+names the pin whose clock launches or captures it, as in ``func``.
+
+The top's sign-off reads the partition's functional view of each corner in
+both modes, because the sign-off command takes one Liberty per corner for a
+block and times every mode through it. The top is also laid out against the
+functional views. In the top's sign-off the shift mode is therefore timed
+through the partitions' functional arcs, with ``scan_en`` held at 1. On the
+layouts of run 020 the partition's shift views agree with its functional
+views within 0.0001 ns on every arc that both carry, and differ only by the
+arcs of ``scan_en``. The scan chains' crossings of the partitions' pins are
+also timed flat in ``shift`` by ``make flat-timing``. ``scan_en`` itself
+is held by case analysis in every mode of the sign-off command and of the
+flat timing, so no sign-off step times its switch. Its timing stands only in
+the shift views.
+
+Test and reset pins
+-------------------
+
+The arcs of the test and reset pins in each view are given below with their
+slow-corner figures on the layouts of run 020 (setup and hold margins
+against the named clock pin at zero slew). The arcs on a reset pin are its
+recovery and removal checks, written as setup and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 26 20
+
+   * - Pin
+     - Level
+     - Functional views
+     - Shift views
+     - Reason
+   * - ``scan_en``
+     - ``srr_partition``
+     - none
+     - setup 4.10 ns and hold 0.58 ns against ``clk``
+     - held at 0 in ``func``; free in the shift views
+   * - ``scan_en``
+     - ``srr_top``
+     - none
+     - setup 10.56 ns and hold 1.47 ns against ``clk``, setup 1.70 ns and
+       hold 1.27 ns against ``axi_clk``
+     - held at 0 in ``func``; free in the shift views
+   * - ``scan_mode``
+     - ``srr_top``
+     - none
+     - none
+     - held at 0 in ``func`` and at 1 in ``shift``. It is static for a whole
+       test, set before the first shift and kept through capture, and only
+       selects the raw resets at the reset synchronizers, so it needs no
+       arc.
+   * - ``rst_n``
+     - ``srr_partition``
+     - setup 2.32 ns and hold 0.66 ns against ``clk``
+     - the same arcs
+     - the pin reaches the partition's reset tree in both modes
+   * - ``rst_n``
+     - ``srr_top``
+     - setup -1.10 ns against ``clk`` and -1.20 ns against ``axi_clk``, no
+       hold
+     - setup 5.64 ns against ``clk`` and -1.20 ns against ``axi_clk``, no
+       hold
+     - in ``func`` the pin reaches only its synchronizers. In ``shift`` it
+       reaches every core flop and each partition's ``rst_n``, whose own
+       setup is 2.32 ns. Its hold is a false path in both SDCs.
+   * - ``axi_rst_n``
+     - ``srr_top``
+     - setup -1.34 ns against ``clk`` and -1.39 ns against ``axi_clk``, no
+       hold
+     - setup -1.34 ns against ``clk`` and 1.18 ns against ``axi_clk``, no
+       hold
+     - in ``func`` the pin reaches only its synchronizers. In ``shift`` it
+       reaches every AXI flop as well. Its hold is a false path in both SDCs.
+
+Every other pin has the same arcs in both views of a level, within 0.0003
+ns, but for the unread AXI inputs (the byte offset and the top byte of
+``s_axi_wdata``), which have none in either.
 
 Checks of the views
 -------------------
@@ -402,10 +521,14 @@ Checks of the views
        against the typical one
    * - Liberty arcs
      - the level timed from its own DEF and the corner's SPEF, with its
-       clocks, case analysis and load from the functional SDC: clock to
-       output of each output at 20 fF and zero clock slew, early and late,
-       and the setup and hold of each input, within 10 ps. A port without an
-       arc must have no timed path.
+       clocks, case analysis and load from the hand-off SDC of the view's
+       mode, the shift views with ``scan_en`` free and one clock a port as
+       they were written, and the top through the partition's hand-off
+       views of the same mode: clock to output of each output at 20 fF and
+       zero clock slew, early and late, and the setup and hold of each
+       input, within 10 ps. The worst path of all path groups is taken,
+       since a reset pin reaches both the recovery checks' group and its
+       clock's. A port without an arc must have no timed path.
    * - SDC
      - the flow's SDC of the same mode, each read with the corner's SPEF on
        the level's DEF. The hand-off SDC must hold no ``source`` and no
@@ -414,12 +537,16 @@ Checks of the views
        pick, and the worst setup and hold slack of every input and output
        must match within 0.001 ns.
 
-It does not compare the views of mode ``shift`` (there are none), the
-Liberty's pin capacitances and limits, the LEF's antenna figures, or the GDS
-beyond its box and labels, which sign-off's DRC and LVS cover. The top's sign-off also holds the committed partition views to the
-rebuilt ones (its ``rebuilt`` check). ``make handoff-check-case`` runs the
-check on the partition with one pin of its abstract renamed, where it must
-fail on the pin names. ``make handoff-check-sdc-case`` runs it with the
+The Liberty items are the same for the views of both modes, and those of the
+shift views are named with ``shift/`` before the corner. The check does not
+compare the Liberty's pin capacitances and limits, the LEF's antenna figures,
+or the GDS beyond its box and labels, which sign-off's DRC and LVS cover. The
+top's sign-off also holds the committed partition views to the rebuilt ones
+(its ``rebuilt`` check). ``make handoff-check-case`` runs the check on the
+partition with one pin of its abstract renamed, where it must fail on the
+pin names. ``make handoff-check-shift-case`` runs it with the setup of
+``scan_en`` in ``srr_partition_shift_slow.lib`` made 0.09 ns shorter, where
+it must fail on that arc alone. ``make handoff-check-sdc-case`` runs it with the
 reference pin of the timestamps' minimum delay moved to an SRAM's clock pin in
 ``srr_partition_func_slow.sdc`` and the outputs' hold budget dropped from
 ``srr_partition_shift_typ.sdc``, where it must fail on both.
@@ -429,14 +556,14 @@ gives the same slacks, and the 0.001 ns limit leaves room only for the
 timer's rounding. On the layouts of release run 020 the largest difference
 is below 0.0001 ns at every level, mode and corner, and the reference pins
 are those of sign-off's own reading. The moved pin of the case above shifts
-the timestamps' setup slack by 0.114 ns. A pin on a register whose clock
+the timestamps' setup slack by 0.132 ns. A pin on a register whose clock
 arrives within 0.001 ns of the right one would pass the slack item, and the
 timer keeps one reference pin for each port and clock, the last one given,
 so a wrong pin on a ``-max`` line that a ``-min`` line follows leaves the
 slacks as they were. The check therefore compares the pins as well.
 
 Each view session reads its own corner's extraction, and on the layouts of
-run 020 every item passes at both levels. The model indexes the
+run 020 every item passes at both levels, 92 at each with the shift views. The model indexes the
 clock-to-output arcs by the whole load on the output's driver, which
 includes the port wire inside the block, while a chip timer gives it only
 the load outside the pin. Each output's port buffer therefore stands at its
