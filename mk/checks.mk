@@ -116,26 +116,33 @@ CI_PARALLEL := $(foreach level,$(LEVELS),ci-design-$(level)) route bench-one-lan
 CI_STEPS := $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
     checks check-route-gate-case timing-agreement-case bench-lane
 
-# Every step runs even after one fails, and the last line counts them.
+# Every step runs even after one fails, and the last line counts them. Each
+# step's start is given from the start of make ci, in wall-clock seconds.
+CI_LOGS := $(BUILD)/logs
+ci_step = { date +%s > $(CI_LOGS)/ci-$$step.start; \
+    $(MAKE) --no-print-directory $$step > $(CI_LOGS)/ci-$$step.log 2>&1; \
+    echo $$? > $(CI_LOGS)/ci-$$step.status; date +%s > $(CI_LOGS)/ci-$$step.end; }
+
 ci:
 	@cd $(ROOT); passed=0; failed=0; failures=; \
-	mkdir -p $(BUILD)/logs; \
-	for step in $(CI_PARALLEL); do \
-	    ( $(MAKE) --no-print-directory $$step > $(BUILD)/logs/ci-$$step.log 2>&1; \
-	      echo $$? > $(BUILD)/logs/ci-$$step.status ) & \
-	done; \
+	mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/ci-*; \
+	origin=$$(date +%s); \
+	for step in $(CI_PARALLEL); do $(ci_step) & done; \
 	wait; \
-	for step in $(CI_PARALLEL); do \
-	    echo "== $$step"; \
-	    cat $(BUILD)/logs/ci-$$step.log; \
-	    if [ "$$(cat $(BUILD)/logs/ci-$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	for step in $(CI_STEPS); do $(ci_step); done; \
+	for step in $(CI_PARALLEL) $(CI_STEPS); do \
+	    start=$$(( $$(cat $(CI_LOGS)/ci-$$step.start) - origin )); \
+	    seconds=$$(( $$(cat $(CI_LOGS)/ci-$$step.end) - $$(cat $(CI_LOGS)/ci-$$step.start) )); \
+	    if [ "$$(cat $(CI_LOGS)/ci-$$step.status)" = 0 ]; then result=passed; passed=$$((passed + 1)); \
+	    else result=failed; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	    echo "== $$step: $$result, started at $$start s, took $$seconds s"; \
+	    cat $(CI_LOGS)/ci-$$step.log; \
+	    printf '%-28s %8s %8s  %s\n' $$step $$start $$seconds $$result >> $(CI_LOGS)/ci-times.txt; \
 	done; \
-	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
+	echo "== step times, in seconds of wall clock from the start of make ci"; \
+	printf '%-28s %8s %8s  %s\n' step start time result; \
+	cat $(CI_LOGS)/ci-times.txt; \
+	echo "whole: $$(( $$(date +%s) - origin )) s"; \
 	echo "failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
