@@ -108,29 +108,39 @@ ci-layout-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 
-# The bench checks of both levels run beside the flow, which lays out both
-# levels at full size through detailed routing. The last netlist of each is
-# then proved equal to the RTL. Mutants take about 16 minutes at the top,
-# so side by side the whole takes about half as long.
-CI_PARALLEL := $(foreach level,$(LEVELS),ci-design-$(level)) route bench-one-lane
-CI_STEPS := $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
-    checks check-route-gate-case timing-agreement-case bench-lane
+# The steps run in four groups side by side, each group in its order: the
+# bench checks of each level; the one-lane and lane benches; and the flow at
+# full size through detailed routing followed by every step that reads its
+# layouts. The bench checks of the top take longest, so the layout steps add
+# nothing to the whole.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+CI_LAYOUT_STEPS := route $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
+    checks check-route-gate-case timing-agreement-case
+CI_GROUPS := $(foreach level,$(LEVELS),ci-design-$(level)) bench-one-lane,bench-lane \
+    $(subst $(space),$(comma),$(CI_LAYOUT_STEPS))
+CI_STEPS = $(subst $(comma),$(space),$(CI_GROUPS))
 
-# Every step runs even after one fails, and the last line counts them. Each
-# step's start is given from the start of make ci, in wall-clock seconds.
+# Every step runs even after one fails, and the last line counts them. A
+# line is printed as each step ends, and every log at the end, each with the
+# step's start from the start of make ci and its duration, in wall-clock
+# seconds.
 CI_LOGS := $(BUILD)/logs
-ci_step = { date +%s > $(CI_LOGS)/ci-$$step.start; \
+ci_group = for step in $${group//,/ }; do \
+    date +%s > $(CI_LOGS)/ci-$$step.start; \
     $(MAKE) --no-print-directory $$step > $(CI_LOGS)/ci-$$step.log 2>&1; \
-    echo $$? > $(CI_LOGS)/ci-$$step.status; date +%s > $(CI_LOGS)/ci-$$step.end; }
+    echo $$? > $(CI_LOGS)/ci-$$step.status; date +%s > $(CI_LOGS)/ci-$$step.end; \
+    echo "ci: $$step ended at $$(( $$(date +%s) - origin )) s with status $$(cat $(CI_LOGS)/ci-$$step.status)"; \
+    done
 
 ci:
-	@cd $(ROOT); passed=0; failed=0; failures=; \
+	@cd $(ROOT); passed=0; failed=0; failures=; groups=; \
 	mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/ci-*; \
 	origin=$$(date +%s); \
-	for step in $(CI_PARALLEL); do $(ci_step) & done; \
-	wait; \
-	for step in $(CI_STEPS); do $(ci_step); done; \
-	for step in $(CI_PARALLEL) $(CI_STEPS); do \
+	for group in $(CI_GROUPS); do ( $(ci_group) ) & groups="$$groups $$!"; done; \
+	wait $$groups; \
+	for step in $(CI_STEPS); do \
 	    start=$$(( $$(cat $(CI_LOGS)/ci-$$step.start) - origin )); \
 	    seconds=$$(( $$(cat $(CI_LOGS)/ci-$$step.end) - $$(cat $(CI_LOGS)/ci-$$step.start) )); \
 	    if [ "$$(cat $(CI_LOGS)/ci-$$step.status)" = 0 ]; then result=passed; passed=$$((passed + 1)); \
