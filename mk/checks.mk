@@ -1,7 +1,12 @@
 CHECK_PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-CI_DESIGN_JOBS ?= 5
+
+# The command books four cores for each build of the bench and starts a
+# build only while one is free. At nine, a level's bench, coverage and mutant
+# builds start together; at five the third waited for one of the others, and
+# its 25 minutes of compiling came after theirs.
+CI_DESIGN_JOBS ?= 9
 CI_OUT := $(BUILD)/signoff-ci
 PLACED_STAGE := 3_3_place
 CHECK_FLOORPLAN := $(CHECK_PYTHON) $(ROOT)/scripts/check_floorplan.py
