@@ -116,16 +116,20 @@ $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 # The steps run in four groups side by side, each group in its order: the
 # bench checks of each level; the one-lane and lane benches; and the flow at
 # full size through detailed routing followed by every step that reads its
-# layouts. The bench checks of the top take longest, so the layout steps add
-# nothing to the whole.
+# layouts.
 comma := ,
 empty :=
 space := $(empty) $(empty)
 CI_LAYOUT_STEPS := route $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
     checks check-route-gate-case timing-agreement-case
-CI_GROUPS := $(foreach level,$(LEVELS),ci-design-$(level)) bench-one-lane,bench-lane \
-    $(subst $(space),$(comma),$(CI_LAYOUT_STEPS))
-CI_STEPS = $(subst $(comma),$(space),$(CI_GROUPS))
+CI_GROUPS := $(foreach level,$(LEVELS),ci-design-$(level))
+CI_LOW_GROUPS := bench-one-lane,bench-lane $(subst $(space),$(comma),$(CI_LAYOUT_STEPS))
+CI_STEPS = $(subst $(comma),$(space),$(CI_GROUPS) $(CI_LOW_GROUPS))
+
+# The layout and lane groups end long before the bench checks, so
+# they run at a lower priority and leave the cores first to the bench builds.
+# Priority changes no result: the flow's thread count stays pinned.
+CI_LOW_PRIORITY := nice -n 10
 
 # Every step runs even after one fails, and the last line counts them. A
 # line is printed as each step ends, and every log at the end, each with the
@@ -134,7 +138,7 @@ CI_STEPS = $(subst $(comma),$(space),$(CI_GROUPS))
 CI_LOGS := $(BUILD)/logs
 ci_group = for step in $${group//,/ }; do \
     date +%s > $(CI_LOGS)/ci-$$step.start; \
-    $(MAKE) --no-print-directory $$step > $(CI_LOGS)/ci-$$step.log 2>&1; \
+    $$launcher $(MAKE) --no-print-directory $$step > $(CI_LOGS)/ci-$$step.log 2>&1; \
     echo $$? > $(CI_LOGS)/ci-$$step.status; date +%s > $(CI_LOGS)/ci-$$step.end; \
     echo "ci: $$step ended at $$(( $$(date +%s) - origin )) s with status $$(cat $(CI_LOGS)/ci-$$step.status)"; \
     done
@@ -143,7 +147,8 @@ ci:
 	@cd $(ROOT); passed=0; failed=0; failures=; groups=; \
 	mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/ci-*; \
 	origin=$$(date +%s); \
-	for group in $(CI_GROUPS); do ( $(ci_group) ) & groups="$$groups $$!"; done; \
+	for group in $(CI_GROUPS); do ( launcher=; $(ci_group) ) & groups="$$groups $$!"; done; \
+	for group in $(CI_LOW_GROUPS); do ( launcher="$(CI_LOW_PRIORITY)"; $(ci_group) ) & groups="$$groups $$!"; done; \
 	wait $$groups; \
 	for step in $(CI_STEPS); do \
 	    start=$$(( $$(cat $(CI_LOGS)/ci-$$step.start) - origin )); \
