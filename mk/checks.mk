@@ -2,11 +2,13 @@ CHECK_PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-# The command books four cores for each build of the bench and starts a
-# build only while one is free. At nine, a level's bench, coverage and mutant
-# builds start together; at five the third waited for one of the others, and
-# its 25 minutes of compiling came after theirs.
-CI_DESIGN_JOBS ?= 9
+# The command books four cores for each build of the bench, though each
+# compiles on one for most of its 25 minutes, and starts a build or run only
+# while one is free. At five, a level's third build waited for one of the
+# others. At eleven, its bench, coverage and mutant builds start together, and
+# the mutant runs have seven cores while the coverage build, the longest,
+# still compiles.
+CI_DESIGN_JOBS ?= 11
 CI_OUT := $(BUILD)/signoff-ci
 PLACED_STAGE := 3_3_place
 CHECK_FLOORPLAN := $(CHECK_PYTHON) $(ROOT)/scripts/check_floorplan.py
