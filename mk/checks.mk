@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 4
 
 # The command books four cores for each build of the bench, though each
 # compiles on one for most of its 25 minutes, and starts a build or run only
-# while one is free. At five, a level's third build waited for one of the
+# while a core is free. At five, a level's third build waited for one of the
 # others. At eleven, its bench, coverage and mutant builds start together, and
 # the mutant runs have seven cores while the coverage build, the longest,
 # still compiles.
@@ -128,9 +128,9 @@ CI_GROUPS := $(foreach level,$(LEVELS),ci-design-$(level))
 CI_LOW_GROUPS := bench-one-lane,bench-lane $(subst $(space),$(comma),$(CI_LAYOUT_STEPS))
 CI_STEPS = $(subst $(comma),$(space),$(CI_GROUPS) $(CI_LOW_GROUPS))
 
-# The layout and lane groups end long before the bench checks, so
-# they run at a lower priority and leave the cores first to the bench builds.
-# Priority changes no result: the flow's thread count stays pinned.
+# The layout and lane groups end long before the bench checks, so they run
+# at a lower priority and leave the cores first to the bench builds. Priority
+# changes no result: the flow's thread count stays pinned.
 CI_LOW_PRIORITY := nice -n 10
 
 # Every step runs even after one fails, and the last line counts them. A
