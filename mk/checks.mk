@@ -1,7 +1,14 @@
 CHECK_PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-CI_DESIGN_JOBS ?= 5
+
+# The command books four cores for each build of the bench, though each
+# compiles on one for most of its 25 minutes, and starts a build or run only
+# while a core is free. At five, a level's third build waited for one of the
+# others. At eleven, its bench, coverage and mutant builds start together, and
+# the mutant runs have seven cores while the coverage build, the longest,
+# still compiles.
+CI_DESIGN_JOBS ?= 11
 CI_OUT := $(BUILD)/signoff-ci
 PLACED_STAGE := 3_3_place
 CHECK_FLOORPLAN := $(CHECK_PYTHON) $(ROOT)/scripts/check_floorplan.py
@@ -108,34 +115,56 @@ ci-layout-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 
-# The bench checks of both levels run beside the flow, which lays out both
-# levels at full size through detailed routing. The last netlist of each is
-# then proved equal to the RTL. Mutants take about 16 minutes at the top,
-# so side by side the whole takes about half as long.
-CI_PARALLEL := $(foreach level,$(LEVELS),ci-design-$(level)) route bench-one-lane
-CI_STEPS := $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
-    checks check-route-gate-case timing-agreement-case bench-lane
+# The steps run in four groups side by side, each group in its order: the
+# bench checks of each level; the one-lane and lane benches; and the flow at
+# full size through detailed routing followed by every step that reads its
+# layouts.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+CI_LAYOUT_STEPS := route $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
+    checks check-route-gate-case timing-agreement-case
+CI_GROUPS := $(foreach level,$(LEVELS),ci-design-$(level))
+CI_LOW_GROUPS := bench-one-lane,bench-lane $(subst $(space),$(comma),$(CI_LAYOUT_STEPS))
+CI_STEPS = $(subst $(comma),$(space),$(CI_GROUPS) $(CI_LOW_GROUPS))
 
-# Every step runs even after one fails, and the last line counts them.
+# The layout and lane groups end long before the bench checks, so they run
+# at a lower priority and leave the cores first to the bench builds. Priority
+# changes no result: the flow's thread count stays pinned.
+CI_LOW_PRIORITY := nice -n 10
+
+# Every step runs even after one fails, and the last line counts them. A
+# line is printed as each step ends, and every log at the end, each with the
+# step's start from the start of make ci and its duration, in wall-clock
+# seconds.
+CI_LOGS := $(BUILD)/logs
+ci_group = for step in $${group//,/ }; do \
+    date +%s > $(CI_LOGS)/ci-$$step.start; \
+    $$launcher $(MAKE) --no-print-directory $$step > $(CI_LOGS)/ci-$$step.log 2>&1; \
+    echo $$? > $(CI_LOGS)/ci-$$step.status; date +%s > $(CI_LOGS)/ci-$$step.end; \
+    echo "ci: $$step ended at $$(( $$(date +%s) - origin )) s with status $$(cat $(CI_LOGS)/ci-$$step.status)"; \
+    done
+
 ci:
-	@cd $(ROOT); passed=0; failed=0; failures=; \
-	mkdir -p $(BUILD)/logs; \
-	for step in $(CI_PARALLEL); do \
-	    ( $(MAKE) --no-print-directory $$step > $(BUILD)/logs/ci-$$step.log 2>&1; \
-	      echo $$? > $(BUILD)/logs/ci-$$step.status ) & \
-	done; \
-	wait; \
-	for step in $(CI_PARALLEL); do \
-	    echo "== $$step"; \
-	    cat $(BUILD)/logs/ci-$$step.log; \
-	    if [ "$$(cat $(BUILD)/logs/ci-$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
+	@cd $(ROOT); passed=0; failed=0; failures=; groups=; \
+	mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/ci-*; \
+	origin=$$(date +%s); \
+	for group in $(CI_GROUPS); do ( launcher=; $(ci_group) ) & groups="$$groups $$!"; done; \
+	for group in $(CI_LOW_GROUPS); do ( launcher="$(CI_LOW_PRIORITY)"; $(ci_group) ) & groups="$$groups $$!"; done; \
+	wait $$groups; \
 	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	    start=$$(( $$(cat $(CI_LOGS)/ci-$$step.start) - origin )); \
+	    seconds=$$(( $$(cat $(CI_LOGS)/ci-$$step.end) - $$(cat $(CI_LOGS)/ci-$$step.start) )); \
+	    if [ "$$(cat $(CI_LOGS)/ci-$$step.status)" = 0 ]; then result=passed; passed=$$((passed + 1)); \
+	    else result=failed; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	    echo "== $$step: $$result, started at $$start s, took $$seconds s"; \
+	    cat $(CI_LOGS)/ci-$$step.log; \
+	    printf '%-28s %8s %8s  %s\n' $$step $$start $$seconds $$result >> $(CI_LOGS)/ci-times.txt; \
 	done; \
+	echo "== step times, in seconds of wall clock from the start of make ci"; \
+	printf '%-28s %8s %8s  %s\n' step start time result; \
+	cat $(CI_LOGS)/ci-times.txt; \
+	echo "whole: $$(( $$(date +%s) - origin )) s"; \
 	echo "failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
