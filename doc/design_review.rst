@@ -7,7 +7,7 @@ began, by readers who had no part in it. They worked concrete cases through it
 and reported only faults they could show. Rows 1 to 26 are the findings of that
 review and rows 27 to 31 those of the second review, held after the
 architecture changed. Rows 32 to 35 were read from the records and reports of
-release 1.0 after it was released. The fixes are in *Rockrose-SRR specification* and
+release 1.0 after it was released, and rows 36 to 40 from those of release 1.1. The fixes are in *Rockrose-SRR specification* and
 *Rockrose-SRR interface*.
 
 Bench runs are named by their plusarg, Murphi models by their name under
@@ -317,6 +317,52 @@ Both levels have passed sign-off, last in the release run (run 020), so
        one at a time (``credits``).
      - ``hazards``, ``coates``, ``axi`` and ``random`` with
        ``+reset_alone``, ``credits`` (release run 020)
+   * - 36
+     - Neither level has a timing view of the shift mode. Each Liberty view
+       is written from the functional constraints, where ``scan_en`` is held
+       at 0, so a chip's scan timing gets no model of either level and
+       ``scan_en`` has no arc in the partition's view.
+     - serious
+     - Each level gets a shift view at each corner, written from the shift
+       constraints with ``scan_en`` free, so that it carries the setup and
+       hold of ``scan_en``. The hand-off check compares the shift views with
+       each level's own timing in shift. *Rockrose-SRR integration notes*
+       say which view the top's sign-off reads and give the test and reset
+       pins' arcs in each view.
+     - ``make handoff-check`` (92 of 92 items at each level, run 023), with
+       ``handoff-check-shift-case``
+   * - 37
+     - The worst shift setup is 1.1 ns tighter flat than at the top alone
+       (+12.59 against +13.69 ns in run 020). The shift constraints bound
+       the reset pins by a maximum delay that ignores clock latency, which
+       flat timing measures to each flop's reset pin, while the
+       partition's ``rst_n`` arc already nets out its own clock insertion.
+     - serious
+     - In shift the reset pins are timed as tester inputs against
+       ``scan_clk`` (12 ns and 0 ns), so that recovery and removal count
+       the clock latency at both ends. The boundary comparison also takes
+       port-to-register, register-to-port and reset paths in both modes,
+       and fails where flat timing is tighter than the top alone by more
+       than 0.05 ns.
+     - run 021 (flat and top alone within 0.02 ns on the reset path at
+       every corner), ``make boundary-timing`` (240 paths, run 023), with
+       ``check-boundary-timing-case``
+   * - 38
+     - The released top has no deep-mode DRC result. The run on the top of
+       release 1.1 was stopped unfinished, and the figure in
+       ``signoff/pending`` came from the release 1.0 top.
+     - moderate
+     - The deep-mode run is made to completion on the top of release 1.1
+       and on the top laid out with the new shift constraints.
+     - ``make top-drc-deep`` (run 024)
+   * - 39
+     - CI took 59 min 50 s alone at release 1.1, twice the aim, and its
+       step times had never been compared.
+     - moderate
+     - CI prints each step's start and duration. The flow and the steps
+       that read its layouts run beside the bench checks, and each level's
+       three bench builds compile together.
+     - run 022
 
 Reset cases
 -----------
