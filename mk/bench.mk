@@ -16,22 +16,16 @@ BENCH_CELLS := $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
 # at most 12 runs, so its list in signoff/designs leaves out smoke, which
 # runs here and, with one lane, in CI.
 # Four runs begin with one reset alone from a random start state (the
-# reset_alone start of the bench), each with its own seed.
+# reset_alone start of the bench). A run with verilator+rand+reset+2 starts
+# from a random state drawn from its own verilator+seed, in both simulators,
+# and one with verilator+rand+reset+1 from all ones.
 BENCH_ALONE_CORE_3 := test=hazards,reset_alone=core,verilator+rand+reset+2,verilator+seed+3
 BENCH_ALONE_CORE_13 := test=coates,reset_alone=core,verilator+rand+reset+2,verilator+seed+13
 BENCH_ALONE_AXI_5 := test=axi,reset_alone=axi,verilator+rand+reset+2,verilator+seed+5
 BENCH_ALONE_AXI_11 := test=random,seed=1,reset_alone=axi,verilator+rand+reset+2,verilator+seed+11
 BENCH_RUNS := test=smoke $(BENCH_ALONE_CORE_3) $(BENCH_ALONE_CORE_13) test=workload test=hold test=relabel \
               test=resets test=reset_min,verilator+rand+reset+2,verilator+seed+7 $(BENCH_ALONE_AXI_5) \
-              $(BENCH_ALONE_AXI_11) test=relabel_settings test=frame
-
-# runs whose design starts from a random state in the simulator
-BENCH_RANDOM_START := test=reset_min,verilator+rand+reset+2,verilator+seed+7 $(BENCH_ALONE_CORE_3) \
-                      $(BENCH_ALONE_CORE_13) $(BENCH_ALONE_AXI_5) $(BENCH_ALONE_AXI_11)
-
-# a run that starts from all ones in both simulators
-BENCH_RUNS += test=reset_edges,verilator+rand+reset+1
-BENCH_ONES_START := test=reset_edges,verilator+rand+reset+1
+              $(BENCH_ALONE_AXI_11) test=relabel_settings test=frame test=reset_edges,verilator+rand+reset+1
 
 BENCH_BINARY := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 
@@ -78,16 +72,21 @@ bench-sim: $(BENCH_SOURCES) $(BENCH_HEADERS)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="+$${run//,/ +} +period_ns=$(BENCH_PERIOD)"; \
+	  seed=1; \
 	  extra=""; \
-	  for random in $(BENCH_RANDOM_START); do \
-	    if [ "$$run" = "$$random" ]; then extra="$(call sim_random_start,7)"; fi; \
-	  done; \
-	  for ones in $(BENCH_ONES_START); do \
-	    if [ "$$run" = "$$ones" ]; then extra="$(sim_ones_start)"; fi; \
-	  done; \
+	  case "$$run" in \
+	    *verilator+rand+reset+2*) \
+	      seed=$$(echo "$$run" | sed -n 's/.*verilator+seed+\([0-9][0-9]*\).*/\1/p'); \
+	      if [ -z "$$seed" ]; then \
+	        printf 'FAIL  %-60s no verilator+seed for its random start\n' "$$run"; failed=1; continue; \
+	      fi; \
+	      extra="$(call sim_random_start,$$seed)";; \
+	    *verilator+rand+reset+1*) \
+	      extra="$(sim_ones_start)";; \
+	  esac; \
 	  log=$(BENCH_BUILD)/logs/sim-$${run//[,+=]/_}.log; \
 	  start=$$(date +%s.%N); \
-	  $(call sim_run,$(BENCH_BUILD)/files.f,$(BENCH_TOP),1,$$extra,$$args) > $$log 2>&1; \
+	  $(call sim_run,$(BENCH_BUILD)/files.f,$(BENCH_TOP),$$seed,$$extra,$$args) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v -e "$(SIM_LOG_NOTE)" -e "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
