@@ -469,8 +469,6 @@
     end_traffic(10);
     queue_kind(OP_STATUS_QUIET);
     axi_wait_idle();
-    if (ts_stall_cycles != 0)
-      fail($sformatf("ts_ready was low for %0d cycles after the start-up clear", ts_stall_cycles));
     if (update_count < 90000)
       fail($sformatf("only %0d updates measured", update_count));
   endtask

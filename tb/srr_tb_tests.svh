@@ -272,6 +272,10 @@
   // crosses from it, so only the reset domain's own ports are judged. The
   // other domain is then reset alone in the same way, and the run goes on
   // with both known.
+  // ts_ready shows its reset domain only at a reset that finds it high, and
+  // it starts high from about one random start in sixteen. Every such run
+  // therefore ends its start with an AXI reset alone beside a core that is
+  // out of its clear, where ts_ready must stay high.
   task automatic start_reset_alone();
     scan_en = 1'b0;
     scan_mode = 1'b0;
@@ -288,8 +292,7 @@
     end else if (reset_alone == "axi") begin
       axi_reset_alone();
       core_reset_alone();
-      // EVENTS keeps what the core raised from its start state
-      queue_write(ADDR_EVENTS, 32'h0000_001F);
+      axi_reset_alone();
     end else begin
       fail($sformatf("reset_alone=%s, expected core or axi", reset_alone));
     end
@@ -297,11 +300,15 @@
   endtask
 
   // ts_ready and pt_valid fall with rst_n, and ts_ready rises at its edge
-  // after the release, with every histogram word cleared before.
+  // after the release, with every histogram word cleared before. Once the AXI
+  // domain is known, the core status reads its reset values after the release.
+  bit axi_known = 1'b0;
+
   task automatic core_reset_alone();
     realtime start;
 
     start = $realtime;
+    info($sformatf("ts_ready is %b when rst_n alone falls", ts_ready));
     core_reset_assert();
     #(period_ns / 16.0);
     if (ts_ready !== 1'b0 || pt_valid !== 1'b0)
@@ -322,22 +329,37 @@
   endtask
 
   // The AXI readies and response valids fall with axi_rst_n, and a read in
-  // the first AXI cycle after the release returns ID.
+  // the first AXI cycle after the release returns ID. ts_ready keeps its
+  // value as the pin falls, and with the core out of its clear it stays high
+  // through the reset and the read.
   task automatic axi_reset_alone();
     logic [31:0] data;
     logic [1:0]  response;
     bit          completed;
+    logic        ready_before;
+    bit          core_ready;
+    longint      stalls_before;
 
+    ready_before = ts_ready;
+    core_ready = bench_started && rst_n === 1'b1 && ready_seen_after_reset;
+    stalls_before = ts_stall_cycles;
+    info($sformatf("ts_ready is %b when axi_rst_n alone falls, core %s", ts_ready,
+                   core_ready ? "out of its clear" : "in its start state"));
     fork
       begin
         #(period_ns / 16.0);
         check_axi_quiet();
+        if (ts_ready !== ready_before)
+          fail($sformatf("ts_ready went from %b to %b as axi_rst_n alone fell", ready_before, ts_ready));
       end
     join_none
     axi_reset_pulse(AXI_RESET_MIN);
     axi_read(ADDR_ID, data, response, completed);
     if (!completed || response !== RESP_OKAY || data !== ID_VALUE)
       fail($sformatf("first AXI read after axi_rst_n alone: 0x%08h resp %b, expected ID", data, response));
+    if (core_ready && ts_stall_cycles != stalls_before)
+      fail($sformatf("ts_ready was low for %0d cycles in and after axi_rst_n alone", ts_stall_cycles - stalls_before));
+    axi_known = 1'b1;
   endtask
 
   task automatic axi_release_at_tick();
@@ -416,6 +438,8 @@
       return;
     finished = 1'b1;
     flush_frames();
+    if (ts_stall_cycles != 0)
+      fail($sformatf("ts_ready was low in %0d cycles outside a core reset and its clear", ts_stall_cycles));
     if (relabel_expected < minimum_relabels)
       fail($sformatf("only %0d relabels expected, the patterns do not reach the rule", relabel_expected));
     // accesses before the first reset acted are not judged
