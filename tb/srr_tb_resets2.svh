@@ -94,6 +94,7 @@
       core_cycle();
     expect_status(status, completed, STATUS_CLEARING,
                   "in the first AXI cycle after power-up, core reset released first");
+    expect_core_status("after power-up");
   endtask
 
   // The first frame after power-up opens at zone 0, and its zones in order
@@ -134,6 +135,7 @@
       core_cycle();
     expect_status(status, completed, STATUS_CLEARING,
                   "in the first AXI cycle after both resets, core released first");
+    expect_core_status("after both resets, core released first");
 
     // AXI reset first and released first, core still in reset at the read
     wait_ready();
@@ -150,6 +152,7 @@
       core_cycle();
     expect_status(status, completed, STATUS_IN_RESET, "in the first AXI cycle after the AXI reset, core in reset");
     core_reset_release();
+    expect_core_status("after rst_n released after axi_rst_n");
     wait_ready();
   endtask
 
@@ -206,6 +209,7 @@
             axi_read(ADDR_FILTER, value, response, completed);
             if (!completed || response !== RESP_OKAY || value !== CONFIG_DEFAULTS.filter)
               fail($sformatf("first AXI read after both resets: %0d resp %b, expected the default", value, response));
+            expect_core_status("after both resets in traffic");
           end
         join
       end
@@ -254,6 +258,7 @@
       logic [31:0] skipped [PARTITIONS];
       int          taken;
       core_reset_pulse(CORE_RESET_MIN);
+      expect_core_status("after a core reset before a zone start at the end of the clear");
       scene_clear();
       while (edge_count < reset_release_edge + start_edge - 1)
         core_cycle();
@@ -321,6 +326,7 @@
         core_cycle();
       if (data !== 32'h0)
         fail($sformatf("EVENTS reads 0x%08h after both resets %0d cycles after a skip", data, offset));
+      expect_core_status($sformatf("after both resets %0d cycles after a skip", offset));
     end
   endtask
 
@@ -334,6 +340,7 @@
       logic [31:0] skipped;
       bit          done;
       core_reset_pulse(CORE_RESET_MIN);
+      expect_core_status("after a core reset before an AXI reset near a skip");
       queue_write(ADDR_EVENTS, 32'h0000_001F);
       axi_wait_idle();
       wait_ready();
@@ -392,6 +399,7 @@
   task automatic results_across_core_reset();
     logic [31:0] data;
     core_reset_pulse(CORE_RESET_MIN);
+    expect_core_status("after a core reset before the result sweep");
     queue_write(ADDR_EVENTS, 32'h0000_001F);
     axi_wait_idle();
     for (int offset = RESULT_FIRST; offset <= RESULT_LAST; offset++) begin
@@ -404,6 +412,7 @@
       while (edge_count < episodes[0].last_edge + offset)
         core_cycle();
       core_reset_pulse(CORE_RESET_MIN);
+      expect_core_status($sformatf("after a core reset %0d cycles after a drain's last read", offset));
     end
     zones_up_to_drain();
     idle(200);
@@ -482,6 +491,7 @@
     core_reset_release();
     while (axi_rst_n !== 1'b1 || axi_abort)
       core_cycle();
+    expect_core_status($sformatf("after %s at offset %0d of a commit", both ? "both resets" : "a core reset", offset));
   endtask
 
   // Zone 0 drains under the blocked commit of zone 1, zones 2 to 29 skip and
@@ -592,6 +602,34 @@
                      data, value));
   endtask
 
+  // CORE STATUS AFTER A CORE RESET
+  // The ten core-status registers are read back to back from the first AXI
+  // cycle after a core reset ends, and each must read its reset value under
+  // the core-reset rule, STATUS showing the clear. The register read first
+  // moves on by one at each call, so each one is also read first.
+  localparam int          CORE_STATUS_COUNT = 10;
+  localparam logic [11:0] CORE_STATUS_ADDRESSES [CORE_STATUS_COUNT] = '{
+    12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, ADDR_STATUS, ADDR_FRAMES};
+  int core_status_first = 0;
+  bit core_status_running = 1'b0;
+
+  task automatic expect_core_status(string when);
+    core_status_running = 1'b1;
+    for (int step = 0; step < CORE_STATUS_COUNT; step++) begin
+      logic [11:0] address;
+      address = CORE_STATUS_ADDRESSES[(core_status_first + step) % CORE_STATUS_COUNT];
+      expect_core_read(address, (address == ADDR_STATUS) ? STATUS_CLEARING : 32'h0, when);
+    end
+    core_status_first = (core_status_first + 1) % CORE_STATUS_COUNT;
+    core_status_calls++;
+    core_status_running = 1'b0;
+  endtask
+
+  task automatic wait_core_status();
+    while (core_status_running)
+      core_cycle();
+  endtask
+
   typedef enum {
     AXI_ALONE,
     CORE_FIRST,          // both resets, rst_n released first
@@ -652,14 +690,16 @@
           fail($sformatf("response after the reset of a read of 0x%03h %s, with no transfer in progress", address,
                          when));
       end
-      begin
+      if (resets == AXI_ALONE) begin
         expect_core_read(ADDR_DROPPED + 4, dropped_after, {"after the reset of a read ", when});
         expect_core_read(ADDR_STATUS, status_after, {"after the reset of a read ", when});
+      end else begin
+        expect_core_status({"after the reset of a read ", when});
       end
     join
     if (resets == AXI_FIRST) begin
       core_reset_release();
-      idle(12);
+      expect_core_status({"after rst_n released after a read ", when});
     end
   endtask
 
@@ -694,7 +734,7 @@
       bit answered;
       if (offset % 4 == 0) begin
         core_reset_pulse(CORE_RESET_MIN);
-        idle(12);
+        expect_core_status("after a core reset before the STATUS reads");
       end
       read_across_reset(ADDR_STATUS, offset, AXI_ALONE, STATUS_CLEARING, 32'h0, STATUS_CLEARING, answered);
       kept_status = {kept_status, answered ? "1" : "0"};

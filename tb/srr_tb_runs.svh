@@ -686,6 +686,9 @@
     idle(3);
     core_reset_pulse(12);
     axi_ops.delete();
+    while (axi_op_active)
+      core_cycle();
+    expect_core_status("after a core reset in a drain, once the read in flight has ended");
     queue_expect(ADDR_FILTER, lane.width_m1);
     queue_expect(ADDR_RELABEL, {8'h00, 8'(relabel.fraction), 7'h00, 9'(relabel.tolerance)});
     fork
@@ -707,6 +710,7 @@
     play_zone(plan);
     axi_wait_idle();
     core_reset_pulse(10);
+    expect_core_status("after a core reset in a zone");
 
     // AXI reset alone in mid-traffic, during zone 7 of the next frame: the
     // core keeps its frame and the registers return to their defaults
@@ -742,7 +746,7 @@
     end
     idle(3);
     core_reset_pulse(CORE_RESET_MIN);
-    idle(2);
+    expect_core_status("after a core reset with a point waiting");
     pt_hold_until = -1;
     wait_ready();
     idle(20);
@@ -818,9 +822,13 @@
     axi_wait_idle();
     zone_start_held = 1'b1;
     core_reset_pulse(CORE_RESET_MIN);
+    fork
+      expect_core_status("after a core reset with tc_zone_start held");
+    join_none
     idle(2);
     zone_start_held = 1'b0;
     wait_ready();
+    wait_core_status();
 
     // AXI reset from before zone 0 to after the start of zone 1
     plan = plan_from_hits(0, shots, fast_zone);
@@ -876,9 +884,13 @@
     queue_settings(staged, relabel);
     axi_wait_idle();
     core_reset_pulse(CORE_RESET_MIN);
+    fork
+      expect_core_status("after a core reset before a zone start in the clear");
+    join_none
 
     // zone 0 and its shots while the clear runs
     idle(CLEAR_ZONE_OFFSET - 20);
+    wait_core_status();
     queue_expect(ADDR_STATUS, 32'h0000_0001);
     axi_wait_idle();
     while (edge_count < reset_release_edge + CLEAR_ZONE_OFFSET)
@@ -960,6 +972,7 @@
         idle(offset);
         axi_edge[phase][offset] = axi_clk === 1'b1;
         core_reset_pulse(CORE_RESET_MIN);
+        expect_core_status($sformatf("after a core reset %0d cycles after a skip", offset));
         read_register_while_idle(ADDR_EVENTS, data);
         if (data[3:0] !== 4'h0 && data[3:0] !== 4'hF)
           fail($sformatf("EVENTS reads 0x%08h after a core reset %0d cycles after a skip in all partitions",
@@ -1035,6 +1048,7 @@
     core_reset_release();
     while (axi_rst_n !== 1'b1 || axi_abort)
       core_cycle();
+    expect_core_status($sformatf("after both resets, axi_rst_n %0d cycles later", axi_delay));
   endtask
 
   task automatic test_reset_min();
@@ -1072,6 +1086,9 @@
     join_none
     idle(CORE_RESET_MIN);
     core_reset_release();
+    while (axi_rst_n !== 1'b1 || axi_abort)
+      core_cycle();
+    expect_core_status("after both resets at once from the start state");
     wait_ready();
     expect_defaults();
 
@@ -1080,6 +1097,7 @@
     play_zone(plan_standard(0, fast_zone));
     play_zone(plan_standard(1, 300));
     core_reset_pulse(CORE_RESET_MIN);
+    expect_core_status("after a core reset in traffic");
     restart_frame(3);
 
     // AXI reset alone at the minimum with a write in flight
@@ -1180,6 +1198,7 @@
       end
       while (!done)
         core_cycle();
+      expect_core_status($sformatf("after a core reset %0d cycles after a DROPPED_1 read", offset));
       if (data !== earlier && data !== 32'h0)
         fail($sformatf("DROPPED_1 read with a core reset %0d cycles after the request: %0d, expected %0d or 0",
                        offset, data, earlier));

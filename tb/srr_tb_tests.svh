@@ -228,6 +228,7 @@
   lane_config_t    run_lane;
   relabel_config_t run_relabel;
   string           reset_alone = "";     // "core" or "axi", the domain reset first
+  int              core_status_calls = 0; // core resets after which the core status was read
 
   // Both resets are high for a few cycles first, so the reset synchronizers
   // rise and every flop, also one behind a closed clock gate, sees the
@@ -262,6 +263,7 @@
     idle(2 * CORE_RESET_MIN);
     axi_release_at_tick();
     core_reset_release();
+    expect_core_status("after both resets at the start");
     wait_ready();
   endtask
 
@@ -318,6 +320,8 @@
     while ($realtime - start < CORE_RESET_MIN * period_ns - 0.001)
       core_cycle();
     core_reset_release();
+    if (axi_known)
+      expect_core_status("after rst_n alone");
     wait_ready();
     if (!ready_seen_after_reset)
       fail("ts_ready did not rise after rst_n alone");
@@ -451,6 +455,7 @@
     info($sformatf("points from cycle %0d to cycle %0d", first_point_edge, last_point_edge));
     info($sformatf("updates %0d, drains %0d, colliding reads %0d, AXI read latency up to %0d",
                    update_count, drain_count, collisions_seen, axi_read_latency_max));
+    info($sformatf("core status read after %0d core resets", core_status_calls));
     print_figures(test_name == "workload");
     if (error_count == 0)
       $display("BENCH PASS");
