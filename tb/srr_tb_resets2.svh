@@ -24,6 +24,7 @@
     commit_across_core_reset();
     reads_across_axi_reset();
     reads_across_both_resets();
+    both_resets_across_transfers();
   endtask
 
   // A read presented in the first AXI cycle after an AXI reset of axi_cycles
@@ -550,10 +551,14 @@
   // first AXI cycle after the release answer three cycles after their address
   // and return the core status that the resets left.
   int read_handshakes = 0;
+  int write_handshakes = 0;
 
-  always @(posedge axi_clk)
+  always @(posedge axi_clk) begin
     if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1)
       read_handshakes++;
+    if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1)
+      write_handshakes++;
+  end
 
   // rst_n is low at core edge clock_edge
   function automatic bit core_reset_at(longint clock_edge);
@@ -768,5 +773,134 @@
     end
     info($sformatf("reads answered before both resets at offsets 0 to %0d: DROPPED %s, STATUS %s", READ_SWEEP - 1,
                    kept_dropped, kept_status));
+    wait_ready();
+  endtask
+
+  // BOTH RESETS ACROSS A TRANSFER
+  // A write of FILTER and a read of DROPPED_1 each start at an AXI edge, with
+  // DROPPED_p and SKIPPED_p raised in every partition. The first reset falls
+  // in the cycle of the write's address and data handshake, or in the first
+  // cycle after the read's address handshake, and the second falls 0 to 7
+  // cycles later, while the first is held. Both are at their minimum, in
+  // either order. No response may follow the releases, and the registers
+  // must read their reset values from the first AXI cycle after the later one.
+  localparam int STAGGER_SWEEP = 8;
+
+  task automatic core_status_raise();
+    wait_ready();
+    scene_clear();
+    for (int zone = 0; zone < 3; zone++)
+      play_zone(plan_standard(zone, 1));
+    mismatch_per_mille = 100;
+    play_zone(plan_standard(3, 100));
+    mismatch_per_mille = 0;
+    idle(10);
+  endtask
+
+  task automatic transfer_across_both_resets(bit is_read, bit core_first, int delay, output bit answered);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    logic [31:0] dropped;
+    bit          done;
+    bit          quiet_done;
+    int          handshakes;
+    longint      handshake_edge;
+    string       when;
+
+    when = $sformatf("across a %s, %s first and the other %0d cycles later", is_read ? "DROPPED_1 read" : "FILTER write",
+                     core_first ? "rst_n" : "axi_rst_n", delay);
+    core_status_raise();
+    dropped = dropped_expected[1];
+    axi_tick();
+    handshakes = is_read ? read_handshakes : write_handshakes;
+    done = 1'b0;
+    fork
+      begin
+        if (is_read) begin
+          axi_read(ADDR_DROPPED + 4, data, response, completed);
+          handshake_edge = axi_read_address_edge;
+        end else begin
+          axi_write(ADDR_FILTER, 32'd6, 4'hF, response, completed);
+        end
+        done = 1'b1;
+      end
+    join_none
+    repeat (is_read ? 2 : 1)
+      @(negedge clk);
+
+    // first reset, then the second while the first is held
+    fork
+      if (core_first)
+        core_reset_pulse(CORE_RESET_MIN);
+      else
+        axi_reset_pulse(AXI_RESET_MIN);
+    join_none
+    if (!core_first)
+      answered = (is_read ? read_handshakes : write_handshakes) != handshakes;
+    repeat (delay)
+      @(negedge clk);
+    if (core_first)
+      answered = (is_read ? read_handshakes : write_handshakes) != handshakes;
+    fork
+      if (core_first)
+        axi_reset_pulse(AXI_RESET_MIN);
+      else
+        core_reset_pulse(CORE_RESET_MIN);
+    join_none
+    #(period_ns / 8.0);
+    check_axi_quiet();
+
+    // no response in the first AXI cycles after the release
+    while (axi_rst_n !== 1'b1 || axi_abort)
+      core_cycle();
+    quiet_done = 1'b0;
+    fork
+      begin
+        repeat (4) begin
+          axi_tick();
+          if (s_axi_rvalid !== 1'b0 || s_axi_bvalid !== 1'b0)
+            fail($sformatf("response after both resets %s, with no transfer in progress", when));
+        end
+        quiet_done = 1'b1;
+      end
+    join_none
+    while (!done || rst_n !== 1'b1)
+      core_cycle();
+
+    // the transfer before the AXI reset
+    if (is_read && answered && !completed)
+      fail($sformatf("read %s: data handshake before the AXI reset, but no data", when));
+    else if (is_read && answered && !core_read_allowed(data, handshake_edge, dropped, 32'h0))
+      fail($sformatf("read %s, answered before the AXI reset, returns 0x%08h", when, data));
+    if (!is_read && answered && response !== RESP_OKAY)
+      fail($sformatf("write %s: response %b before the AXI reset", when, response));
+
+    // A write handshake in the step of the AXI reset may be booked after the
+    // reset's defaults, so the model takes the defaults again.
+    axi_regs = CONFIG_DEFAULTS;
+    note_config_change();
+
+    // reads from the first AXI cycle after the later release
+    expect_core_status(when);
+    expect_register(ADDR_FILTER, CONFIG_DEFAULTS.filter, {"after both resets ", when});
+    while (!quiet_done)
+      core_cycle();
+  endtask
+
+  task automatic both_resets_across_transfers();
+    for (int is_read = 0; is_read < 2; is_read++) begin
+      string pattern [2];
+      for (int core_first = 1; core_first >= 0; core_first--) begin
+        pattern[core_first] = "";
+        for (int delay = 0; delay < STAGGER_SWEEP; delay++) begin
+          bit answered;
+          transfer_across_both_resets(is_read, core_first, delay, answered);
+          pattern[core_first] = {pattern[core_first], answered ? "1" : "0"};
+        end
+      end
+      info($sformatf("%s done before the AXI reset, second reset 0 to %0d cycles after the first: rst_n first %s, axi_rst_n first %s",
+                     is_read ? "reads" : "writes", STAGGER_SWEEP - 1, pattern[1], pattern[0]));
+    end
     wait_ready();
   endtask
