@@ -20,6 +20,7 @@ help:
 	@echo "make bench      testbench runs on RTL (simulator and Verilator)"
 	@echo "make bench-lane every lane case on the correction lane alone"
 	@echo "make bench-one-lane  smoke, workload and relabel_settings built with one lane"
+	@echo "make bench-reset-cases  the bench's reset checks on faulty copies of the RTL"
 	@echo "make model      Murphi models of bank ownership and the update pipeline"
 	@echo "make synth      synthesis of srr_partition and srr_top"
 	@echo "make place      floorplan and placement of both levels"

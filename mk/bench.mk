@@ -97,6 +97,51 @@ bench-sim: $(BENCH_SOURCES) $(BENCH_HEADERS)
 	done; \
 	exit $$failed
 
+# BENCH CHECK CASES
+# Each case runs the bench in the simulator on a copy of the RTL with one
+# fault from tests/cases, and every run must fail with the check's own
+# message. The last case leaves out the seed of a random start.
+# A response flop kept through the AXI reset starts at 1 from all ones and
+# fails so early that the bench prints no later error, so that case starts
+# reset_edges from the random state of seed 2, where it starts at 0.
+BENCH_CASES_BUILD := $(BUILD)/bench-cases
+comma := ,
+
+# $(call bench_case,NAME,PATCH,FILE,RUNS,MESSAGE)
+bench_case = \
+	mkdir -p $(BENCH_CASES_BUILD)/$(1)/rtl; \
+	patch -s -o $(BENCH_CASES_BUILD)/$(1)/rtl/$(3) rtl/$(3) tests/cases/$(2).patch || exit 1; \
+	$(MAKE) --no-print-directory bench-sim BENCH_BUILD=$(BENCH_CASES_BUILD)/$(1) \
+	  SIM_CACHE=$(BENCH_CASES_BUILD)/$(1)/sim-cache BENCH_RUNS="$(4)" \
+	  BENCH_RTL="$(filter-out rtl/$(3),$(BENCH_RTL)) $(BENCH_CASES_BUILD)/$(1)/rtl/$(3)" \
+	  > $(BENCH_CASES_BUILD)/$(1).log 2>&1; \
+	if grep -q '^PASS' $(BENCH_CASES_BUILD)/$(1).log; then \
+	  cat $(BENCH_CASES_BUILD)/$(1).log; echo "bench-reset-cases: $(1) passes a run"; exit 1; fi; \
+	for run in $(4); do \
+	  grep -q -e "$(strip $(5))" $(BENCH_CASES_BUILD)/$(1)/logs/sim-$${run//[,+=]/_}.log || \
+	    { echo "bench-reset-cases: $(1) fails $$run for another reason"; exit 1; }; \
+	done; \
+	echo "bench-reset-cases: $(1) fails every run with \"$(strip $(5))\", as it must"
+
+.PHONY: bench-reset-cases
+
+bench-reset-cases:
+	@$(call bench_case,ready_join_axi_alone,bench_ready_join_axi_reset,srr_top.sv,\
+	  $(BENCH_ALONE_CORE_3) $(BENCH_ALONE_AXI_11),cycles in and after axi_rst_n alone)
+	@$(call bench_case,ready_join_axi_traffic,bench_ready_join_axi_reset,srr_top.sv,test=resets,\
+	  outside a core reset and its clear)
+	@$(call bench_case,skipped_kept,bench_skipped_kept,bank_ctrl.sv,test=resets,\
+	  read of 0x03[0-9A-Fa-f] after .* under the core-reset rule)
+	@$(call bench_case,bvalid_kept,bench_bvalid_kept,axi_regs.sv,\
+	  test=reset_edges$(comma)verilator+rand+reset+2$(comma)verilator+seed+2,\
+	  response after both resets across a FILTER write)
+	@mkdir -p $(BENCH_CASES_BUILD)
+	@if $(MAKE) --no-print-directory bench-sim BENCH_BUILD=$(BENCH_CASES_BUILD)/no_seed \
+	    SIM_CACHE=$(BENCH_CASES_BUILD)/no_seed/sim-cache BENCH_RUNS="test=reset_min,verilator+rand+reset+2" > $(BENCH_CASES_BUILD)/no_seed.log 2>&1 \
+	    || ! grep -q "no verilator+seed for its random start" $(BENCH_CASES_BUILD)/no_seed.log; then \
+	  cat $(BENCH_CASES_BUILD)/no_seed.log; echo "bench-reset-cases: a random start with no seed is not refused"; exit 1; fi
+	@echo "bench-reset-cases: a random start with no seed is refused, as it must"
+
 # LANE TESTBENCH
 # corr_lane alone, every case of the lane case file, in both simulators.
 LANE_BUILD := $(BENCH_BUILD)/lane
