@@ -467,8 +467,6 @@
 `include "srr_tb_runs.svh"
 
   // MAIN
-  int start_seed;                       // of the simulator's random start state
-
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -497,8 +495,8 @@
       end
     join_none
     info($sformatf("run %s, seed %0d, period %0.3f ns, %0d lanes", test_name, seed, period_ns, lanes));
-    if ($value$plusargs("verilator+seed+%d", start_seed))
-      info($sformatf("start state seed %0d", start_seed));
+    if ($test$plusargs("verilator+rand+reset+2"))
+      info($sformatf("random start state, seed %0d", $get_initial_random_seed()));
     run_test(test_name);
     finish_run();
   end
