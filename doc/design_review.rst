@@ -345,12 +345,26 @@ names the bench runs that apply each case. Offsets are core cycles.
        traffic, around a skip)
    * - random start state
      - ``reset_alone=core`` (the AXI domain left in its start state, seeds 3
-       and 13 in ``hazards`` and ``coates``, run 019)
+       and 13 in ``hazards`` and ``coates``)
      - ``reset_alone=axi`` (the core left in its start state, seeds 5 and 11
-       in ``axi`` and ``random``, run 019)
+       in ``axi`` and ``random``)
      - ``reset_min`` (random start, seed 7, at once at the minimum),
        ``reset_edges`` (all ones, asserted before the first clock edge, core
        released first)
+   * - seed of the random start
+     - ``reset_alone=core``: seeds 3 and 13 in both simulators
+     - ``reset_alone=axi``: seeds 5 and 11 in both simulators
+     - ``reset_min``: seed 7 in both simulators. Each log prints its seed.
+   * - ``ts_ready`` through the other domain's reset
+     - the AXI port answers through the reset and the clear (``reset_min``,
+       ``reset_edges``)
+     - ``ts_ready`` keeps its value as the pin falls, and stays high when the
+       core is out of its clear: ``reset_alone=core`` and ``reset_alone=axi``
+       (an AXI reset alone beside a core out of its clear, from every start),
+       and every run, whose ``ts_ready`` must stay high outside a core reset
+       and its clear (AXI resets in traffic in ``resets``, ``reset_min``,
+       ``axi`` and ``reset_edges``)
+     -
    * - mid-traffic
      - ``resets`` (in a drain with status reads in flight, in a zone, with a
        point waiting), ``reset_min``, ``reset_edges`` (at each cycle around
@@ -374,6 +388,13 @@ names the bench runs that apply each case. Offsets are core cycles.
        cycle from ``z`` to ``z + 5``). Status read: ``reset_edges`` (offsets
        0 to 10, DROPPED_1 with ``rst_n`` released first, STATUS with the AXI
        reset released first).
+   * - both, the second in each cycle of a transfer while the first is held
+     -
+     -
+     - ``reset_edges``: a FILTER write with the first reset in the cycle of
+       its handshake and a DROPPED_1 read with the first in the cycle after
+       its address handshake, the second 0 to 7 cycles later, ``rst_n``
+       first and ``axi_rst_n`` first
    * - access in the first cycle after the release
      - ``resets`` (``tc_zone_start`` held high across the release, zone start
        and timestamps in the first cycle of ``ts_ready``), ``reset_edges``
@@ -383,6 +404,14 @@ names the bench runs that apply each case. Offsets are core cycles.
      - ``reset_edges`` (write and read in the first AXI cycle, STATUS read
        with the resets released in either order, timestamps held from the
        first core cycle)
+   * - every core-status register read from the first AXI cycle after the
+       release
+     - ``resets``, ``reset_min``, ``reset_edges`` (after every core reset),
+       ``reset_alone=axi`` (after the core reset)
+     - not read, the core status being kept (see below)
+     - ``workload``, ``hold``, ``relabel``, ``resets``,
+       ``relabel_settings`` and ``frame`` (both resets at their start),
+       ``reset_min`` and ``reset_edges`` (after every release of both)
 
 What the sweeps of ``reset_edges`` check:
 
@@ -398,14 +427,48 @@ What the sweeps of ``reset_edges`` check:
 - Status read. A read whose data handshake came before the reset returns its
   value under the core-reset rule. Any other read is lost. The AXI readies
   and response valids fall at once, and no response comes after the
-  release. A DROPPED_1 read and a STATUS read in the first AXI cycle after
-  the release answer three cycles after their address. DROPPED_1 is kept by
-  the AXI reset alone and 0 after both, and STATUS reads 0x1 in the clear
-  and 0x2 while ``rst_n`` is still low.
+  release. After the AXI reset alone a DROPPED_1 read and a STATUS read in
+  the first AXI cycle after the release answer three cycles after their
+  address, and after both resets all ten core-status registers do.
+  DROPPED_1 is kept by the AXI reset alone and 0 after both, and STATUS
+  reads 0x1 in the clear and 0x2 while ``rst_n`` is still low.
+- Both resets across a transfer. Before each case three zone starts in a
+  row and a zone of foreign pixels raise ``SKIPPED_p`` and ``DROPPED_p`` in
+  every partition. A write of FILTER starts at an AXI edge, and the first
+  reset falls in the cycle that ends with its address and data handshake.
+  A read of DROPPED_1 starts in the same way, and the first reset falls in
+  the cycle after its address handshake, when the value has been taken. The
+  second reset falls 0 to 7 cycles after the first, while the first is
+  held, with ``rst_n`` first and with ``axi_rst_n`` first, both at their
+  minimum. This spans the write from its handshake past its response and
+  the read from its address handshake to its data handshake. A write whose
+  response handshake came before the AXI reset must have answered OKAY,
+  and a read answered before it follows the core-reset rule. No response
+  may come in the first four AXI cycles after the AXI release, and from the
+  first AXI cycle after the later release the ten core-status registers
+  must read their reset values and FILTER its default.
+
+Core status after a core reset. After every release of ``rst_n``, alone or
+with ``axi_rst_n``, in ``resets``, ``reset_min`` and ``reset_edges``, after
+the core reset of the ``reset_alone=axi`` runs and after both resets at the
+start of the other runs, the bench reads the ten core-status registers
+(``DROPPED_0`` to ``DROPPED_3``, ``SKIPPED_0`` to ``SKIPPED_3``, STATUS and
+FRAMES) back to back from the first AXI cycle after the release. Each must
+answer three cycles after its address with its reset value under the
+core-reset rule: 0, and STATUS 0x1 in the clear or 0x2 while the core reset
+is seen. The register read first moves on by one at each release, so each
+one is read in the first cycle after some release of every reset run. Where
+the test itself reads in the first AXI cycle (after power-up, and in the
+STATUS, EVENTS and traffic cases of ``reset_edges``) or has a read in flight
+at the release (the status reads around a core reset in ``reset_min``, the
+drain case of ``resets``), these reads follow its answer.
 
 With the minimum lengths the data handshake of a read comes 9.5 core cycles
-after its request, so only offset 10 is answered. No sweep found a mismatch
-with the specification, in either simulator.
+after its request, so only offset 10 is answered. In the sweep across a
+transfer a write was answered before the AXI reset only with ``rst_n`` first
+and the second reset 5 to 7 cycles later, and no read was answered, since
+the second reset falls at most 7 cycles after the address handshake. No
+sweep found a mismatch with the specification, in either simulator.
 
 Each of these checks failed, in the simulator, on one hand mutation of a copy
 of the RTL or of the bench, none of them kept:
@@ -425,6 +488,24 @@ of the RTL or of the bench, none of them kept:
   reset, or DROPPED cleared by the AXI reset alone, and each wait and guard
   of the sweeps set so that it must trip
 
+The checks added since release 1.1 fail in ``make bench-reset-cases``, which
+runs the bench in the simulator on a copy of the RTL with one fault from
+``tests/cases`` and requires each run to fail with the check's own message:
+
+- ``ready_join`` on the AXI reset: ``hazards`` (``reset_alone=core``, seed 3)
+  and ``random`` (``reset_alone=axi``, seed 11) fail on ``ts_ready`` falling
+  as ``axi_rst_n`` alone falls with the core out of its clear, and
+  ``resets`` on ``ts_ready`` low outside a core reset and its clear
+- ``sts_skipped`` keeping its value through the core reset: ``resets``
+  fails on SKIPPED read after a core reset
+- ``s_axi_bvalid`` keeping its value through the AXI reset: ``reset_edges``
+  fails on a write response after both resets across a FILTER write. That
+  case starts from the random state of seed 2, because from all ones the
+  flop is high from power-up and the earlier errors fill the bench's limit
+  of printed errors.
+- a random start with no ``verilator+seed``, which ``make bench-sim``
+  refuses
+
 What the ``reset_alone`` start checks. A run given ``+reset_alone=core`` or
 ``+reset_alone=axi`` starts from the simulator's random state with both
 clocks running, and resets the named domain alone at its minimum length. The
@@ -435,39 +516,72 @@ judged while the other domain keeps its start state:
   through the reset, ``ts_ready`` rises at the 516th edge after the release,
   and every histogram half-word was cleared before it
 - after ``axi_rst_n`` alone, the AXI readies and response valids are low at
-  once and through the reset, and a read of ``ID`` in the first AXI cycle
-  after the release answers
+  once and through the reset, a read of ``ID`` in the first AXI cycle after
+  the release answers, and ``ts_ready`` keeps its value as the pin falls
 
 Nothing that crosses from the domain still in its start state is judged: its
 registers, status, events and the settings that the core commits. That domain
 is then reset alone at its minimum in the same way, so the first reset of the
 run acts on a design that is random in both domains and the second on one
-random domain beside a known one. The run then reads ``ID``, the
-configuration defaults and the quiet status (clearing ``EVENTS`` first when
-the AXI reset came first, since ``EVENTS`` keeps what the core raised from its
-start state) and goes on with its own traffic against the reference model.
-The sign-off list has no free run, so four runs begin this way in place of
-both resets at once. The bench checks of both levels passed them in run 019,
-whose twelve runs took 26.6 s at the partition and 24.5 s at the top. The
-four changed runs took 0.3 to 2.8 s each there, against 0.7 to 3.0 s with
-both resets at the start in run 017 on a busier machine, so the start adds
-no time that those figures show. A scratch copy of the RTL with ``ready_join`` on the AXI
-reset failed the check of ``ts_ready`` at the assertion of ``rst_n`` alone from
-the all-ones start in both simulators. It passed from the random starts of
-seeds 3 and 13 in Verilator and seed 7 in the other simulator, in which
-``ts_ready`` starts low, so the check finds such a fault only from a start
-with ``ts_ready`` high (the all-ones start of the gate-level runs, or about
-one random start in sixteen).
+random domain beside a known one. When the AXI reset came first, the core
+status is read after the core reset, and a second AXI reset alone follows.
+The run then reads ``ID``, the configuration defaults and the quiet status
+and goes on with its own traffic against the reference model. The sign-off
+list has no free run, so four runs begin this way in place of both resets at
+once.
+
+The reset domain of ``ts_ready`` shows only at a reset that finds it high.
+A ``ts_ready`` on the wrong reset keeps its value as ``rst_n`` falls and
+loads 0 from the partitions in reset at the next edge, so it differs at the
+port for less than a cycle, and only when it was high. From a random start
+``ts_ready`` is the registered AND of four random partition readies, high
+about one start in sixteen. In release 1.1 a scratch copy with
+``ready_join`` on the AXI reset therefore passed from the random starts of
+seeds 3 and 13 in Verilator and seed 7 in the other simulator, and failed
+only from all ones. Every ``reset_alone`` run now ends its start with an AXI
+reset alone beside a core that is out of its clear, where ``ts_ready`` is
+high: the AXI reset that follows the core reset in ``reset_alone=core``, and
+a second AXI reset after the core reset in ``reset_alone=axi``. ``ts_ready``
+must keep its value as the pin falls and stay high through the reset and
+the first read, and every run fails when ``ts_ready`` is low outside a core
+reset and its clear, which the interface rules out. The same scratch fault
+now fails all four runs from their own seeds in the simulator (``make
+bench-reset-cases`` runs two of them).
+
+Each random-start run has its own seed in both simulators. The sign-off
+list gives each its ``+verilator+seed``, and ``make bench-sim`` draws the
+other simulator's random start from the same number (3, 13, 7, 5 and 11)
+and refuses a random start without one. The bench prints the seed that the
+simulator reports at the start of the log. The sign-off command puts its own
+``+verilator+seed+1`` ahead of the run's, and Verilator takes the last one,
+so a read of the plusarg would give 1 in every run there.
+
+Bench time. The checks above add 23,563 simulated core cycles to the twelve
+runs of the sign-off list (779,346 before, 802,909 after, 3.0%), and no run
+was added. Nearly all of it is in ``reset_edges`` (126,948 to 149,657
+cycles), where the sweep across a transfer takes about 20,600. No other run
+changes by more than 306 cycles. In the command's bench check at the top the
+twelve runs took 27.1 s in Verilator before and 26.9 s after, on a loaded
+machine. Run back to back on the same machine, the smallest of three times
+of each run adds up to 26.5 s before and 28.1 s after, with ``reset_edges``
+at 4.3 and 4.8 s. The partition's bench check took 24.7 s after. All are
+within the command's 40 s for all runs.
 
 What is not covered:
 
-- The other simulator starts every random-start run from its seed 7, so the
-  four ``reset_alone`` runs see one start state there, with ``ts_ready`` low
-  and the AXI readies high.
-- Only DROPPED_1 and STATUS are read across the resets, not SKIPPED_p,
-  FRAMES or the other DROPPED_p.
-- Both resets are swept together only when asserted in the same cycle, and
-  over a commit only with ``rst_n`` released first.
+- The assertion of ``rst_n`` alone shows the reset domain of ``ts_ready`` only
+  when ``ts_ready`` starts high. The AXI reset alone beside a known core
+  shows it from every start.
+- Reads in flight across a reset are of DROPPED_1 and STATUS only. After an
+  AXI reset alone the core status is kept, and the bench reads it only as
+  DROPPED_1, STATUS and ``SKIPPED_p`` (the sweeps around a skip), because it
+  does not model the skip counts with which to compare the others.
+- Over a configuration commit both resets are asserted in the same cycle,
+  with ``rst_n`` released first. The sweep across a transfer has no zone
+  start, so it does not show the settings that the core takes.
+- In the sweep across a transfer the first reset falls at one point of each
+  transfer. The earlier cycles of the read, from its request to its address
+  handshake, have both resets in the same cycle only (the status reads).
 
 Until the release run the bench's AXI reset of ``AXI_RESET_MIN`` cycles
 counted from a core falling edge, so a pulse that started in the low phase
@@ -594,3 +708,32 @@ seed 1, and the draw rose from 28 to 29 of 30 caught. The command counts an
 extra bench for mutants and coverage but not at a release, and notes 93.3 %
 (28 of 30) for the design's own bench alone, so at a release 30 is a survivor
 again.
+
+No input at the top's ports shows mutant 30 with two lanes, so no run of
+``srr_tb`` was added for it. The mutant differs from the design only in a
+cycle in which ``slot`` is 3 and no result is sent. Lane results of slots 2
+and 3 come from the two lanes one cycle apart, so this needs a no-data
+result of slot 3 that waits for a credit. At the top, ``result_collect``
+returns a credit one cycle after it takes the result out of its buffer, and
+it takes a partition's four results of a zone in turn, under
+``result_ready`` from the relabel engine. That ready is low only while the
+window pair of the head's tile row is occupied, which is the same for all
+sixteen results of a zone, or at the first result of a zone that abandons a
+frame. ``pt_ready`` acts on it only through the release of a window pair,
+so it can hold back a whole zone but never split one. Within a partition's
+zone, the takes can then pause only for a result that has not arrived. A
+no-data result of slot 3 follows that of slot 2 in the next cycle unless it
+waits itself, so the credit of slot 3 always comes one cycle after that of
+slot 2, and from the reset, which restores four credits, a no-data result
+never waits at slot 3. It waits only at slot 0. The partition's sign-off
+bench is ``srr_tb`` with the partition at ``u_part0``, so the same holds at
+the partition level. The top's own draw does not hold this mutant (its
+mutant 30 is another one, caught by ``workload``).
+
+A scratch copy of the bench counted, in each partition, the cycles in which
+a no-data result of slot 3 waited for a credit, and those in which ``slot``
+was 3 with no result sent. We ran it in the other simulator on ``hold``
+(``pt_ready`` held low over 65 zones, then high at random 100%, 60% or 30% of
+cycles), ``relabel_settings`` (25%) and ``random`` with seed 2 at 10%. Both
+counts were 0 in every partition, against 7,224 to 7,431 cycles per
+partition in ``hold`` in which a no-data result of slot 0 waited.
