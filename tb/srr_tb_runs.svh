@@ -12,24 +12,13 @@
     endcase
   endfunction
 
-  task automatic run_test(string name);
+  function automatic bit run_known(string name);
     case (name)
-      "smoke": test_smoke();
-      "hazards": test_hazards();
-      "coates": test_coates();
-      "workload": test_workload();
-      "hold": test_hold();
-      "relabel": test_relabel();
-      "resets": test_resets();
-      "reset_min": test_reset_min();
-      "reset_edges": test_reset_edges();
-      "axi": test_axi();
-      "random": test_random();
-      "relabel_settings": test_relabel_settings();
-      "frame": test_frame();
-      default: fail($sformatf("unknown run %s", name));
+      "smoke", "hazards", "coates", "workload", "hold", "relabel", "resets", "reset_min", "reset_edges", "axi",
+      "random", "relabel_settings", "frame": return 1'b1;
+      default: return 1'b0;
     endcase
-  endtask
+  endfunction
 
   function automatic lane_config_t make_lane(int width_m1, int sat_level, int min_open);
     lane_config_t settings;

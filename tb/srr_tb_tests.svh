@@ -467,6 +467,9 @@
 `include "srr_tb_runs.svh"
 
   // MAIN
+  bit run_start = 1'b0;
+  bit run_done = 1'b0;
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -497,6 +500,120 @@
     info($sformatf("run %s, seed %0d, period %0.3f ns, %0d lanes", test_name, seed, period_ns, lanes));
     if ($test$plusargs("verilator+rand+reset+2"))
       info($sformatf("random start state, seed %0d", $get_initial_random_seed()));
-    run_test(test_name);
+    if (run_known(test_name)) begin
+      run_start = 1'b1;
+      wait (run_done);
+    end else
+      fail($sformatf("unknown run %s", test_name));
     finish_run();
+  end
+
+  // RUNS
+  // Each run has a process of its own, because Verilator builds every
+  // process as one C++ function and one process for all runs took most of
+  // the build time. The blocks follow main, so the chosen run starts in the
+  // time step of main's set-up and right after it.
+
+  initial begin : smoke_run
+    wait (run_start);
+    if (test_name == "smoke") begin
+      test_smoke();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : hazards_run
+    wait (run_start);
+    if (test_name == "hazards") begin
+      test_hazards();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : coates_run
+    wait (run_start);
+    if (test_name == "coates") begin
+      test_coates();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : workload_run
+    wait (run_start);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : hold_run
+    wait (run_start);
+    if (test_name == "hold") begin
+      test_hold();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : relabel_run
+    wait (run_start);
+    if (test_name == "relabel") begin
+      test_relabel();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : resets_run
+    wait (run_start);
+    if (test_name == "resets") begin
+      test_resets();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : reset_min_run
+    wait (run_start);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : reset_edges_run
+    wait (run_start);
+    if (test_name == "reset_edges") begin
+      test_reset_edges();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : axi_run
+    wait (run_start);
+    if (test_name == "axi") begin
+      test_axi();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : random_run
+    wait (run_start);
+    if (test_name == "random") begin
+      test_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : relabel_settings_run
+    wait (run_start);
+    if (test_name == "relabel_settings") begin
+      test_relabel_settings();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : frame_run
+    wait (run_start);
+    if (test_name == "frame") begin
+      test_frame();
+      run_done = 1'b1;
+    end
   end
