@@ -36,6 +36,7 @@
 
     hits_clear();
     patterned = 1'b0;
+    /*verilator unroll_disable*/
     for (int partition = 0; partition < PARTITIONS; partition++)
       for (int slot = 0; slot < 4; slot++) begin
         int row;
@@ -52,6 +53,7 @@
       return plan_standard(zone, fast_zone);
     end
 
+    /*verilator unroll_disable*/
     for (int partition = 0; partition < PARTITIONS; partition++)
       for (int slot = 0; slot < 4; slot++)
         if (pixel_hits[partition][slot].size() == 0) begin

@@ -545,7 +545,11 @@
                     (index == 8 || index == 9) ? PATTERN_WEAK : kinds[index % 5], code);
   endfunction
 
+  // The loops around pattern_hits are marked unroll_disable and stay loops in
+  // the generated C++, because unrolled copies made the pattern runs' code up
+  // to three times longer.
   function automatic void pattern_hits(int partition, int slot, pattern_e pattern, int code);
+    /*verilator unroll_disable*/
     for (int subphase = 0; subphase < 4; subphase++)
       case (pattern)
         PATTERN_SATURATED: add_hit(partition, slot, code, subphase, 40);
@@ -588,6 +592,7 @@
       bit used;
       hits_clear();
       used = 1'b0;
+      /*verilator unroll_disable*/
       for (int partition = 0; partition < PARTITIONS; partition++)
         for (int slot = 0; slot < 4; slot++) begin
           int row;
@@ -603,6 +608,7 @@
         play_zone(plan_from_hits(zone, shots, fast_zone));
       else if (zone < 15) begin
         // a zone of the first tile row with no cluster carries lane patterns
+        /*verilator unroll_disable*/
         for (int partition = 0; partition < PARTITIONS; partition++)
           for (int slot = 0; slot < 4; slot++)
             if ((slot / 2) == (zone % 2))

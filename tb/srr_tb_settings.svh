@@ -49,6 +49,7 @@
     bit used;
     hits_clear();
     used = 1'b0;
+    /*verilator unroll_disable*/
     for (int partition = 0; partition < PARTITIONS; partition++)
       for (int slot = 0; slot < 4; slot++) begin
         int row;
