@@ -16,22 +16,16 @@ BENCH_CELLS := $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
 # at most 12 runs, so its list in signoff/designs leaves out smoke, which
 # runs here and, with one lane, in CI.
 # Four runs begin with one reset alone from a random start state (the
-# reset_alone start of the bench), each with its own seed.
+# reset_alone start of the bench). A run with verilator+rand+reset+2 starts
+# from a random state drawn from its own verilator+seed, in both simulators,
+# and one with verilator+rand+reset+1 from all ones.
 BENCH_ALONE_CORE_3 := test=hazards,reset_alone=core,verilator+rand+reset+2,verilator+seed+3
 BENCH_ALONE_CORE_13 := test=coates,reset_alone=core,verilator+rand+reset+2,verilator+seed+13
 BENCH_ALONE_AXI_5 := test=axi,reset_alone=axi,verilator+rand+reset+2,verilator+seed+5
 BENCH_ALONE_AXI_11 := test=random,seed=1,reset_alone=axi,verilator+rand+reset+2,verilator+seed+11
 BENCH_RUNS := test=smoke $(BENCH_ALONE_CORE_3) $(BENCH_ALONE_CORE_13) test=workload test=hold test=relabel \
               test=resets test=reset_min,verilator+rand+reset+2,verilator+seed+7 $(BENCH_ALONE_AXI_5) \
-              $(BENCH_ALONE_AXI_11) test=relabel_settings test=frame
-
-# runs whose design starts from a random state in the simulator
-BENCH_RANDOM_START := test=reset_min,verilator+rand+reset+2,verilator+seed+7 $(BENCH_ALONE_CORE_3) \
-                      $(BENCH_ALONE_CORE_13) $(BENCH_ALONE_AXI_5) $(BENCH_ALONE_AXI_11)
-
-# a run that starts from all ones in both simulators
-BENCH_RUNS += test=reset_edges,verilator+rand+reset+1
-BENCH_ONES_START := test=reset_edges,verilator+rand+reset+1
+              $(BENCH_ALONE_AXI_11) test=relabel_settings test=frame test=reset_edges,verilator+rand+reset+1
 
 BENCH_BINARY := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 
@@ -78,16 +72,21 @@ bench-sim: $(BENCH_SOURCES) $(BENCH_HEADERS)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="+$${run//,/ +} +period_ns=$(BENCH_PERIOD)"; \
+	  seed=1; \
 	  extra=""; \
-	  for random in $(BENCH_RANDOM_START); do \
-	    if [ "$$run" = "$$random" ]; then extra="$(call sim_random_start,7)"; fi; \
-	  done; \
-	  for ones in $(BENCH_ONES_START); do \
-	    if [ "$$run" = "$$ones" ]; then extra="$(sim_ones_start)"; fi; \
-	  done; \
+	  case "$$run" in \
+	    *verilator+rand+reset+2*) \
+	      seed=$$(echo "$$run" | sed -n 's/.*verilator+seed+\([0-9][0-9]*\).*/\1/p'); \
+	      if [ -z "$$seed" ]; then \
+	        printf 'FAIL  %-60s no verilator+seed for its random start\n' "$$run"; failed=1; continue; \
+	      fi; \
+	      extra="$(call sim_random_start,$$seed)";; \
+	    *verilator+rand+reset+1*) \
+	      extra="$(sim_ones_start)";; \
+	  esac; \
 	  log=$(BENCH_BUILD)/logs/sim-$${run//[,+=]/_}.log; \
 	  start=$$(date +%s.%N); \
-	  $(call sim_run,$(BENCH_BUILD)/files.f,$(BENCH_TOP),1,$$extra,$$args) > $$log 2>&1; \
+	  $(call sim_run,$(BENCH_BUILD)/files.f,$(BENCH_TOP),$$seed,$$extra,$$args) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v -e "$(SIM_LOG_NOTE)" -e "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
@@ -97,6 +96,51 @@ bench-sim: $(BENCH_SOURCES) $(BENCH_HEADERS)
 	  fi; \
 	done; \
 	exit $$failed
+
+# BENCH CHECK CASES
+# Each case runs the bench in the simulator on a copy of the RTL with one
+# fault from tests/cases, and every run must fail with the check's own
+# message. The last case leaves out the seed of a random start.
+# A response flop kept through the AXI reset starts at 1 from all ones and
+# fails so early that the bench prints no later error, so that case starts
+# reset_edges from the random state of seed 2, where it starts at 0.
+BENCH_CASES_BUILD := $(BUILD)/bench-cases
+comma := ,
+
+# $(call bench_case,NAME,PATCH,FILE,RUNS,MESSAGE)
+bench_case = \
+	mkdir -p $(BENCH_CASES_BUILD)/$(1)/rtl; \
+	patch -s -o $(BENCH_CASES_BUILD)/$(1)/rtl/$(3) rtl/$(3) tests/cases/$(2).patch || exit 1; \
+	$(MAKE) --no-print-directory bench-sim BENCH_BUILD=$(BENCH_CASES_BUILD)/$(1) \
+	  SIM_CACHE=$(BENCH_CASES_BUILD)/$(1)/sim-cache BENCH_RUNS="$(4)" \
+	  BENCH_RTL="$(filter-out rtl/$(3),$(BENCH_RTL)) $(BENCH_CASES_BUILD)/$(1)/rtl/$(3)" \
+	  > $(BENCH_CASES_BUILD)/$(1).log 2>&1; \
+	if grep -q '^PASS' $(BENCH_CASES_BUILD)/$(1).log; then \
+	  cat $(BENCH_CASES_BUILD)/$(1).log; echo "bench-reset-cases: $(1) passes a run"; exit 1; fi; \
+	for run in $(4); do \
+	  grep -q -e "$(strip $(5))" $(BENCH_CASES_BUILD)/$(1)/logs/sim-$${run//[,+=]/_}.log || \
+	    { echo "bench-reset-cases: $(1) fails $$run for another reason"; exit 1; }; \
+	done; \
+	echo "bench-reset-cases: $(1) fails every run with \"$(strip $(5))\", as it must"
+
+.PHONY: bench-reset-cases
+
+bench-reset-cases:
+	@$(call bench_case,ready_join_axi_alone,bench_ready_join_axi_reset,srr_top.sv,\
+	  $(BENCH_ALONE_CORE_3) $(BENCH_ALONE_AXI_11),cycles in and after axi_rst_n alone)
+	@$(call bench_case,ready_join_axi_traffic,bench_ready_join_axi_reset,srr_top.sv,test=resets,\
+	  outside a core reset and its clear)
+	@$(call bench_case,skipped_kept,bench_skipped_kept,bank_ctrl.sv,test=resets,\
+	  read of 0x03[0-9A-Fa-f] after .* under the core-reset rule)
+	@$(call bench_case,bvalid_kept,bench_bvalid_kept,axi_regs.sv,\
+	  test=reset_edges$(comma)verilator+rand+reset+2$(comma)verilator+seed+2,\
+	  response after both resets across a FILTER write)
+	@mkdir -p $(BENCH_CASES_BUILD)
+	@if $(MAKE) --no-print-directory bench-sim BENCH_BUILD=$(BENCH_CASES_BUILD)/no_seed \
+	    SIM_CACHE=$(BENCH_CASES_BUILD)/no_seed/sim-cache BENCH_RUNS="test=reset_min,verilator+rand+reset+2" > $(BENCH_CASES_BUILD)/no_seed.log 2>&1 \
+	    || ! grep -q "no verilator+seed for its random start" $(BENCH_CASES_BUILD)/no_seed.log; then \
+	  cat $(BENCH_CASES_BUILD)/no_seed.log; echo "bench-reset-cases: a random start with no seed is not refused"; exit 1; fi
+	@echo "bench-reset-cases: a random start with no seed is refused, as it must"
 
 # LANE TESTBENCH
 # corr_lane alone, every case of the lane case file, in both simulators.

@@ -24,6 +24,7 @@
     commit_across_core_reset();
     reads_across_axi_reset();
     reads_across_both_resets();
+    both_resets_across_transfers();
   endtask
 
   // A read presented in the first AXI cycle after an AXI reset of axi_cycles
@@ -94,6 +95,7 @@
       core_cycle();
     expect_status(status, completed, STATUS_CLEARING,
                   "in the first AXI cycle after power-up, core reset released first");
+    expect_core_status("after power-up");
   endtask
 
   // The first frame after power-up opens at zone 0, and its zones in order
@@ -134,6 +136,7 @@
       core_cycle();
     expect_status(status, completed, STATUS_CLEARING,
                   "in the first AXI cycle after both resets, core released first");
+    expect_core_status("after both resets, core released first");
 
     // AXI reset first and released first, core still in reset at the read
     wait_ready();
@@ -150,6 +153,7 @@
       core_cycle();
     expect_status(status, completed, STATUS_IN_RESET, "in the first AXI cycle after the AXI reset, core in reset");
     core_reset_release();
+    expect_core_status("after rst_n released after axi_rst_n");
     wait_ready();
   endtask
 
@@ -206,6 +210,7 @@
             axi_read(ADDR_FILTER, value, response, completed);
             if (!completed || response !== RESP_OKAY || value !== CONFIG_DEFAULTS.filter)
               fail($sformatf("first AXI read after both resets: %0d resp %b, expected the default", value, response));
+            expect_core_status("after both resets in traffic");
           end
         join
       end
@@ -254,6 +259,7 @@
       logic [31:0] skipped [PARTITIONS];
       int          taken;
       core_reset_pulse(CORE_RESET_MIN);
+      expect_core_status("after a core reset before a zone start at the end of the clear");
       scene_clear();
       while (edge_count < reset_release_edge + start_edge - 1)
         core_cycle();
@@ -321,6 +327,7 @@
         core_cycle();
       if (data !== 32'h0)
         fail($sformatf("EVENTS reads 0x%08h after both resets %0d cycles after a skip", data, offset));
+      expect_core_status($sformatf("after both resets %0d cycles after a skip", offset));
     end
   endtask
 
@@ -334,6 +341,7 @@
       logic [31:0] skipped;
       bit          done;
       core_reset_pulse(CORE_RESET_MIN);
+      expect_core_status("after a core reset before an AXI reset near a skip");
       queue_write(ADDR_EVENTS, 32'h0000_001F);
       axi_wait_idle();
       wait_ready();
@@ -392,6 +400,7 @@
   task automatic results_across_core_reset();
     logic [31:0] data;
     core_reset_pulse(CORE_RESET_MIN);
+    expect_core_status("after a core reset before the result sweep");
     queue_write(ADDR_EVENTS, 32'h0000_001F);
     axi_wait_idle();
     for (int offset = RESULT_FIRST; offset <= RESULT_LAST; offset++) begin
@@ -404,6 +413,7 @@
       while (edge_count < episodes[0].last_edge + offset)
         core_cycle();
       core_reset_pulse(CORE_RESET_MIN);
+      expect_core_status($sformatf("after a core reset %0d cycles after a drain's last read", offset));
     end
     zones_up_to_drain();
     idle(200);
@@ -482,6 +492,7 @@
     core_reset_release();
     while (axi_rst_n !== 1'b1 || axi_abort)
       core_cycle();
+    expect_core_status($sformatf("after %s at offset %0d of a commit", both ? "both resets" : "a core reset", offset));
   endtask
 
   // Zone 0 drains under the blocked commit of zone 1, zones 2 to 29 skip and
@@ -540,10 +551,14 @@
   // first AXI cycle after the release answer three cycles after their address
   // and return the core status that the resets left.
   int read_handshakes = 0;
+  int write_handshakes = 0;
 
-  always @(posedge axi_clk)
+  always @(posedge axi_clk) begin
     if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1)
       read_handshakes++;
+    if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1)
+      write_handshakes++;
+  end
 
   // rst_n is low at core edge clock_edge
   function automatic bit core_reset_at(longint clock_edge);
@@ -590,6 +605,34 @@
     else if (!core_read_allowed(data, axi_read_address_edge, value, zeroed_value(address)))
       fail($sformatf("read of 0x%03h %s returns 0x%08h, expected 0x%08h under the core-reset rule", address, when,
                      data, value));
+  endtask
+
+  // CORE STATUS AFTER A CORE RESET
+  // The ten core-status registers are read back to back from the first AXI
+  // cycle after a core reset ends, and each must read its reset value under
+  // the core-reset rule, STATUS showing the clear. The register read first
+  // moves on by one at each call, so each one is also read first.
+  localparam int          CORE_STATUS_COUNT = 10;
+  localparam logic [11:0] CORE_STATUS_ADDRESSES [CORE_STATUS_COUNT] = '{
+    12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, ADDR_STATUS, ADDR_FRAMES};
+  int core_status_first = 0;
+  bit core_status_running = 1'b0;
+
+  task automatic expect_core_status(string when);
+    core_status_running = 1'b1;
+    for (int step = 0; step < CORE_STATUS_COUNT; step++) begin
+      logic [11:0] address;
+      address = CORE_STATUS_ADDRESSES[(core_status_first + step) % CORE_STATUS_COUNT];
+      expect_core_read(address, (address == ADDR_STATUS) ? STATUS_CLEARING : 32'h0, when);
+    end
+    core_status_first = (core_status_first + 1) % CORE_STATUS_COUNT;
+    core_status_calls++;
+    core_status_running = 1'b0;
+  endtask
+
+  task automatic wait_core_status();
+    while (core_status_running)
+      core_cycle();
   endtask
 
   typedef enum {
@@ -652,14 +695,16 @@
           fail($sformatf("response after the reset of a read of 0x%03h %s, with no transfer in progress", address,
                          when));
       end
-      begin
+      if (resets == AXI_ALONE) begin
         expect_core_read(ADDR_DROPPED + 4, dropped_after, {"after the reset of a read ", when});
         expect_core_read(ADDR_STATUS, status_after, {"after the reset of a read ", when});
+      end else begin
+        expect_core_status({"after the reset of a read ", when});
       end
     join
     if (resets == AXI_FIRST) begin
       core_reset_release();
-      idle(12);
+      expect_core_status({"after rst_n released after a read ", when});
     end
   endtask
 
@@ -694,7 +739,7 @@
       bit answered;
       if (offset % 4 == 0) begin
         core_reset_pulse(CORE_RESET_MIN);
-        idle(12);
+        expect_core_status("after a core reset before the STATUS reads");
       end
       read_across_reset(ADDR_STATUS, offset, AXI_ALONE, STATUS_CLEARING, 32'h0, STATUS_CLEARING, answered);
       kept_status = {kept_status, answered ? "1" : "0"};
@@ -728,5 +773,134 @@
     end
     info($sformatf("reads answered before both resets at offsets 0 to %0d: DROPPED %s, STATUS %s", READ_SWEEP - 1,
                    kept_dropped, kept_status));
+    wait_ready();
+  endtask
+
+  // BOTH RESETS ACROSS A TRANSFER
+  // A write of FILTER and a read of DROPPED_1 each start at an AXI edge, with
+  // DROPPED_p and SKIPPED_p raised in every partition. The first reset falls
+  // in the cycle of the write's address and data handshake, or in the first
+  // cycle after the read's address handshake, and the second falls 0 to 7
+  // cycles later, while the first is held. Both are at their minimum, in
+  // either order. No response may follow the releases, and the registers
+  // must read their reset values from the first AXI cycle after the later one.
+  localparam int STAGGER_SWEEP = 8;
+
+  task automatic core_status_raise();
+    wait_ready();
+    scene_clear();
+    for (int zone = 0; zone < 3; zone++)
+      play_zone(plan_standard(zone, 1));
+    mismatch_per_mille = 100;
+    play_zone(plan_standard(3, 100));
+    mismatch_per_mille = 0;
+    idle(10);
+  endtask
+
+  task automatic transfer_across_both_resets(bit is_read, bit core_first, int delay, output bit answered);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    logic [31:0] dropped;
+    bit          done;
+    bit          quiet_done;
+    int          handshakes;
+    longint      handshake_edge;
+    string       when;
+
+    when = $sformatf("across a %s, %s first and the other %0d cycles later", is_read ? "DROPPED_1 read" : "FILTER write",
+                     core_first ? "rst_n" : "axi_rst_n", delay);
+    core_status_raise();
+    dropped = dropped_expected[1];
+    axi_tick();
+    handshakes = is_read ? read_handshakes : write_handshakes;
+    done = 1'b0;
+    fork
+      begin
+        if (is_read) begin
+          axi_read(ADDR_DROPPED + 4, data, response, completed);
+          handshake_edge = axi_read_address_edge;
+        end else begin
+          axi_write(ADDR_FILTER, 32'd6, 4'hF, response, completed);
+        end
+        done = 1'b1;
+      end
+    join_none
+    repeat (is_read ? 2 : 1)
+      @(negedge clk);
+
+    // first reset, then the second while the first is held
+    fork
+      if (core_first)
+        core_reset_pulse(CORE_RESET_MIN);
+      else
+        axi_reset_pulse(AXI_RESET_MIN);
+    join_none
+    if (!core_first)
+      answered = (is_read ? read_handshakes : write_handshakes) != handshakes;
+    repeat (delay)
+      @(negedge clk);
+    if (core_first)
+      answered = (is_read ? read_handshakes : write_handshakes) != handshakes;
+    fork
+      if (core_first)
+        axi_reset_pulse(AXI_RESET_MIN);
+      else
+        core_reset_pulse(CORE_RESET_MIN);
+    join_none
+    #(period_ns / 8.0);
+    check_axi_quiet();
+
+    // no response in the first AXI cycles after the release
+    while (axi_rst_n !== 1'b1 || axi_abort)
+      core_cycle();
+    quiet_done = 1'b0;
+    fork
+      begin
+        repeat (4) begin
+          axi_tick();
+          if (s_axi_rvalid !== 1'b0 || s_axi_bvalid !== 1'b0)
+            fail($sformatf("response after both resets %s, with no transfer in progress", when));
+        end
+        quiet_done = 1'b1;
+      end
+    join_none
+    while (!done || rst_n !== 1'b1)
+      core_cycle();
+
+    // the transfer before the AXI reset
+    if (is_read && answered && !completed)
+      fail($sformatf("read %s: data handshake before the AXI reset, but no data", when));
+    else if (is_read && answered && !core_read_allowed(data, handshake_edge, dropped, 32'h0))
+      fail($sformatf("read %s, answered before the AXI reset, returns 0x%08h", when, data));
+    if (!is_read && answered && response !== RESP_OKAY)
+      fail($sformatf("write %s: response %b before the AXI reset", when, response));
+
+    // A write handshake in the step of the AXI reset may be booked after the
+    // reset's defaults, so the model takes the defaults again.
+    axi_regs = CONFIG_DEFAULTS;
+    note_config_change();
+
+    // reads from the first AXI cycle after the later release
+    expect_core_status(when);
+    expect_register(ADDR_FILTER, CONFIG_DEFAULTS.filter, {"after both resets ", when});
+    while (!quiet_done)
+      core_cycle();
+  endtask
+
+  task automatic both_resets_across_transfers();
+    for (int is_read = 0; is_read < 2; is_read++) begin
+      string pattern [2];
+      for (int core_first = 1; core_first >= 0; core_first--) begin
+        pattern[core_first] = "";
+        for (int delay = 0; delay < STAGGER_SWEEP; delay++) begin
+          bit answered;
+          transfer_across_both_resets(is_read, core_first, delay, answered);
+          pattern[core_first] = {pattern[core_first], answered ? "1" : "0"};
+        end
+      end
+      info($sformatf("%s done before the AXI reset, second reset 0 to %0d cycles after the first: rst_n first %s, axi_rst_n first %s",
+                     is_read ? "reads" : "writes", STAGGER_SWEEP - 1, pattern[1], pattern[0]));
+    end
     wait_ready();
   endtask

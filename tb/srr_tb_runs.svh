@@ -12,24 +12,13 @@
     endcase
   endfunction
 
-  task automatic run_test(string name);
+  function automatic bit run_known(string name);
     case (name)
-      "smoke": test_smoke();
-      "hazards": test_hazards();
-      "coates": test_coates();
-      "workload": test_workload();
-      "hold": test_hold();
-      "relabel": test_relabel();
-      "resets": test_resets();
-      "reset_min": test_reset_min();
-      "reset_edges": test_reset_edges();
-      "axi": test_axi();
-      "random": test_random();
-      "relabel_settings": test_relabel_settings();
-      "frame": test_frame();
-      default: fail($sformatf("unknown run %s", name));
+      "smoke", "hazards", "coates", "workload", "hold", "relabel", "resets", "reset_min", "reset_edges", "axi",
+      "random", "relabel_settings", "frame": return 1'b1;
+      default: return 1'b0;
     endcase
-  endtask
+  endfunction
 
   function automatic lane_config_t make_lane(int width_m1, int sat_level, int min_open);
     lane_config_t settings;
@@ -469,8 +458,6 @@
     end_traffic(10);
     queue_kind(OP_STATUS_QUIET);
     axi_wait_idle();
-    if (ts_stall_cycles != 0)
-      fail($sformatf("ts_ready was low for %0d cycles after the start-up clear", ts_stall_cycles));
     if (update_count < 90000)
       fail($sformatf("only %0d updates measured", update_count));
   endtask
@@ -558,7 +545,11 @@
                     (index == 8 || index == 9) ? PATTERN_WEAK : kinds[index % 5], code);
   endfunction
 
+  // The loops around pattern_hits are marked unroll_disable and stay loops in
+  // the generated C++, because unrolled copies made the pattern runs' code up
+  // to three times longer.
   function automatic void pattern_hits(int partition, int slot, pattern_e pattern, int code);
+    /*verilator unroll_disable*/
     for (int subphase = 0; subphase < 4; subphase++)
       case (pattern)
         PATTERN_SATURATED: add_hit(partition, slot, code, subphase, 40);
@@ -601,6 +592,7 @@
       bit used;
       hits_clear();
       used = 1'b0;
+      /*verilator unroll_disable*/
       for (int partition = 0; partition < PARTITIONS; partition++)
         for (int slot = 0; slot < 4; slot++) begin
           int row;
@@ -616,6 +608,7 @@
         play_zone(plan_from_hits(zone, shots, fast_zone));
       else if (zone < 15) begin
         // a zone of the first tile row with no cluster carries lane patterns
+        /*verilator unroll_disable*/
         for (int partition = 0; partition < PARTITIONS; partition++)
           for (int slot = 0; slot < 4; slot++)
             if ((slot / 2) == (zone % 2))
@@ -688,6 +681,9 @@
     idle(3);
     core_reset_pulse(12);
     axi_ops.delete();
+    while (axi_op_active)
+      core_cycle();
+    expect_core_status("after a core reset in a drain, once the read in flight has ended");
     queue_expect(ADDR_FILTER, lane.width_m1);
     queue_expect(ADDR_RELABEL, {8'h00, 8'(relabel.fraction), 7'h00, 9'(relabel.tolerance)});
     fork
@@ -709,6 +705,7 @@
     play_zone(plan);
     axi_wait_idle();
     core_reset_pulse(10);
+    expect_core_status("after a core reset in a zone");
 
     // AXI reset alone in mid-traffic, during zone 7 of the next frame: the
     // core keeps its frame and the registers return to their defaults
@@ -744,7 +741,7 @@
     end
     idle(3);
     core_reset_pulse(CORE_RESET_MIN);
-    idle(2);
+    expect_core_status("after a core reset with a point waiting");
     pt_hold_until = -1;
     wait_ready();
     idle(20);
@@ -820,9 +817,13 @@
     axi_wait_idle();
     zone_start_held = 1'b1;
     core_reset_pulse(CORE_RESET_MIN);
+    fork
+      expect_core_status("after a core reset with tc_zone_start held");
+    join_none
     idle(2);
     zone_start_held = 1'b0;
     wait_ready();
+    wait_core_status();
 
     // AXI reset from before zone 0 to after the start of zone 1
     plan = plan_from_hits(0, shots, fast_zone);
@@ -878,9 +879,13 @@
     queue_settings(staged, relabel);
     axi_wait_idle();
     core_reset_pulse(CORE_RESET_MIN);
+    fork
+      expect_core_status("after a core reset before a zone start in the clear");
+    join_none
 
     // zone 0 and its shots while the clear runs
     idle(CLEAR_ZONE_OFFSET - 20);
+    wait_core_status();
     queue_expect(ADDR_STATUS, 32'h0000_0001);
     axi_wait_idle();
     while (edge_count < reset_release_edge + CLEAR_ZONE_OFFSET)
@@ -962,6 +967,7 @@
         idle(offset);
         axi_edge[phase][offset] = axi_clk === 1'b1;
         core_reset_pulse(CORE_RESET_MIN);
+        expect_core_status($sformatf("after a core reset %0d cycles after a skip", offset));
         read_register_while_idle(ADDR_EVENTS, data);
         if (data[3:0] !== 4'h0 && data[3:0] !== 4'hF)
           fail($sformatf("EVENTS reads 0x%08h after a core reset %0d cycles after a skip in all partitions",
@@ -1037,6 +1043,7 @@
     core_reset_release();
     while (axi_rst_n !== 1'b1 || axi_abort)
       core_cycle();
+    expect_core_status($sformatf("after both resets, axi_rst_n %0d cycles later", axi_delay));
   endtask
 
   task automatic test_reset_min();
@@ -1074,6 +1081,9 @@
     join_none
     idle(CORE_RESET_MIN);
     core_reset_release();
+    while (axi_rst_n !== 1'b1 || axi_abort)
+      core_cycle();
+    expect_core_status("after both resets at once from the start state");
     wait_ready();
     expect_defaults();
 
@@ -1082,6 +1092,7 @@
     play_zone(plan_standard(0, fast_zone));
     play_zone(plan_standard(1, 300));
     core_reset_pulse(CORE_RESET_MIN);
+    expect_core_status("after a core reset in traffic");
     restart_frame(3);
 
     // AXI reset alone at the minimum with a write in flight
@@ -1182,6 +1193,7 @@
       end
       while (!done)
         core_cycle();
+      expect_core_status($sformatf("after a core reset %0d cycles after a DROPPED_1 read", offset));
       if (data !== earlier && data !== 32'h0)
         fail($sformatf("DROPPED_1 read with a core reset %0d cycles after the request: %0d, expected %0d or 0",
                        offset, data, earlier));

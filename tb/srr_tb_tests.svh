@@ -228,6 +228,7 @@
   lane_config_t    run_lane;
   relabel_config_t run_relabel;
   string           reset_alone = "";     // "core" or "axi", the domain reset first
+  int              core_status_calls = 0; // core resets after which the core status was read
 
   // Both resets are high for a few cycles first, so the reset synchronizers
   // rise and every flop, also one behind a closed clock gate, sees the
@@ -262,6 +263,7 @@
     idle(2 * CORE_RESET_MIN);
     axi_release_at_tick();
     core_reset_release();
+    expect_core_status("after both resets at the start");
     wait_ready();
   endtask
 
@@ -272,6 +274,10 @@
   // crosses from it, so only the reset domain's own ports are judged. The
   // other domain is then reset alone in the same way, and the run goes on
   // with both known.
+  // ts_ready shows its reset domain only at a reset that finds it high, and
+  // it starts high from about one random start in sixteen. Every such run
+  // therefore ends its start with an AXI reset alone beside a core that is
+  // out of its clear, where ts_ready must stay high.
   task automatic start_reset_alone();
     scan_en = 1'b0;
     scan_mode = 1'b0;
@@ -288,8 +294,7 @@
     end else if (reset_alone == "axi") begin
       axi_reset_alone();
       core_reset_alone();
-      // EVENTS keeps what the core raised from its start state
-      queue_write(ADDR_EVENTS, 32'h0000_001F);
+      axi_reset_alone();
     end else begin
       fail($sformatf("reset_alone=%s, expected core or axi", reset_alone));
     end
@@ -297,11 +302,15 @@
   endtask
 
   // ts_ready and pt_valid fall with rst_n, and ts_ready rises at its edge
-  // after the release, with every histogram word cleared before.
+  // after the release, with every histogram word cleared before. Once the AXI
+  // domain is known, the core status reads its reset values after the release.
+  bit axi_known = 1'b0;
+
   task automatic core_reset_alone();
     realtime start;
 
     start = $realtime;
+    info($sformatf("ts_ready is %b when rst_n alone falls", ts_ready));
     core_reset_assert();
     #(period_ns / 16.0);
     if (ts_ready !== 1'b0 || pt_valid !== 1'b0)
@@ -311,6 +320,8 @@
     while ($realtime - start < CORE_RESET_MIN * period_ns - 0.001)
       core_cycle();
     core_reset_release();
+    if (axi_known)
+      expect_core_status("after rst_n alone");
     wait_ready();
     if (!ready_seen_after_reset)
       fail("ts_ready did not rise after rst_n alone");
@@ -322,22 +333,37 @@
   endtask
 
   // The AXI readies and response valids fall with axi_rst_n, and a read in
-  // the first AXI cycle after the release returns ID.
+  // the first AXI cycle after the release returns ID. ts_ready keeps its
+  // value as the pin falls, and with the core out of its clear it stays high
+  // through the reset and the read.
   task automatic axi_reset_alone();
     logic [31:0] data;
     logic [1:0]  response;
     bit          completed;
+    logic        ready_before;
+    bit          core_ready;
+    longint      stalls_before;
 
+    ready_before = ts_ready;
+    core_ready = bench_started && rst_n === 1'b1 && ready_seen_after_reset;
+    stalls_before = ts_stall_cycles;
+    info($sformatf("ts_ready is %b when axi_rst_n alone falls, core %s", ts_ready,
+                   core_ready ? "out of its clear" : "in its start state"));
     fork
       begin
         #(period_ns / 16.0);
         check_axi_quiet();
+        if (ts_ready !== ready_before)
+          fail($sformatf("ts_ready went from %b to %b as axi_rst_n alone fell", ready_before, ts_ready));
       end
     join_none
     axi_reset_pulse(AXI_RESET_MIN);
     axi_read(ADDR_ID, data, response, completed);
     if (!completed || response !== RESP_OKAY || data !== ID_VALUE)
       fail($sformatf("first AXI read after axi_rst_n alone: 0x%08h resp %b, expected ID", data, response));
+    if (core_ready && ts_stall_cycles != stalls_before)
+      fail($sformatf("ts_ready was low for %0d cycles in and after axi_rst_n alone", ts_stall_cycles - stalls_before));
+    axi_known = 1'b1;
   endtask
 
   task automatic axi_release_at_tick();
@@ -416,6 +442,8 @@
       return;
     finished = 1'b1;
     flush_frames();
+    if (ts_stall_cycles != 0)
+      fail($sformatf("ts_ready was low in %0d cycles outside a core reset and its clear", ts_stall_cycles));
     if (relabel_expected < minimum_relabels)
       fail($sformatf("only %0d relabels expected, the patterns do not reach the rule", relabel_expected));
     // accesses before the first reset acted are not judged
@@ -427,6 +455,7 @@
     info($sformatf("points from cycle %0d to cycle %0d", first_point_edge, last_point_edge));
     info($sformatf("updates %0d, drains %0d, colliding reads %0d, AXI read latency up to %0d",
                    update_count, drain_count, collisions_seen, axi_read_latency_max));
+    info($sformatf("core status read after %0d core resets", core_status_calls));
     print_figures(test_name == "workload");
     if (error_count == 0)
       $display("BENCH PASS");
@@ -438,6 +467,9 @@
 `include "srr_tb_runs.svh"
 
   // MAIN
+  bit run_start = 1'b0;
+  bit run_done = 1'b0;
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -466,6 +498,122 @@
       end
     join_none
     info($sformatf("run %s, seed %0d, period %0.3f ns, %0d lanes", test_name, seed, period_ns, lanes));
-    run_test(test_name);
+    if ($test$plusargs("verilator+rand+reset+2"))
+      info($sformatf("random start state, seed %0d", $get_initial_random_seed()));
+    if (run_known(test_name)) begin
+      run_start = 1'b1;
+      wait (run_done);
+    end else
+      fail($sformatf("unknown run %s", test_name));
     finish_run();
+  end
+
+  // RUNS
+  // Each run has a process of its own, because Verilator builds every
+  // process as one C++ function and one process for all runs took most of
+  // the build time. The blocks follow main, so the chosen run starts in the
+  // time step of main's set-up and right after it.
+
+  initial begin : smoke_run
+    wait (run_start);
+    if (test_name == "smoke") begin
+      test_smoke();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : hazards_run
+    wait (run_start);
+    if (test_name == "hazards") begin
+      test_hazards();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : coates_run
+    wait (run_start);
+    if (test_name == "coates") begin
+      test_coates();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : workload_run
+    wait (run_start);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : hold_run
+    wait (run_start);
+    if (test_name == "hold") begin
+      test_hold();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : relabel_run
+    wait (run_start);
+    if (test_name == "relabel") begin
+      test_relabel();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : resets_run
+    wait (run_start);
+    if (test_name == "resets") begin
+      test_resets();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : reset_min_run
+    wait (run_start);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : reset_edges_run
+    wait (run_start);
+    if (test_name == "reset_edges") begin
+      test_reset_edges();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : axi_run
+    wait (run_start);
+    if (test_name == "axi") begin
+      test_axi();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : random_run
+    wait (run_start);
+    if (test_name == "random") begin
+      test_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : relabel_settings_run
+    wait (run_start);
+    if (test_name == "relabel_settings") begin
+      test_relabel_settings();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : frame_run
+    wait (run_start);
+    if (test_name == "frame") begin
+      test_frame();
+      run_done = 1'b1;
+    end
   end
