@@ -2,13 +2,12 @@ CHECK_PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-# The command books four cores for each build of the bench, though each
-# compiles on one for most of its 25 minutes, and starts a build or run only
-# while a core is free. At five, a level's third build waited for one of the
-# others. At eleven, its bench, coverage and mutant builds start together, and
-# the mutant runs have seven cores while the coverage build, the longest,
-# still compiles.
-CI_DESIGN_JOBS ?= 11
+# The command books four cores for each build of the bench and starts a
+# build or run only while a core is free. Each build takes about two minutes
+# since the bench runs in one process per run, so six cores a level let two
+# builds start together and keep the two levels' mutant runs within the
+# machine beside the flow.
+CI_DESIGN_JOBS ?= 6
 CI_OUT := $(BUILD)/signoff-ci
 PLACED_STAGE := 3_3_place
 CHECK_FLOORPLAN := $(CHECK_PYTHON) $(ROOT)/scripts/check_floorplan.py
