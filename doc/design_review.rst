@@ -363,6 +363,25 @@ Both levels have passed sign-off, last in the release run (run 020), so
        that read its layouts run beside the bench checks, and each level's
        three bench builds compile together.
      - run 022
+   * - 40
+     - The reset tests are weaker than they read. The ``reset_alone`` check
+       of ``ts_ready`` finds a wrong reset domain only from a start where
+       ``ts_ready`` is high, the second simulator starts every random-start
+       run from one seed, both resets are swept together only in the same
+       cycle, only DROPPED_1 and STATUS are read across the resets, and
+       partition mutant 30 is caught only by an extra bench that the command
+       does not count at a release.
+     - moderate
+     - ``ts_ready`` is checked through an AXI reset alone from every start.
+       Every random-start run draws its start state from its own seed in
+       both simulators and prints it. Both resets are swept apart across a
+       FILTER write and a DROPPED_1 read, and the ten core-status registers
+       are read from the first AXI cycle after every release. No
+       ``pt_ready`` pattern of the top's bench returns a partition's credits
+       one at a time (section "Mutants that change no port"), so mutant 30
+       stays a survivor at a release.
+     - ``reset_alone`` runs, ``resets``, ``reset_min``, ``reset_edges``, with
+       ``make bench-reset-cases``
 
 Reset cases
 -----------
