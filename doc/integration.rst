@@ -424,7 +424,7 @@ both modes, because the sign-off command takes one Liberty per corner for a
 block and times every mode through it. The top is also laid out against the
 functional views. In the top's sign-off the shift mode is therefore timed
 through the partitions' functional arcs, with ``scan_en`` held at 1. On the
-layouts of run 020 the partition's shift views agree with its functional
+layouts of runs 020 and 023 the partition's shift views agree with its functional
 views within 0.0001 ns on every arc that both carry, and differ only by the
 arcs of ``scan_en``. The scan chains' crossings of the partitions' pins are
 also timed flat in ``shift`` by ``make flat-timing``. ``scan_en`` itself
@@ -436,9 +436,10 @@ Test and reset pins
 -------------------
 
 The arcs of the test and reset pins in each view are given below with their
-slow-corner figures on the layouts of run 020 (setup and hold margins
-against the named clock pin at zero slew). The arcs on a reset pin are its
-recovery and removal checks, written as setup and hold.
+slow-corner figures on the layouts of run 023, the top laid out with the
+shift constraints of run 021 (setup and hold margins against the named clock
+pin at zero slew). The arcs on a reset pin are its recovery and removal
+checks, written as setup and hold.
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +458,8 @@ recovery and removal checks, written as setup and hold.
    * - ``scan_en``
      - ``srr_top``
      - none
-     - setup 10.56 ns and hold 1.47 ns against ``clk``, setup 1.70 ns and
-       hold 1.27 ns against ``axi_clk``
+     - setup 10.46 ns and hold 1.46 ns against ``clk``, setup 1.70 ns and
+       hold 1.25 ns against ``axi_clk``
      - held at 0 in ``func``; free in the shift views
    * - ``scan_mode``
      - ``srr_top``
@@ -475,21 +476,23 @@ recovery and removal checks, written as setup and hold.
      - the pin reaches the partition's reset tree in both modes
    * - ``rst_n``
      - ``srr_top``
-     - setup -1.10 ns against ``clk`` and -1.20 ns against ``axi_clk``, no
+     - setup -1.16 ns against ``clk`` and -1.09 ns against ``axi_clk``, no
        hold
-     - setup 5.64 ns against ``clk`` and -1.20 ns against ``axi_clk``, no
-       hold
-     - in ``func`` the pin reaches only its synchronizers. In ``shift`` it
-       reaches every core flop and each partition's ``rst_n``, whose own
-       setup is 2.32 ns. Its hold is a false path in both SDCs.
+     - setup 5.61 ns and hold 1.41 ns against ``clk``, setup -1.09 ns and
+       hold 1.44 ns against ``axi_clk``
+     - in ``func`` the pin reaches only its synchronizers, and its hold is a
+       false path. In ``shift`` it reaches every core flop and each
+       partition's ``rst_n``, and is timed as a tester input, so removal
+       is checked too.
    * - ``axi_rst_n``
      - ``srr_top``
-     - setup -1.34 ns against ``clk`` and -1.39 ns against ``axi_clk``, no
+     - setup -0.95 ns against ``clk`` and -1.04 ns against ``axi_clk``, no
        hold
-     - setup -1.34 ns against ``clk`` and 1.18 ns against ``axi_clk``, no
-       hold
-     - in ``func`` the pin reaches only its synchronizers. In ``shift`` it
-       reaches every AXI flop as well. Its hold is a false path in both SDCs.
+     - setup -0.95 ns and hold 1.30 ns against ``clk``, setup 1.54 ns and
+       hold 1.48 ns against ``axi_clk``
+     - in ``func`` the pin reaches only its synchronizers, and its hold is a
+       false path. In ``shift`` it reaches every AXI flop as well, timed as
+       a tester input.
 
 Every other pin has the same arcs in both views of a level, within 0.0003
 ns, but for the unread AXI inputs (the byte offset and the top byte of
@@ -562,8 +565,9 @@ timer keeps one reference pin for each port and clock, the last one given,
 so a wrong pin on a ``-max`` line that a ``-min`` line follows leaves the
 slacks as they were. The check therefore compares the pins as well.
 
-Each view session reads its own corner's extraction, and on the layouts of
-run 020 every item passes at both levels, 92 at each with the shift views. The model indexes the
+Each view session reads its own corner's extraction. On the layouts of run
+020 every item passes at both levels, 92 at each with the shift views, and
+so it does on those of run 023. The model indexes the
 clock-to-output arcs by the whole load on the output's driver, which
 includes the port wire inside the block, while a chip timer gives it only
 the load outside the pin. Each output's port buffer therefore stands at its
