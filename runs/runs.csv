@@ -44,3 +44,4 @@ run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 018d,srr_partition,routed,1.394,0.000,0.089,0,0,317183,63.7,"output buffers kept as placed with their pin nets; sign-off slack +1.395 ns, hand-off check 68 of 68"
 018d,srr_top,routed,0.951,0.000,0.069,0,0,162385,14.9,"output buffers kept as placed; sign-off slack +0.956 ns, hand-off outputs -0.012 ns"
 018e,srr_top,routed,0.952,0.000,0.062,0,0,163136,14.9,"top output buffers buf_8; sign-off slack +0.953 ns, hand-off check 68 of 68"
+023,srr_top,routed,0.951,0.000,0.058,0,0,163144,14.9,"shift reset pins timed as tester inputs; sign-off slack +0.953 ns, hold +0.100 ns (partial run), hand-off check 92 of 92"
