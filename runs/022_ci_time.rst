@@ -133,24 +133,62 @@ lengthen the mutant runs first, which have that margin and seven cores. Each com
 alone, and with the heavier load run 2 took longer than run 1 although its
 mutant runs no longer added to the whole.
 
-CI time of this branch alone (a clean clone of its head, nothing else on
-the machine): **not yet measured alone.**
-From release 1.1's own times, the top's coverage build ended at 1,815 s and
-its check at 1,866 s; that is the floor that the bench checks now leave,
-not a measurement of this branch.
+Bench in one process per run
+----------------------------
+
+The compile of the testbench's main process then set the whole. Verilator
+inlines every task into the process that calls it, so the bench's ``main``,
+which ran the selected run through one case over 13 run tasks, became one
+C++ coroutine of 593,981 lines. Each run now has a process of its own, which
+waits for ``main`` to finish its set-up, runs if the plusarg selects it, and
+hands back to ``main`` for the end of the run. The loops around the pattern
+checks also stay loops in the generated code. Largest generated functions,
+in lines of C++:
+
+==========================  ==============  ==============
+                            before          after
+==========================  ==============  ==============
+largest                     main, 593,981   resets, 75,563
+next                        axi engine,     frame, 68,446
+                            14,441
+next                        fork in main,   reset_edges,
+                            6,320           62,953
+all functions               698,660         487,100
+==========================  ==============  ==============
+
+The command's bench check of the top went from 1,988 s (1,892 s of
+compile) to 146 s (120 s), and that of the partition from 2,084 s to 140 s,
+at ``-j 6`` on a shared machine. Every sign-off run of both levels gives the
+same log as before, line for line but for wall times and paths, in both
+simulators, and the mutant and coverage figures are those of release 1.1.
+
+With the builds at two minutes, six cores a level (``CI_DESIGN_JOBS``) keep
+both levels' bench checks and the flow within the machine. Run 3 is a clean
+clone of commit 5229e2e with an empty HOME, beside one sign-off run of the
+top at six jobs (1-minute load 15 to 21):
+
+=========================  ==========
+Step                       Run 3
+=========================  ==========
+ci-design-srr_partition    0, 605
+ci-design-srr_top          0, 733
+route                      0, 623
+bench-one-lane             0, 657
+bench-lane                 657, 28
+eight per-level steps      623 to 688
+checks and the two cases   688, 8
+Whole ``make ci``          734
+Whole ``.ci/run``          741
+=========================  ==========
+
+The top's mutant check ends last (731 s); its coverage check took 320 s.
+
+CI time alone (a clean clone, nothing else on the machine): **not yet
+measured alone.** Runs 1 to 3 all ran beside other work.
 
 Not changed
 -----------
 
-- The compile of the testbench's main process, about 25 minutes, is the
-  command's own build and sets the whole. Bench cases added to the same
-  process lengthen each compile. The command compiles a long process of the
-  root class without optimization (102 s for this file, against 1,520 s at
-  ``-O1``, on the scratch copy), but Verilator keeps this bench out of the
-  root class, since the bench module declares classes and forks that keep
-  automatic variables, as small Verilator runs showed. Restructuring the
-  testbench for that was not tried here.
-- For a few minutes at the start the flow, six Verilator runs and the
-  first files of six builds overlap, and near the end both levels' mutant
-  runs and proofs can take up to 14 cores beside the two coverage builds.
-  The machine has 15.
+- The flow runs at eight threads and a lower priority beside the bench
+  checks, so its time in CI (623 s in run 3, 186 s alone in release 1.1)
+  follows the load and never sets the whole.
