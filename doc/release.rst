@@ -2,6 +2,84 @@
 Rockrose-SRR release notes
 ==========================
 
+After release 1.1
+=================
+
+This section collects the changes made for release 1.2 until its release
+run. ``make signoff`` has not been run on them, so no level is signed off
+with them yet. The RTL is unchanged.
+
+What changed
+------------
+
+- Each level has a shift view at every corner, written from the shift
+  constraints with ``scan_en`` free, so that it carries the setup and hold
+  of ``scan_en``. ``make handoff`` writes them, ``make views-commit`` keeps
+  the partition's under ``views/``, and ``make handoff-check`` compares
+  each with its level's own timing in shift (92 of 92 items at each level,
+  run 023). The top's sign-off still reads the functional views in both
+  modes (*Rockrose-SRR integration notes*, section "Timing views by mode").
+- In shift the reset pins are timed as tester inputs against ``scan_clk``
+  (12 ns and 0 ns), in place of a 20 ns bound that ignored clock latency.
+  The worst reset path was 1.100 ns tighter flat than at the top alone
+  because the partition's view nets out its own clock insertion, and it now
+  agrees within 0.019 ns (run 021). Removal from the reset pins is timed in
+  shift, since the command refuses a hold false path on a port that is
+  timed against a clock. The top was laid out again with these constraints
+  (run 023).
+- ``make boundary-timing`` compares register-to-register, port-to-register,
+  register-to-port and reset paths across each partition boundary in both
+  modes, and fails where flat timing is tighter than the top alone by more
+  than 0.05 ns.
+- The deep-mode DRC ran to completion on the release 1.1 top and on the top
+  of run 023 (run 024): 512 off-grid markers inside the kit's single-port
+  memory, and nothing else.
+- The testbench starts each run in a process of its own, which took the
+  command's bench build from about 1,900 s to 120 s. CI prints each step's
+  start and duration, runs its groups side by side, and took 741 s beside a
+  sign-off run (run 022).
+- The reset bench checks ``ts_ready`` through an AXI reset alone from every
+  random start and in every run outside a core reset, gives each random
+  start its own seed in both simulators and prints it, sweeps both resets
+  apart across a FILTER write and a DROPPED_1 read, and reads the ten
+  core-status registers from the first AXI cycle after every release.
+  ``make bench-reset-cases`` shows each new check failing on a faulty copy
+  of the RTL.
+
+Known weaknesses found since release 1.1
+----------------------------------------
+
+- The top's sign-off times the shift mode through the partition's
+  functional views, because the command takes one Liberty per corner for a
+  block. No sign-off step times the switch of ``scan_en``, which is held in
+  every mode; its timing stands only in the shift views.
+- The shift views carry the functional pins' arcs as well, which a chip
+  would check at the scan clock. The hand-off shift SDCs hold ``scan_en``
+  at 1.
+- The partition's ``rst_n`` budgets are below what the top's reset tree
+  spends (3.76 ns against 2 ns in shift, 0.37 ns over 3.5 ns in func), so
+  the partition alone reads its reset recovery up to 2.07 ns kinder than
+  flat timing. Flat timing and the top's sign-off meet it.
+- The boundary comparison takes the ten worst paths of each class, check
+  and corner, at the slow and fast corners only.
+- The ``rst_n``-alone check of ``ts_ready`` still bites only from a start
+  where it is high. The reset domain of ``ts_ready`` is shown through the
+  AXI reset instead.
+- Reads in flight across a reset are still only DROPPED_1 and STATUS, and
+  after an AXI reset alone the core status is not read in full, since the
+  bench has no model of the skip counts there. Over a configuration commit
+  both resets are still asserted only in the same cycle.
+- In the new sweep the first reset falls at one point of each transfer, and
+  no read is answered before the AXI reset.
+- The faulty ``ready_join`` copy was shown failing in the team's simulator
+  only.
+- Partition mutant 30 stays a survivor at a release. No ``pt_ready``
+  pattern of the top's bench returns a partition's credits one at a time
+  (design review, section "Mutants that change no port").
+- The split of the bench keeps its order at time zero by the order of its
+  ``initial`` blocks, and the loops kept as loops rely on comments that only
+  Verilator reads.
+
 Release 1.1
 ===========
 
