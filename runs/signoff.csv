@@ -26,10 +26,10 @@ srr_top,cell_area_um2,163136
 srr_top,core_area_um2,5.80981e+06
 srr_top,die_area_um2,5.84002e+06
 srr_top,drain_lane_cycles,2048
-srr_top,excepted_endpoints,3340
-srr_top,exceptions,8
+srr_top,excepted_endpoints,16
+srr_top,exceptions,6
 srr_top,hold_slack_ns,0.101355
-srr_top,max_delays_ns,25
+srr_top,max_delays_ns,5
 srr_top,period_ns,9.259
 srr_top,power_mw,54.8605
 srr_top,setup_slack_ns,0.953319
