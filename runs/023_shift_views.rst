@@ -66,6 +66,21 @@ slack,electrical,sdc,constrained,exceptions,rebuilt``) passed every item::
 
     figures: period_ns=9.259 setup_slack_ns=0.95278 hold_slack_ns=0.10014 timed_endpoints=10948 exceptions=6
 
+A whole sign-off run of the top on the same layout (commit ba7bbc0, with the
+bench of release 1.1, the partition's report of release 1.1, six jobs,
+5,640 s beside other work) passed 31 checks and failed ``record`` alone,
+on the three figures that the new constraints move::
+
+    fail excepted_endpoints: 16, recorded as 3340 (within 0.02)
+    fail exceptions: 6, recorded as 8 (within 0.02)
+    fail max_delays_ns: 5, recorded as 25 (within 0.5)
+    SIGNOFF FAIL srr_top (not signed off): 31 passed; failed: record; not applicable: frozen, faults
+
+The two exceptions and the 20 ns bound that left the shift SDC are these
+figures, so we renewed them in ``runs/signoff.csv`` with ``--only
+exceptions,constrained,sdc --record``. The DRC, LVS, antenna, power, IR and
+every timing check of that run passed on the new top.
+
 ``make boundary-timing`` and ``make flat-timing`` on the same layouts::
 
     boundary_timing: PASS, 240 boundary paths in 4 of 4 scenes, 0 where the top alone times no
