@@ -68,7 +68,7 @@ slack,electrical,sdc,constrained,exceptions,rebuilt``) passed every item::
 
 A whole sign-off run of the top on the same layout (commit ba7bbc0, with the
 bench of release 1.1, the partition's report of release 1.1, six jobs,
-5,640 s beside other work) passed 31 checks and failed ``record`` alone,
+about 106 minutes beside other work) passed 31 checks and failed ``record`` alone,
 on the three figures that the new constraints move::
 
     fail excepted_endpoints: 16, recorded as 3340 (within 0.02)
