@@ -36,8 +36,9 @@ What changed
   memory, and nothing else.
 - The testbench starts each run in a process of its own, which took the
   command's bench build from about 1,900 s to 120 s. CI prints each step's
-  start and duration, runs its groups side by side, and took 741 s beside a
-  sign-off run (run 022).
+  start and duration, runs its groups side by side, and took 664 s alone on
+  a clean clone with an empty HOME (run 022), against 3,590 s for release
+  1.1.
 - The reset bench checks ``ts_ready`` through an AXI reset alone from every
   random start and in every run outside a core reset, gives each random
   start its own seed in both simulators and prints it, sweeps both resets

@@ -183,8 +183,27 @@ Whole ``.ci/run``          741
 
 The top's mutant check ends last (731 s); its coverage check took 320 s.
 
-CI time alone (a clean clone, nothing else on the machine): **not yet
-measured alone.** Runs 1 to 3 all ran beside other work.
+Run 4 is a clean clone of commit 2a7e40b with an empty HOME, alone on the
+machine. It passed 16 of 16 steps in 664 s (11 min 4 s), against 3,590 s
+for release 1.1 alone. The 1-minute load average, read every 30 s during
+the run, was 10.4 on average, 1.2 at least and 15.8 at most.
+
+=========================  ==========  ==========
+Step                       Run 3       Run 4
+=========================  ==========  ==========
+ci-design-srr_partition    0, 605      0, 567
+ci-design-srr_top          0, 733      0, 657
+route                      0, 623      0, 362
+bench-one-lane             0, 657      0, 417
+bench-lane                 657, 28     417, 46
+eight per-level steps      623 to 688  362 to 465
+checks and the two cases   688, 8      465, 9
+Whole ``make ci``          734         657
+Whole ``.ci/run``          741         664
+=========================  ==========  ==========
+
+The top's bench checks set the whole, and the flow, at eight threads and a
+lower priority, takes about six minutes beside them.
 
 Not changed
 -----------
