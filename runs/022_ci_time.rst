@@ -183,10 +183,10 @@ Whole ``.ci/run``          741
 
 The top's mutant check ends last (731 s); its coverage check took 320 s.
 
-Run 4 is a clean clone of commit 2a7e40b with an empty HOME, alone on the
+Run 4 is a clean clone of commit 6efae8b with an empty HOME, alone on the
 machine. It passed 16 of 16 steps in 664 s (11 min 4 s), against 3,590 s
 for release 1.1 alone. The 1-minute load average, read every 30 s during
-the run, was 10.4 on average, 1.2 at least and 15.8 at most.
+the run, was 12.2 on average, 1.2 at least and 19.1 at most.
 
 =========================  ==========  ==========
 Step                       Run 3       Run 4
