@@ -203,7 +203,10 @@ Whole ``.ci/run``          741         664
 =========================  ==========  ==========
 
 The top's bench checks set the whole, and the flow, at eight threads and a
-lower priority, takes about six minutes beside them.
+lower priority, takes about six minutes beside them. While the flow runs,
+the two levels' six jobs each and its eight threads book 20 cores of the
+15, which is where the load peaks above 15. Fewer jobs for the bench checks
+in those first minutes were not tried.
 
 Not changed
 -----------
