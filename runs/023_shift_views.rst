@@ -4,9 +4,10 @@
 The shift constraints of run 021 time the reset pins as tester inputs, and
 the flow repairs both modes from the clock tree on, so the top had to be
 laid out again. We rebuilt both levels from the RTL in the main checkout
-(``make gds-srr_top``, eight threads), then wrote every view in both modes
-(``make handoff``) and ran the hand-off check, the boundary comparison and
-flat timing on the result.
+at commit 1f356e0 (``make gds-srr_top``, eight threads), then wrote every
+view in both modes at commit 348a801 (``make handoff``) and ran the hand-off
+check, the boundary comparison and flat timing on the result at the same
+commit. Later commits change no input of these layouts.
 
 Layout
 ------
