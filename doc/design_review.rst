@@ -7,7 +7,7 @@ began, by readers who had no part in it. They worked concrete cases through it
 and reported only faults they could show. Rows 1 to 26 are the findings of that
 review and rows 27 to 31 those of the second review, held after the
 architecture changed. Rows 32 to 35 were read from the records and reports of
-release 1.0 after it was released, and rows 36 to 40 from those of release 1.1. The fixes are in *Rockrose-SRR specification* and
+release 1.0 after it was released, rows 36 to 40 from those of release 1.1, and row 41 from the first release run of 1.2. The fixes are in *Rockrose-SRR specification* and
 *Rockrose-SRR interface*.
 
 Bench runs are named by their plusarg, Murphi models by their name under
@@ -382,6 +382,22 @@ Both levels have passed sign-off, last in the release run (run 020), so
        stays a survivor at a release.
      - ``reset_alone`` runs, ``resets``, ``reset_min``, ``reset_edges``, with
        ``make bench-reset-cases``
+   * - 41
+     - The release run of commit 19a1154 failed the top's netlist simulation
+       (run 025): ``reset_edges`` from the command's random starts, seeds 1
+       and 3 on the final netlist, read DROPPED, SKIPPED and FRAMES after
+       power-up with their start values. The run asserts both resets before
+       the first clock edge, and from a random start the core reset
+       synchronizer's output can start low, so the assertion makes no falling
+       edge behind it. A simulated register behind a closed clock gate then
+       keeps its start state, where the silicon's reset acts on its level.
+       The RTL failed in the same way from random starts 3, 4 and 8.
+     - minor
+     - The core status after power-up is judged from all ones and from the
+       four-state start only, and from a random start after every later core
+       reset, as in every run. The RTL is unchanged.
+     - ``reset_edges`` from random starts 1 to 16 (RTL, Verilator) and 3 and 4
+       (the team's simulator), and the release run (run 026)
 
 Reset cases
 -----------
@@ -476,7 +492,8 @@ names the bench runs that apply each case. Offsets are core cycles.
      - not read, the core status being kept (see below)
      - ``workload``, ``hold``, ``relabel``, ``resets``,
        ``relabel_settings`` and ``frame`` (both resets at their start),
-       ``reset_min`` and ``reset_edges`` (after every release of both)
+       ``reset_min`` and ``reset_edges`` (after every release of both; after
+       power-up from all ones and the four-state start only, row 41)
 
 What the sweeps of ``reset_edges`` check:
 

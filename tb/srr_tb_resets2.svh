@@ -49,6 +49,13 @@
   // at its minimum length and the AXI reset about ten core cycles later, so
   // rst_n is high at every edge around the first read, which must return the
   // clear.
+  // From a random start the core reset synchronizer's output can start low,
+  // so the assertion makes no falling edge behind it, and a simulated register
+  // behind a closed clock gate (DROPPED, SKIPPED, FRAMES) keeps its start
+  // state through this first reset, where the silicon's reset acts on its
+  // level. The core status after power-up is therefore judged from all ones
+  // and from the four-state start only; from a random start it is judged after
+  // every later core reset, as in every run.
   task automatic power_up_core_first();
     logic [31:0] status;
     bit          completed;
@@ -95,7 +102,10 @@
       core_cycle();
     expect_status(status, completed, STATUS_CLEARING,
                   "in the first AXI cycle after power-up, core reset released first");
-    expect_core_status("after power-up");
+    if ($test$plusargs("verilator+rand+reset+2"))
+      info("core status after power-up not judged from a random start");
+    else
+      expect_core_status("after power-up");
   endtask
 
   // The first frame after power-up opens at zone 0, and its zones in order
