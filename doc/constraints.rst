@@ -1,8 +1,8 @@
 Constraints
 ===========
 
-Rockrose-SRR has two clocks in normal operation and one in test, and we time
-both levels in two modes. The constraint files are in ``flow/constraints``,
+Rockrose-SRR has two clocks in normal operation and one in test, and both
+levels are timed in two modes. The constraint files are in ``flow/constraints``,
 one for each level and mode:
 
 ===========================  ==========  ======  ========================================================
@@ -36,7 +36,7 @@ after it reads the constraints.
 declared in one SDC with no clock groups, and every path between them is
 timed as an ordinary path of one core cycle. The integration notes allow the
 edge at ``axi_clk`` to come up to **0.3 ns** before or after the edge at
-``clk``. We give that window to ``axi_clk`` as source latency (early -0.3 ns,
+``clk``. That window is given to ``axi_clk`` as source latency (early -0.3 ns,
 late +0.3 ns). On paths between registers of one clock, the timer removes the
 difference as common clock pessimism once the tree is built. On paths between
 the two clocks it stays, which is the point. It also stays on the AXI ports,
@@ -71,7 +71,7 @@ ports                      edge    clock      input (ns)    output (ns)
 
 Every ``-min`` delay is 0. In the functional mode the scan pins carry nothing,
 but ``scan_in`` still reaches the flops' scan inputs and ``scan_out`` is a
-flop output. We time them as the other south-edge pins (4.6 ns) so that
+flop output. They are timed as the other south-edge pins (4.6 ns) so that
 nothing is left unconstrained. In shift every other pin gets the scan pins'
 12 ns, which is how a tester drives and strobes them. These two groups are
 the project's own limits, in the sign-off configuration of the top.
@@ -159,7 +159,7 @@ Partition port budgets
 ----------------------
 
 The partition is hardened once and placed four times, so its budgets come
-from the longest of the top's wires. We take 0.46 ns per mm of buffered
+from the longest of the top's wires. The budgets take 0.46 ns per mm of buffered
 wire at the slow corner: a chain of ``sg13g2_buf_8`` with 0.5 mm of the
 platform's average signal wire (2.07 ohm and 0.173 fF per um) between them
 gave 0.229 ns per stage in a short static timing run. A top flop's clock to
@@ -209,7 +209,7 @@ took 3.76 ns at the slow corner from ``rst_n`` to the farthest partition's
 pin in shift, and the synchronized reset reached it 0.37 ns later than its
 functional budget allows. Flat timing therefore reads the partitions'
 recovery 2.07 ns (shift) and 0.37 ns (func) tighter than the partition
-alone. We left the budgets as they are, because both recovery checks keep
+alone. The budgets stay as they are, because both recovery checks keep
 over 1.5 ns of slack flat and the partition's layout would have to be
 rebuilt.
 

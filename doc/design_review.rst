@@ -552,7 +552,7 @@ and the second reset 5 to 7 cycles later, and no read was answered, since
 the second reset falls at most 7 cycles after the address handshake. No
 sweep found a mismatch with the specification, in either simulator.
 
-Each of these checks failed, in the simulator, on one hand mutation of a copy
+Each of these checks failed, in the simulator, on one written mutation of a copy
 of the RTL or of the bench, none of them kept:
 
 - ``cfg_active`` keeping its value through the core reset (points of zone 0
@@ -688,8 +688,8 @@ which the specification allows.
 Mutants that change no port
 ---------------------------
 
-Three mutants of the sign-off draw survived every run of the release, and we
-found no input at the top's ports that shows them. Each changes internal state
+Three mutants of the sign-off draw survived every run of the release, and no input
+at the top's ports was found that shows them. Each changes internal state
 as described.
 
 - ``bank_ctrl``, ``g_shots[0].count`` without its reset. Bank 0's shot counts
@@ -717,9 +717,9 @@ its reset (top 18, ``signal_sync`` in ``u_axi_regs``) and a lane's
 ``res_valid`` without its reset (top 95, ``u_part0`` lane 0, and partition
 97, lane 1 of the partition tested as ``u_part0``, numbered 98 in the draw
 of run 017). A flop that has lost its
-reset can behave in two ways in reset. We applied each by hand to a scratch
-copy of the RTL, on the drawn instance only, and ran the twelve runs of the
-sign-off list and ``smoke`` in Verilator:
+reset can behave in two ways in reset. Each was written into a scratch
+copy of the RTL, on the drawn instance only, and the twelve runs of the
+sign-off list and ``smoke`` ran in Verilator:
 
 - Held. The reset branch keeps the flop's value. ``reset_edges`` catches all
   three, because it starts from all ones and asserts both resets before the
@@ -729,8 +729,8 @@ sign-off list and ``smoke`` in Verilator:
 - Clocked. The flop has no reset but keeps its clock, so it loads its next
   state (``meta``, or ``level_valid && last_bin``) at every edge, in reset
   as well. All thirteen runs pass for each of the three, as they did for the
-  command's draw in the release run (run 015), so we take the drawn mutants
-  to be of this kind.
+  command's draw in the release run (run 015), so the drawn mutants are
+  taken to be of this kind.
 
 The clocked kind is port-equivalent under the reset rules of *Rockrose-SRR
 interface*, section "Resets", and no test can catch it. Each of the three
@@ -764,8 +764,8 @@ either.
 
 ``saturated_q`` (partition 25) and ``g_shots[0].count`` (top 102) are on
 clock gates whose enables are 0 in reset, so both kinds keep the value
-through reset there, and the reasoning in the list above applies. We ran
-both kinds of each in the same way, and all thirteen runs pass. The
+through reset there, and the reasoning in the list above applies. Both
+kinds of each ran in the same way, and all thirteen runs pass. The
 monitor saw the clocked mutant of 102 keep its counts through the resets of
 ``resets``, ``reset_min`` and ``reset_edges``, and that of 25 keep its start
 state through the first reset of ``reset_min`` and ``reset_edges``, and
@@ -814,7 +814,7 @@ mutant 30 is another one, caught by ``workload``).
 
 A scratch copy of the bench counted, in each partition, the cycles in which
 a no-data result of slot 3 waited for a credit, and those in which ``slot``
-was 3 with no result sent. We ran it in the other simulator on ``hold``
+was 3 with no result sent. It ran in the other simulator on ``hold``
 (``pt_ready`` held low over 65 zones, then high at random 100%, 60% or 30% of
 cycles), ``relabel_settings`` (25%) and ``random`` with seed 2 at 10%. Both
 counts were 0 in every partition, against 7,224 to 7,431 cycles per

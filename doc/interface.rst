@@ -1036,7 +1036,7 @@ Minimum reset lengths
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles (8 ``clk`` cycles, 74 ns)
 
-We derive these lengths from what each reset must clear.
+These lengths follow from what each reset must clear.
 
 - Pipelines. All flops have an asynchronous reset, so the update pipeline, the
   lanes, the result buffers, the window's control, the skid buffer and the
@@ -1060,7 +1060,7 @@ We derive these lengths from what each reset must clear.
 - Release. The reset's synchronizer adds two edges after the release, which are
   not part of the low time.
 
-The largest need is the 37 ns of ``rst_n``. We require twice that, 74 ns, for
+The largest need is the 37 ns of ``rst_n``. Twice that, 74 ns, is required of
 both resets, which leaves margin for the skew of the reset network and gives
 both resets one length in time.
 

@@ -9,7 +9,7 @@ relabels the weak first returns that a saturated neighbor leaves behind. One
 64-bit point per pixel leaves on a valid/ready stream. Settings and status are
 reached over AXI4-Lite.
 
-We build it on IHP SG13G2 at 108 MHz as four instances of one hardened
+It is built on IHP SG13G2 at 108 MHz as four instances of one hardened
 partition (``srr_partition``, instances ``u_part0`` to ``u_part3`` from west to
 east) and a top (``srr_top``). The TDC readout of the sensor tier is the northern
 neighbor and feeds each partition a timestamp bus. The points leave on the
@@ -82,7 +82,7 @@ partition pins, so both streams are two registers deep when they meet.
 
 The pixel number carries the row in bits [11:5] and the column within the
 partition (0 to 29) in bits [4:0]. Zone ``z`` covers tile row ``z / 15`` and tile
-column ``z % 15``. We do not divide ``tc_zone`` in the decode cycle. Instead the
+column ``z % 15``. ``tc_zone`` is not divided in the decode cycle. Instead the
 second register stage computes the zone of the pixel,
 ``row[6:1] * 15 + col[4:1]``, and a flag for columns 30 and 31, which belong to
 no tile. The decode cycle then compares that zone with the current one. The
@@ -134,7 +134,7 @@ The macro has no collision handling. A read sampled on the edge of a write to
 the same word returns undefined data for the whole word. The read of an update
 is sampled before the two updates ahead of it are written (the one accepted one
 cycle earlier has not been written, and the one accepted two cycles earlier is
-written on that very edge). We handle this with word forwarding:
+written on that very edge). Word forwarding handles this:
 
 - every stage in flight carries its whole 32-bit word, its own half incremented
   and the other half as read or forwarded
@@ -760,7 +760,7 @@ rows.
 Top utilization
 ---------------
 
-The top misses the 62% target, and we cannot meet it without adding logic,
+The top misses the 62% target, which cannot be met without adding logic,
 which the requirements forbid. Its own logic synthesized to 4,422 cells
 (run 002), about a fifth of the estimate of 20,000, and holds
 159,945 um2 of cells after the tree and repair (run 014e). That is 14.6% of
@@ -997,8 +997,8 @@ Sizing parameter
 ================
 
 ``LANES`` in ``srr_pkg`` sets the correction lanes per partition, 1 or 2. The
-top instantiates the partition without parameter overrides. We keep
-``LANES = 2``. The first full-size synthesis gave 15,039 cells per partition
+top instantiates the partition without parameter overrides, and
+``LANES`` stays 2. The first full-size synthesis gave 15,039 cells per partition
 (run 002), already well under the estimate of 24,000, and one lane would give
 about 9,500. Two lanes keep the drain at 1,024 cycles and a margin of about
 1,455 cycles to the shortest zone, where one lane leaves about 431.

@@ -131,7 +131,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
 # Both outlines from the two levels' synthesized counts; the sites and rows
-# it prints go into each level's setup by hand.
+# it prints are copied into each level's setup.
 outline: $(BUILD)/srr_partition/1_synth.v $(BUILD)/srr_top/1_synth.v
 	tclsh $(ROOT)/flow/common/outline.tcl $(BUILD)/srr_partition/synth_counts.txt \
 	    $(BUILD)/srr_top/synth_counts.txt $(FLOW_BUILD)/tech/views.mk

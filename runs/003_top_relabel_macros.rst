@@ -5,7 +5,7 @@ The two turned 1P 1,024 x 32 macros fill all but 55 um of the middle
 channel's width, so where they stand along the channel decides where the
 collect, relabel and point logic can go. Results enter at the partitions'
 south edges and points leave at the south edge, while the timing controller
-and ``ts_ready`` pins are at the north. We placed the top four ways, with the
+and ``ts_ready`` pins are at the north. The top was placed four ways, with the
 RTL and outline of run 002.
 
 The same runs showed rows of 4 to 10 um left in the side margins and plain
@@ -22,7 +22,7 @@ Run    Macros                     Sliver rows  WNS    Worst path
 004    head, level with the tops  dropped      1.020  ``u_window_b`` read to ``read_data[0]``
 =====  =========================  ===========  =====  ===========================================
 
-TNS was 0 and the overflow 0.098 to 0.100 in all four. We keep the macros at
+TNS was 0 and the overflow 0.098 to 0.100 in all four. The macros stay at
 the head of the channel with the sliver rows dropped: it gave the best slack,
 and it leaves the south half of the channel, next to the result and point
 pins, to the logic. Its worst path is the macro's own read (7.63 ns to the

@@ -17,7 +17,7 @@ logic behind it::
 Placement now buffers every input, and every output with ``sg13g2_buf_4``,
 before repair. Clock inputs are left to the tree. The scan enable (and
 ``scan_mode`` at the top) is held by case analysis in the functional mode,
-which the port buffering skips, so each gets its buffer by hand. With
+which the port buffering skips, so each is buffered explicitly. With
 ``sg13g2_buf_1`` on the outputs, ``u_part3/ts_ready_out`` sat at its 0.30 pF
 limit at the top.
 

@@ -1,7 +1,7 @@
 008 First sign-off runs of both levels
 ======================================
 
-We ran the sign-off command on every check of the partition (layout of run
+The sign-off command ran every check of the partition (layout of run
 005, bench before its last fixes) and of the top (layout of run 006, copied
 aside so the flow could go on). Both are "not signed off". The figures are
 from those runs; the fixes of run 007 and the later bench commits came after.

@@ -13,9 +13,9 @@ Every cell of the library, fill cells too, carries its tie strips of Activ
 along both rails from edge to edge, so abutted cells merge them into one
 shape along the whole row. The top's cells take a seventh of its free area
 and fill cells the rest, so most rows of the south strip and the middle
-channel are single shapes up to 3.58 mm long. We cut pieces of the south
-strip out of the top's checked layout and ran the latch-up deck (extra4) and
-the maximal deck (extra0) on them, one thread each:
+channel are single shapes up to 3.58 mm long. Pieces of the south
+strip were cut out of the top's checked layout, and the latch-up deck (extra4) and
+the maximal deck (extra0) ran on them, one thread each:
 
 =====================================  ============  ============
 Piece of the south strip, 140 um high  latch-up (s)  maximal (s)

@@ -3,8 +3,8 @@
 
 The project's deep-mode DRC (``make top-drc-deep``) found 512
 ``metal1_pin_Offgrid`` markers on the top of run 010f (run 011), which were
-not looked into then. The sign-off command's decks hold no off-grid rules. We
-ran the kit's off-grid table alone (``--table offgrid``, one part) on the
+not looked into then. The sign-off command's decks hold no off-grid rules. The
+kit's off-grid table ran alone (``--table offgrid``, one part) on the
 GDS of run 012 at both levels::
 
     srr_top:
@@ -23,7 +23,7 @@ The off-grid table (3.1 in the kit's deck) takes every polygon layer, pin
 layers included, and reports each vertex that is not on the 5 nm drawing
 grid (``ongrid`` with a grid of 5 nm, circles left out). The grid is the
 technology LEF's manufacturing grid (0.005 um), and the database unit of
-our GDS is 1 nm. Metal1 pin is layer 8, datatype 2, which carries a pin's
+the project's GDS is 1 nm. Metal1 pin is layer 8, datatype 2, which carries a pin's
 shapes and labels. A box whose corners are 1 nm off the grid gives one
 marker per corner.
 
@@ -50,7 +50,7 @@ memories give nothing.
 
 Neither the top cell nor ``srr_partition`` holds a shape of its own on
 8/2: the flow draws the top's pins on Metal3, Metal4, Metal5 and TopMetal2.
-We read every shape of the streamed top GDS by cell and layer, and every
+Every shape of the streamed top GDS was read by cell and layer, and every
 instance's placement, with KLayout's Python module:
 
 ===========================================================  =======  ===============

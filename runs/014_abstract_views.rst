@@ -56,7 +56,7 @@ technology LEF's. Against the layout with each corner's extraction the
 partition's slow view gave outputs up to 0.144 ns early and hold checks
 0.097 ns short, and its fast view hold checks 0.062 ns short. A top timed
 with such views can hide a hold miss at a partition input. Flat timing of
-run 012, run by hand with the corner extractions in place of the
+run 012, run outside make with the corner extractions in place of the
 flow's, stayed positive (setup +0.815 ns, hold
 +0.069 ns at the fast corner), so the signed-off top of run 012 holds.
 

@@ -19,7 +19,7 @@ core pulses of 7 cycles in the new status sweeps in Verilator only, where a
 pulse began in the step in which a cycle ends. Both pulses now wait out
 their length in time as well.
 
-Each new check failed once on a hand mutation of a copy of the RTL or the
+Each new check failed once on a written mutation of a copy of the RTL or the
 bench, none of them kept. The list is in the design review, section "Reset
 cases". The monitor failed ``reset_min`` with the old AXI pulse and
 ``resets`` with a core pulse one cycle short::

@@ -39,7 +39,7 @@ therefore a survivor again. The machine was lighter than in run 017, so the
 bench times are not a like-for-like comparison; the four changed runs took
 0.3 to 2.8 s each, against 0.7 to 3.0 s before.
 
-With the mutation applied by hand to a scratch copy of ``result_out``, all
+With the mutation written into a scratch copy of ``result_out``, all
 three seeds of ``credits`` failed in both simulators, on a no-data result
 that carried a later zone's pixel and zone, and passed on the RTL. The
 ``reset_alone`` check of ``ts_ready`` failed on a scratch copy with

@@ -2,8 +2,8 @@
 =============================================================
 
 Run 020 read the worst shift setup at +12.59 ns in flat timing and at
-+13.69 ns at the top alone with the partition's Liberty views. We timed the
-reset paths into the partitions on the release 1.1 layouts (partition of run
++13.69 ns at the top alone with the partition's Liberty views. The
+reset paths into the partitions were timed on the release 1.1 layouts (partition of run
 018d, top of run 018e), flat and at the top alone, in both modes at the
 slow, typical and fast corners, each on its own extraction. No layout was
 rebuilt.
@@ -66,8 +66,8 @@ The shift SDC of the top now times ``rst_n`` and ``axi_rst_n`` as the
 tester drives them, with the other pins: input delays against ``scan_clk``
 at the mean arrival, 12.0 ns maximum and 0.0 ns minimum. Recovery then
 counts the capture clock through the partition's tree flat, as the view
-does at the top alone. We also tried keeping the hold false path beside the
-input delays. The sign-off command refused it::
+does at the top alone. Keeping the hold false path beside the
+input delays was tried too. The sign-off command refused it::
 
     fail port_hold: 2 ports are timed against a clock for setup, with hold cut
          (give an asynchronous one a set_max_delay): axi_rst_n, rst_n

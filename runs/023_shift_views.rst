@@ -3,10 +3,10 @@
 
 The shift constraints of run 021 time the reset pins as tester inputs, and
 the flow repairs both modes from the clock tree on, so the top had to be
-laid out again. We rebuilt both levels from the RTL in the main checkout
-at commit 1f356e0 (``make gds-srr_top``, eight threads), then wrote every
-view in both modes at commit 348a801 (``make handoff``) and ran the hand-off
-check, the boundary comparison and flat timing on the result at the same
+laid out again. Both levels were rebuilt from the RTL in the main checkout
+at commit 1f356e0 (``make gds-srr_top``, eight threads), every
+view was then written in both modes at commit 348a801 (``make handoff``), and the hand-off
+check, the boundary comparison and flat timing ran on the result at the same
 commit. Later commits change no input of these layouts.
 
 Layout
@@ -78,7 +78,7 @@ on the three figures that the new constraints move::
     SIGNOFF FAIL srr_top (not signed off): 31 passed; failed: record; not applicable: frozen, faults
 
 The two exceptions and the 20 ns bound that left the shift SDC are these
-figures, so we renewed them in ``runs/signoff.csv`` with ``--only
+figures, so they were renewed in ``runs/signoff.csv`` with ``--only
 exceptions,constrained,sdc --record``. The DRC, LVS, antenna, power, IR and
 every timing check of that run passed on the new top.
 

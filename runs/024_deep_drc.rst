@@ -3,7 +3,7 @@
 
 The deep-mode run of the kit's rules (``make top-drc-deep``) had last ended
 on the top of release 1.0. On the top of release 1.1 (run 018e) it was
-stopped after an hour, so that the release run had the machine. We ran it
+stopped after an hour, so that the release run had the machine. It ran
 to completion on two tops: the release 1.1 top, and the top laid out again
 with the shift constraints of run 021, which is the layout that the next
 release rebuilds. Both ran with four parts, beside other work that left the
