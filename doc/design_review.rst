@@ -15,7 +15,7 @@ Bench runs are named by their plusarg, Murphi models by their name under
 the run records. ``make checks`` holds the floorplan and scan check with its
 cases and the withdrawn-macro check case, and ``make signoff-scripts`` the
 scan shift, the four-state reset check, flat timing and the clock report.
-Both levels have passed sign-off, last in the release run (run 020), so
+Both levels have passed sign-off, last in the release run of 1.2 (run 026), so
 ``make signoff`` in this table stands for checks that pass at both levels. A case that no test covers yet is said so in its row.
 
 .. list-table::
@@ -329,8 +329,8 @@ Both levels have passed sign-off, last in the release run (run 020), so
        each level's own timing in shift. *Rockrose-SRR integration notes*
        say which view the top's sign-off reads and give the test and reset
        pins' arcs in each view.
-     - ``make handoff-check`` (92 of 92 items at each level, run 023), with
-       ``handoff-check-shift-case``
+     - ``make handoff-check`` (92 of 92 items at each level, runs 023 and
+       026), with ``handoff-check-shift-case``
    * - 37
      - The worst shift setup is 1.1 ns tighter flat than at the top alone
        (+12.59 against +13.69 ns in run 020). The shift constraints bound
@@ -345,7 +345,7 @@ Both levels have passed sign-off, last in the release run (run 020), so
        and fails where flat timing is tighter than the top alone by more
        than 0.05 ns.
      - run 021 (flat and top alone within 0.02 ns on the reset path at
-       every corner), ``make boundary-timing`` (240 paths, run 023), with
+       every corner), ``make boundary-timing`` (240 paths, runs 023 and 026), with
        ``check-boundary-timing-case``
    * - 38
      - The released top has no deep-mode DRC result. The run on the top of
@@ -354,7 +354,8 @@ Both levels have passed sign-off, last in the release run (run 020), so
      - moderate
      - The deep-mode run is made to completion on the top of release 1.1
        and on the top laid out with the new shift constraints.
-     - ``make top-drc-deep`` (run 024)
+     - ``make top-drc-deep`` (run 024, on the top GDS that the release run
+       026 rebuilt bit for bit)
    * - 39
      - CI took 59 min 50 s alone at release 1.1, twice the aim, and its
        step times had never been compared.
@@ -362,7 +363,7 @@ Both levels have passed sign-off, last in the release run (run 020), so
      - CI prints each step's start and duration. The flow and the steps
        that read its layouts run beside the bench checks, and each level's
        three bench builds compile together.
-     - run 022
+     - runs 022 and 026 (CI alone on the release commit, 730 s)
    * - 40
      - The reset tests are weaker than they read. The ``reset_alone`` check
        of ``ts_ready`` finds a wrong reset domain only from a start where
@@ -380,8 +381,8 @@ Both levels have passed sign-off, last in the release run (run 020), so
        ``pt_ready`` pattern of the top's bench returns a partition's credits
        one at a time (section "Mutants that change no port"), so mutant 30
        stays a survivor at a release.
-     - ``reset_alone`` runs, ``resets``, ``reset_min``, ``reset_edges``, with
-       ``make bench-reset-cases``
+     - ``reset_alone`` runs, ``resets``, ``reset_min``, ``reset_edges`` (release
+       run 026), with ``make bench-reset-cases``
    * - 41
      - The release run of commit 19a1154 failed the top's netlist simulation
        (run 025): ``reset_edges`` from the command's random starts, seeds 1

@@ -2,12 +2,16 @@
 Rockrose-SRR release notes
 ==========================
 
-After release 1.1
-=================
+Release 1.2
+===========
 
-This section collects the changes made for release 1.2 until its release
-run. ``make signoff`` has not been run on them, so no level is signed off
-with them yet. The RTL is unchanged.
+Release 1.2 is commit 3236045, as one ``make signoff`` built and signed it
+off from a clean checkout with an empty ``build/`` and an empty HOME, in 75
+minutes (run 026). ``make handoff`` and ``make handoff-check`` ran in the
+same checkout. The RTL is unchanged from release 1.0. The constraints of the
+top's shift mode, the top's layout, the hand-off views, the project's
+timing checks, the testbench and CI changed. The partition's layout is that
+of release 1.1, rebuilt bit for bit.
 
 What changed
 ------------
@@ -46,9 +50,67 @@ What changed
   core-status registers from the first AXI cycle after every release.
   ``make bench-reset-cases`` shows each new check failing on a faulty copy
   of the RTL.
+- The first release run of 1.2, on commit 19a1154, failed the top's netlist
+  simulation (run 025): from random starts the ``reset_edges`` run read
+  DROPPED, SKIPPED and FRAMES after power-up with their start values,
+  because its resets assert before the first clock edge and a simulated
+  register behind a closed clock gate then sees no edge of its reset. The
+  bench now judges the core status after power-up from all ones and the
+  four-state start only, and from a random start after every later core
+  reset (design review, row 41).
 
-Known weaknesses found since release 1.1
-----------------------------------------
+Sign-off
+--------
+
+Both levels are signed off by the sign-off command (run 026):
+
+- ``srr_partition``: SIGNOFF PASS, 28 checks passed; func setup +1.395 ns
+  and hold +0.092 ns, shift setup +22.122 ns and hold +0.092 ns; die
+  760.32 x 1,459.08 um, utilization 59.6% placed and 63.7% after the tree
+  and repair.
+- ``srr_top``: SIGNOFF PASS, 30 checks passed; func setup +0.953 ns and
+  hold +0.100 ns, shift setup +20.092 ns and hold +0.100 ns; die
+  3,584.64 x 1,629.18 um, utilization 14.9%.
+
+The project's scripts passed on the same layouts, among them flat timing
+(setup +0.953 ns, hold +0.090 ns) and the boundary comparison (240 paths,
+flat timing and the top alone within 0.027 ns). ``make handoff-check``
+passed every item at both levels, the shift views included. The figures,
+with coverage, mutants, power and IR drop, are in the README and in the
+record of run 026.
+
+What closed
+-----------
+
+- Both levels have Liberty views of the shift mode, checked against each
+  level's own timing in shift (design review, row 36).
+- The 1.1 ns gap between flat timing and the top alone on the shift reset
+  path is traced to its cause and gone: 0.019 ns at most (row 37).
+- The released top has a deep-mode DRC run to completion (run 024, row 38).
+- CI alone takes about 11 minutes, against 60 at release 1.1 (row 39).
+- The reset cases that the requirements name run and pass, in both
+  simulators (row 40).
+
+Open rows
+---------
+
+Each row of ``signoff/pending`` stays open with its figure:
+
+- ``check_floorplan/srr_top/utilization``: the top's own utilization is
+  14.9% after the tree and repair against 62%. Its own logic is about a
+  fifth of the estimate, and three floorplans missed the target (see the
+  specification, section "Top utilization").
+- ``check_floorplan/srr_top/flat_utilization``: 42.5% over both levels after
+  placement, for the same reason.
+- ``top_drc_deep``: the deep-mode run of the kit's rules reports 512
+  off-grid corners of one pin box inside the kit's single-port memory on the
+  released top, and nothing else (run 024, on the GDS that run 026 rebuilt).
+
+Known weaknesses
+----------------
+
+These fail no check, and are listed so that a user of the block can judge
+them. Found since release 1.1:
 
 - The top's sign-off times the shift mode through the partition's
   functional views, because the command takes one Liberty per corner for a
@@ -58,9 +120,11 @@ Known weaknesses found since release 1.1
   would check at the scan clock. The hand-off shift SDCs hold ``scan_en``
   at 1.
 - The partition's ``rst_n`` budgets are below what the top's reset tree
-  spends (3.76 ns against 2 ns in shift, 0.37 ns over 3.5 ns in func), so
-  the partition alone reads its reset recovery up to 2.07 ns kinder than
-  flat timing. Flat timing and the top's sign-off meet it.
+  spends (3.76 ns against 2 ns in shift, 0.37 ns over 3.5 ns in func, on
+  the release 1.1 top in run 021), so the partition alone reads its reset
+  recovery up to 2.05 ns (shift) and 0.40 ns (func) kinder than flat timing
+  on the released layouts (run 026). Flat timing and the top's sign-off
+  meet it.
 - The boundary comparison takes the ten worst paths of each class, check
   and corner, at the slow and fast corners only.
 - The ``rst_n``-alone check of ``ts_ready`` still bites only from a start
@@ -80,6 +144,42 @@ Known weaknesses found since release 1.1
 - The split of the bench keeps its order at time zero by the order of its
   ``initial`` blocks, and the loops kept as loops rely on comments that only
   Verilator reads.
+- From a random start the core status after power-up is not judged in
+  ``reset_edges`` (row 41); it is judged after every later core reset, and
+  after power-up from all ones and from the four-state start.
+- A stricter copy of the kit's antenna deck, which counts a driver as
+  protection only from the layer where it joins, read the released top with
+  no marker (run 025); it was not seen to fail on a bad input, so it is a
+  probe and not a check.
+
+Carried from release 1.1, and still standing:
+
+- The flow reads each mode's constraints once for all its corners, so a port
+  budget's reference register is chosen once, where sign-off chooses it at
+  each corner. At the top's typical corner the flow's functional setup
+  reads +2.095 ns against sign-off's +2.161 ns, the one gap over 0.05 ns
+  (run 026).
+- The router's own extraction reads up to 2% more capacitance than
+  sign-off's on long nets. The stages repair on it; only the final report
+  reads OpenROAD's.
+- Surviving mutants at a release: the partition's 25 and 30 and control 97,
+  and the top's 18 and control 95 and 102 (run 026). The reset-less flops
+  that keep their clock load 0 at the first clock edge inside the reset, so
+  no port shows them (design review, section "Mutants that change no
+  port").
+- The frame run plays zones of about 1,100 cycles, below the shortest
+  exposure of 2,500 cycles. The lane testbench checks its probe pixels
+  against the bench's SystemVerilog reference only. With one lane the drain
+  takes exactly 2,048 cycles, the limit.
+- The scan capture simulation watches only the asynchronous reset and set
+  pins, with one pattern.
+- The partition abstract leaves each pin's own wire open inside its
+  clearance, and grows obstructions around wide metal in every direction.
+- The top's port buffers on the west edge stand up to 67 um from their pins,
+  because 108 AXI pins share 138 um of edge.
+- ``tb/partition_tb.sv`` repeats the error, note and random-number
+  functions of ``tb/srr_tb.sv`` and ``tb/lane_tb.sv`` (about 30 lines), as
+  ``lane_tb`` already did, in place of a shared include.
 
 Release 1.1
 ===========

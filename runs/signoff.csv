@@ -12,7 +12,7 @@ srr_partition,excepted_endpoints,0
 srr_partition,exceptions,2
 srr_partition,hold_slack_ns,0.091847
 srr_partition,period_ns,9.259
-srr_partition,power_mw,13.068
+srr_partition,power_mw,13.1318
 srr_partition,setup_slack_ns,1.395
 srr_partition,synth_cells,14967
 srr_partition,timed_endpoints,16532
@@ -22,17 +22,17 @@ srr_top,bench_lanes,2
 srr_top,bench_skipped_zones,0
 srr_top,bench_ts_stall_cycles,0
 srr_top,bench_update_latency_cycles,5
-srr_top,cell_area_um2,163136
+srr_top,cell_area_um2,163144
 srr_top,core_area_um2,5.80981e+06
 srr_top,die_area_um2,5.84002e+06
 srr_top,drain_lane_cycles,2048
 srr_top,excepted_endpoints,16
 srr_top,exceptions,6
-srr_top,hold_slack_ns,0.101355
+srr_top,hold_slack_ns,0.100135
 srr_top,max_delays_ns,5
 srr_top,period_ns,9.259
-srr_top,power_mw,54.8605
-srr_top,setup_slack_ns,0.953319
+srr_top,power_mw,55.1116
+srr_top,setup_slack_ns,0.952783
 srr_top,synth_cells,4422
 srr_top,timed_endpoints,10948
-srr_top,wire_length_um,1.22194e+06
+srr_top,wire_length_um,1.22247e+06
