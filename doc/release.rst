@@ -41,8 +41,8 @@ What changed
 - The testbench starts each run in a process of its own, which took the
   command's bench build from about 1,900 s to 120 s. CI prints each step's
   start and duration, runs its groups side by side, and took 664 s alone on
-  a clean clone with an empty HOME (run 022), against 3,590 s for release
-  1.1.
+  a clean clone with an empty HOME (run 022) and 730 s on the release
+  commit (run 026), against 3,590 s for release 1.1.
 - The reset bench checks ``ts_ready`` through an AXI reset alone from every
   random start and in every run outside a core reset, gives each random
   start its own seed in both simulators and prints it, sweeps both resets
@@ -87,7 +87,8 @@ What closed
 - The 1.1 ns gap between flat timing and the top alone on the shift reset
   path is traced to its cause and gone: 0.019 ns at most (row 37).
 - The released top has a deep-mode DRC run to completion (run 024, row 38).
-- CI alone takes about 11 minutes, against 60 at release 1.1 (row 39).
+- CI alone takes about 12 minutes (730 s on the release commit, run 026),
+  against 60 at release 1.1 (row 39).
 - The reset cases that the requirements name run and pass, in both
   simulators (row 40).
 
