@@ -139,9 +139,6 @@ them. Found since release 1.1:
   no read is answered before the AXI reset.
 - The faulty ``ready_join`` copy was shown failing in the team's simulator
   only.
-- Partition mutant 30 stays a survivor at a release. No ``pt_ready``
-  pattern of the top's bench returns a partition's credits one at a time
-  (design review, section "Mutants that change no port").
 - The split of the bench keeps its order at time zero by the order of its
   ``initial`` blocks, and the loops kept as loops rely on comments that only
   Verilator reads.
@@ -164,7 +161,9 @@ Carried from release 1.1, and still standing:
   sign-off's on long nets. The stages repair on it; only the final report
   reads OpenROAD's.
 - Surviving mutants at a release: the partition's 25 and 30 and control 97,
-  and the top's 18 and control 95 and 102 (run 026). The reset-less flops
+  and the top's 18 and control 95 and 102 (run 026). The credits bench
+  catches 30 outside a release, and no ``pt_ready`` pattern of the top's
+  bench returns a partition's credits one at a time. The reset-less flops
   that keep their clock load 0 at the first clock edge inside the reset, so
   no port shows them (design review, section "Mutants that change no
   port").
