@@ -745,8 +745,8 @@ Reads
   ``s_axi_rready``. ``s_axi_arready`` rises again at the edge of the data
   handshake.
 
-Core-status addresses (``DROPPED_p``, ``SKIPPED_p``, ``STATUS``, ``FRAMES``)
-follow the core-reset rule below. ``EVENTS`` is an AXI-domain register and does
+Core-status addresses (``DROPPED_p``, ``SKIPPED_p``, ``STATUS``, ``FRAMES``,
+``FRAME_FLAGS``) follow the core-reset rule below. ``EVENTS`` is an AXI-domain register and does
 not.
 
 Requests that meet
@@ -774,6 +774,10 @@ Requests that meet
      - the bit stays set
    * - write to a read-only register
      - ``OKAY``, ignored
+   * - read of ``FRAME_FLAGS`` whose address handshake is on the core edge
+       at which the last point of a frame enters the point stage
+     - the read returns the old value, all 32 bits of it. A read handshake at
+       a later edge returns the new value.
    * - access to an unmapped address
      - ``SLVERR``, read data 0, a write has no effect
    * - ``s_axi_wstrb`` with some lanes low
@@ -848,12 +852,55 @@ ignored. Reserved bits read as 0 and ignore writes.
      - 0
      - [15:0] frames whose last point has entered the point stage,
        saturating
+   * - 0x04C
+     - FRAME_FLAGS
+     - RO
+     - 0
+     - [13:0] saturated points of the last whole frame, [29:16] relabeled
+       points of that frame, [31:30] frames copied since the core reset,
+       modulo 4 (from release 1.3)
 
 FILTER, SAT_LEVEL, MIN_OPEN, RELABEL and EVENTS are AXI-domain registers,
 reset by ``axi_rst_n``. The core holds each event for two core cycles, and
 EVENTS keeps it, so a core reset does not clear EVENTS. DROPPED, SKIPPED,
-FRAMES and ``STATUS[0]`` live in the core, are reset by ``rst_n``, and are read
-under the core-reset rule. ``STATUS[1]`` is an AXI-domain bit.
+FRAMES, FRAME_FLAGS and ``STATUS[0]`` live in the core, are reset by ``rst_n``,
+and are read under the core-reset rule. ``STATUS[1]`` is an AXI-domain bit.
+Addresses from 0x050 on are unmapped, as are 0x014 to 0x01C.
+
+Frame flag counts
+-----------------
+
+``FRAME_FLAGS`` exists from release 1.3, where ECO 1 adds it; in release 1.2
+0x04C is unmapped and answers ``SLVERR``.
+
+- Two 14-bit core counters count the points that enter the point stage with
+  bit 49 (saturated) and with bit 47 (relabeled) of the point set. A point
+  enters the point stage on the handshake between the relabel engine and the
+  point stream's skid buffer, the event at which ``FRAMES`` counts, so a point
+  is counted once however long ``pt_ready`` holds it.
+- When point (0, 0) enters, each counter loads that point's own flag in place
+  of adding it. Nothing else clears a counter but the core reset. The counts
+  of an abandoned frame are therefore dropped when point (0, 0) of the next
+  frame enters. A frame has 11,520 points, so a count never wraps.
+- When the last point of a frame (row 95, column 119) enters, which is the
+  event that counts the frame in ``FRAMES``, both counts with that point
+  included are copied into ``FRAME_FLAGS`` [13:0] and [29:16], and the tag
+  [31:30] steps by one, modulo 4, all 32 bits at one core edge. A read
+  therefore returns one whole frame's value and its tag, never a mix.
+- An abandoned frame leaves ``FRAME_FLAGS`` unchanged, and its tag too.
+- Software pairs successive reads by the tag alone: a tag that has not
+  changed means no new frame. ``FRAMES`` saturates at 65,535 frames (about
+  18 minutes at 60 frames/s), and its low bits then stop, so it cannot pair
+  reads after that.
+- The counts and the tag start at 0 after the core reset. A read in the
+  first AXI cycle after ``rst_n`` alone or both resets end returns 0 once the
+  core-reset rule lets it through. ``axi_rst_n`` alone keeps ``FRAME_FLAGS``
+  and its counters, and the first read after it returns the kept value.
+- A core reset in the middle of a frame clears the counters and
+  ``FRAME_FLAGS``; points resume at a frame that starts at zone 0, and the
+  first whole frame after it gives tag 1. A core reset during a read of
+  ``FRAME_FLAGS`` makes that read return 0, by the core-reset rule.
+- A write to 0x04C answers ``OKAY`` and changes nothing.
 
 When settings take effect
 -------------------------
@@ -916,7 +963,8 @@ What each reset does
      - reset values, then the AXI registers at the next zone start
      - kept, then the reset values at the first unblocked zone start
      - reset values
-   * - core status (DROPPED, SKIPPED, FRAMES)
+   * - core status (DROPPED, SKIPPED, FRAMES, FRAME_FLAGS and its
+       counters)
      - cleared
      - kept
      - cleared

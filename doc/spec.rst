@@ -504,6 +504,23 @@ Point stream
 come from flops and ``pt_ready`` goes only to flops. Points leave in raster
 order, 11,520 per frame, including the no-data points of skipped zones.
 
+From release 1.3, ECO 1 adds ``frame_flags`` beside ``point_out``, for the
+receiver's exposure control. On the handshake at which a point enters the
+point stage, the event at which ``FRAMES`` counts, two 14-bit counters add
+the point's saturated flag (bit 49) and its relabeled flag (bit 47). Point
+(0, 0) loads its own flags in place of adding them, and nothing else but the
+core reset clears the counters: the write side opens the next frame at zone 0
+while rows 92 to 95 of a frame are still being emitted, so a clear at the
+frame's opening would lose most of the frame. The last point of a frame
+copies both counts, that point included, into ``FRAME_FLAGS`` and steps a
+two-bit tag, at one core edge. An abandoned frame leaves ``FRAME_FLAGS`` as it
+was, and its partial counts go when the next point (0, 0) enters. The
+counters and ``FRAME_FLAGS`` are core-domain registers, read over AXI under
+the core-reset rule as ``FRAMES`` is; the register and its outcomes are in
+*Rockrose-SRR interface*, section "Frame flag counts". Each of the 58 new
+flops sits behind one of eight ``clock_gate`` wrappers, at most eight flops to
+a gate.
+
 AXI registers and configuration commit
 --------------------------------------
 
