@@ -25,25 +25,27 @@ equiv_libs = $(EQUIV_CELL_LIB) $(foreach macro,$(equiv_macros_$(1)),$(realpath $
 
 .PHONY: equiv $(foreach level,$(LEVELS),equiv-$(level))
 
+# $(call equiv_rules,NAME,LEVEL,NETLIST,RTL_FILES): NAME's netlist against
+# the RTL, with LEVEL's macros, boxes and clocks.
 define equiv_rules
-equiv-$(1): $(BUILD)/$(1)/final.v $(ROOT)/tools/equiv_job.yaml.in
+equiv-$(1): $(3) $(ROOT)/tools/equiv_job.yaml.in
 	rm -rf $(EQUIV_BUILD)/$(1)
 	mkdir -p $(EQUIV_BUILD)/$(1)/in
-	$(REF_TOOL) ref --top $(1) $(foreach lib,$(call equiv_libs,$(1)),--lib $(lib)) \
-	    $(foreach box,$(equiv_boxes_$(1)),--blackbox $(box)) --remove-port scan_out \
-	    --findings $(EQUIV_BUILD)/$(1)/in/findings.txt -o $(EQUIV_BUILD)/$(1)/in/ref.v $(RTL_FILES) \
+	$(REF_TOOL) ref --top $(2) $(foreach lib,$(call equiv_libs,$(2)),--lib $(lib)) \
+	    $(foreach box,$(equiv_boxes_$(2)),--blackbox $(box)) --remove-port scan_out \
+	    --findings $(EQUIV_BUILD)/$(1)/in/findings.txt -o $(EQUIV_BUILD)/$(1)/in/ref.v $(4) \
 	    > $(EQUIV_BUILD)/$(1)/reference.log 2>&1 || { tail -20 $(EQUIV_BUILD)/$(1)/reference.log; exit 1; }
 	sed -e '/^    scan_out,$$$$/d' -e 's/^ output \(\[[0-9]*:0\] \)\{0,1\}scan_out;/ wire \1scan_out;/' \
-	    $(BUILD)/$(1)/final.v > $(EQUIV_BUILD)/$(1)/in/net.v
+	    $(3) > $(EQUIV_BUILD)/$(1)/in/net.v
 	@grep -q '^ wire .*scan_out;' $(EQUIV_BUILD)/$(1)/in/net.v || { echo "equiv-$(1): no scan_out port taken off the netlist"; exit 1; }
-	sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(foreach lib,$(call equiv_libs,$(1)),'$(lib)',)|" -e "s|,]|]|" \
-	    -e "s|@CLOCKS@|$(equiv_clocks_$(1))|" -e "s|@CLOCK_RULE@|$(equiv_clock_rule_$(1))|" \
+	sed -e "s|@TOP@|$(2)|" -e "s|@LIBS@|$(foreach lib,$(call equiv_libs,$(2)),'$(lib)',)|" -e "s|,]|]|" \
+	    -e "s|@CLOCKS@|$(equiv_clocks_$(2))|" -e "s|@CLOCK_RULE@|$(equiv_clock_rule_$(2))|" \
 	    -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
 	    $(ROOT)/tools/equiv_job.yaml.in > $(EQUIV_BUILD)/$(1)/job.yaml
 	cd $(EQUIV_BUILD)/$(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; \
 	    grep -h "Verdict" run.log || tail -5 run.log; \
 	    test $$$$status -eq 0 || { echo "equiv-$(1): not proved (exit $$$$status)"; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level),$(level),$(BUILD)/$(level)/final.v,$(RTL_FILES))))
 
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
