@@ -13,6 +13,7 @@ include mk/flow.mk
 include mk/handoff.mk
 include mk/checks.mk
 include mk/signoff_scripts.mk
+include mk/eco1.mk
 include mk/signoff.mk
 
 .PHONY: help

@@ -122,8 +122,9 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 CI_LAYOUT_STEPS := route $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
+    eco1 route-gate-srr_top_eco1 equiv-srr_top_eco1 ci-early-srr_top_eco1 \
     checks check-route-gate-case timing-agreement-case
-CI_GROUPS := $(foreach level,$(LEVELS),ci-design-$(level))
+CI_GROUPS := $(foreach level,$(LEVELS),ci-design-$(level)) ci-design-srr_top_eco1
 CI_LOW_GROUPS := bench-one-lane,bench-lane $(subst $(space),$(comma),$(CI_LAYOUT_STEPS))
 CI_STEPS = $(subst $(comma),$(space),$(CI_GROUPS) $(CI_LOW_GROUPS))
 

@@ -12,12 +12,19 @@ flow_sdc = $(ROOT)/flow/constraints/$(1)_func.sdc
 CORNERS := slow typ fast
 views_note_srr_partition := Written by make views and copied under views/ by make views-commit
 views_note_srr_top := Written by make handoff
-shift_views_of = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_shift_$(corner).lib)
-views_of = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-    $(call shift_views_of,$(1))
-spefs_of = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/parasitics/$(1)_$(corner).spef)
-handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_pg.v \
-    $(call views_of,$(1)) $(call spefs_of,$(1))
+# $(1) level, $(2) its layout's folder, $(BUILD)/LEVEL if left out
+level_dir = $(if $(2),$(2),$(BUILD)/$(1))
+shift_views_of = $(foreach corner,$(CORNERS),$(call level_dir,$(1),$(2))/views/$(1)_shift_$(corner).lib)
+views_of = $(call level_dir,$(1),$(2))/views/$(1).lef $(foreach corner,$(CORNERS),$(call level_dir,$(1),$(2))/views/$(1)_$(corner).lib) \
+    $(call shift_views_of,$(1),$(2))
+spefs_of = $(foreach corner,$(CORNERS),$(call level_dir,$(1),$(2))/parasitics/$(1)_$(corner).spef)
+
+# HAND-OFF SOURCES
+# From release 1.3 the top's hand-off is the ECO'd top (Rockrose-SRR ECO 1).
+handoff_dir_srr_partition := $(BUILD)/srr_partition
+handoff_dir_srr_top := $(BUILD)/srr_top_eco1
+handoff_sources = $(handoff_dir_$(1))/final.gds $(handoff_dir_$(1))/final.odb $(handoff_dir_$(1))/final_pg.v \
+    $(call views_of,$(1),$(handoff_dir_$(1))) $(call spefs_of,$(1),$(handoff_dir_$(1)))
 
 # The top is laid out against the partition's views as committed, so that
 # both levels can be laid out side by side.
@@ -32,7 +39,7 @@ block_views_srr_top := $(call committed_views_of,srr_partition)
 block_shift_views_srr_partition :=
 block_shift_views_srr_top := $(call committed_shift_views_of,srr_partition)
 
-layout_env = FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1) FLOW_VIEWS=$(TECH_VIEWS) \
+layout_env = FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(call level_dir,$(1),$(2)) FLOW_VIEWS=$(TECH_VIEWS) \
     FLOW_SDC=$(call flow_sdc,$(1)) FLOW_BLOCK_VIEWS=$(COMMITTED_VIEWS)
 # $(1) level, $(2) mode. The shift views are written from the shift SDC
 # with scan_en free, so that they carry its arcs to the scan flops' enables
@@ -169,29 +176,6 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/stream_gds.
 	    > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	$(CHECK_WITHDRAWN) $$@
 
-# VIEWS
-# Each timing view is written in a session of its own, with one corner
-# loaded; the abstract comes with the functional slow one, and reads the
-# widths of the block's metal from its GDS. The blocks' Liberty of the same
-# mode and corner is read with the kit's, so that the top's arcs run through
-# the partitions.
-$(call shift_views_of,$(1)): $(BUILD)/$(1)/views/$(1)_shift_%.lib: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/views.tcl \
-        $(ROOT)/flow/common/block_views.tcl $(ROOT)/flow/constraints/$(1)_shift.sdc $(block_shift_views_$(1)) \
-        $(BUILD)/$(1)/parasitics/$(1)_%.spef
-	@mkdir -p $(BUILD)/$(1)/views
-	FLOW_CORNER=$$* FLOW_VIEWS_NOTE="$(views_note_$(1))" $(call layout_env,$(1)) $(call view_env,$(1),shift) \
-	    $(PNR) $(ROOT)/flow/common/views.tcl \
-	    > $(BUILD)/$(1)/logs/views_shift_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/views_shift_$$*.log; exit 1; }
-
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(ROOT)/flow/common/views.tcl \
-        $(ROOT)/flow/common/abstract_clearance.py $(ROOT)/flow/common/block_views.tcl $(block_views_$(1)) \
-        $(BUILD)/$(1)/parasitics/$(1)_%.spef
-	@mkdir -p $(BUILD)/$(1)/views
-	FLOW_CORNER=$$* FLOW_VIEWS_NOTE="$(views_note_$(1))" $(call layout_env,$(1)) $(call view_env,$(1),func) \
-	    $(PNR) $(ROOT)/flow/common/views.tcl \
-	    > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
-
 # PICTURE
 # Cells and macros without the wires, small enough for the README.
 $(FLOW_BUILD)/images/$(1)_routed.png: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/picture.tcl
@@ -203,35 +187,66 @@ $(FLOW_BUILD)/images/$(1)_routed.png: $(BUILD)/$(1)/final.odb $(ROOT)/flow/commo
 	@test -s $$@
 	@test $$$$(stat -c %s $$@) -lt 300000 || { echo "$$@ is over 300 KB"; exit 1; }
 
-# PARASITICS
-# The final stage writes each corner's extraction from the DEF, as sign-off
-# extracts it (flow/common/final.tcl).
-$(BUILD)/$(1)/parasitics/$(1)_%.spef: $(BUILD)/$(1)/final.odb
-	@test -s $$@ || { echo "$$@ was not written by the final stage"; exit 1; }
-
-# NETLIST WITH SUPPLIES
-$(BUILD)/$(1)/final_pg.v: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/netlists.tcl
-	$(call layout_env,$(1)) $(PNR) $(ROOT)/flow/common/netlists.tcl \
-	    > $(BUILD)/$(1)/logs/netlists.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/netlists.log; exit 1; }
-	$(CHECK_WITHDRAWN) $$@
-
-# HAND-OFF
-$(BUILD)/handoff/$(1)/.done: $(call handoff_sources,$(1))
-	rm -rf $(BUILD)/handoff/$(1)
-	mkdir -p $(BUILD)/handoff/$(1)
-	cp $(BUILD)/$(1)/final.gds $(BUILD)/handoff/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/final.v $(BUILD)/handoff/$(1)/$(1).v
-	cp $(BUILD)/$(1)/final_pg.v $(BUILD)/handoff/$(1)/$(1)_pg.v
-	cp $(call views_of,$(1)) $(call spefs_of,$(1)) $(BUILD)/handoff/$(1)/
-	cp $$(filter %.sdc,$$^) $(BUILD)/handoff/$(1)/
-	$(CHECK_WITHDRAWN) $(BUILD)/handoff/$(1)/$(1).gds $(BUILD)/handoff/$(1)/$(1).v $(BUILD)/handoff/$(1)/$(1)_pg.v
-	touch $$@
-
 .PHONY: route-$(1) gds-$(1) views-$(1) handoff-$(1)
 route-$(1): $(BUILD)/$(1)/final.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
 views-$(1): $(call views_of,$(1))
 handoff-$(1): $(BUILD)/handoff/$(1)/.done
+endef
+
+# VIEWS, PARASITICS AND NETLISTS OF A FINAL LAYOUT
+# $(1) level, $(2) the folder of its final layout
+define output_rules
+# VIEWS
+# Each timing view is written in a session of its own, with one corner
+# loaded; the abstract comes with the functional slow one, and reads the
+# widths of the block's metal from its GDS. The blocks' Liberty of the same
+# mode and corner is read with the kit's, so that the top's arcs run through
+# the partitions.
+$(call shift_views_of,$(1),$(2)): $(2)/views/$(1)_shift_%.lib: $(2)/final.odb $(ROOT)/flow/common/views.tcl \
+        $(ROOT)/flow/common/block_views.tcl $(ROOT)/flow/constraints/$(1)_shift.sdc $(block_shift_views_$(1)) \
+        $(2)/parasitics/$(1)_%.spef
+	@mkdir -p $(2)/views
+	FLOW_CORNER=$$* FLOW_VIEWS_NOTE="$(views_note_$(1))" $(call layout_env,$(1),$(2)) $(call view_env,$(1),shift) \
+	    $(PNR) $(ROOT)/flow/common/views.tcl \
+	    > $(2)/logs/views_shift_$$*.log 2>&1 || { tail -20 $(2)/logs/views_shift_$$*.log; exit 1; }
+
+$(2)/views/$(1)_%.lib: $(2)/final.odb $(2)/final.gds $(ROOT)/flow/common/views.tcl \
+        $(ROOT)/flow/common/abstract_clearance.py $(ROOT)/flow/common/block_views.tcl $(block_views_$(1)) \
+        $(2)/parasitics/$(1)_%.spef
+	@mkdir -p $(2)/views
+	FLOW_CORNER=$$* FLOW_VIEWS_NOTE="$(views_note_$(1))" $(call layout_env,$(1),$(2)) $(call view_env,$(1),func) \
+	    $(PNR) $(ROOT)/flow/common/views.tcl \
+	    > $(2)/logs/views_$$*.log 2>&1 || { tail -20 $(2)/logs/views_$$*.log; exit 1; }
+$(2)/views/$(1).lef: $(2)/views/$(1)_slow.lib
+
+# PARASITICS
+# The final stage writes each corner's extraction from the DEF, as sign-off
+# extracts it (flow/common/final.tcl).
+$(2)/parasitics/$(1)_%.spef: $(2)/final.odb
+	@test -s $$@ || { echo "$$@ was not written by the final stage"; exit 1; }
+
+# NETLIST WITH SUPPLIES
+$(2)/final_pg.v: $(2)/final.odb $(ROOT)/flow/common/netlists.tcl
+	$(call layout_env,$(1),$(2)) $(PNR) $(ROOT)/flow/common/netlists.tcl \
+	    > $(2)/logs/netlists.log 2>&1 || { tail -20 $(2)/logs/netlists.log; exit 1; }
+	$(CHECK_WITHDRAWN) $$@
+endef
+
+# HAND-OFF
+# $(1) level, from the folder handoff_dir_LEVEL
+define handoff_rules
+$(BUILD)/handoff/$(1)/.done: $(call handoff_sources,$(1))
+	rm -rf $(BUILD)/handoff/$(1)
+	mkdir -p $(BUILD)/handoff/$(1)
+	cp $(handoff_dir_$(1))/final.gds $(BUILD)/handoff/$(1)/$(1).gds
+	cp $(handoff_dir_$(1))/final.v $(BUILD)/handoff/$(1)/$(1).v
+	cp $(handoff_dir_$(1))/final_pg.v $(BUILD)/handoff/$(1)/$(1)_pg.v
+	cp $(call views_of,$(1),$(handoff_dir_$(1))) $(call spefs_of,$(1),$(handoff_dir_$(1))) $(BUILD)/handoff/$(1)/
+	cp $$(filter %.sdc,$$^) $(BUILD)/handoff/$(1)/
+	$(CHECK_WITHDRAWN) $(BUILD)/handoff/$(1)/$(1).gds $(BUILD)/handoff/$(1)/$(1).v $(BUILD)/handoff/$(1)/$(1)_pg.v
+	touch $$@
+
 endef
 
 # The south-west corner of the top, with the AXI register file's registers
@@ -249,6 +264,9 @@ $(FLOW_BUILD)/images/srr_top_axi_corner.png: $(BUILD)/srr_top/final.odb $(ROOT)/
 picture_width_srr_partition := 350
 picture_width_srr_top := 1000
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call output_rules,$(level),$(BUILD)/$(level))))
+$(eval $(call output_rules,srr_top,$(BUILD)/srr_top_eco1))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 place: $(foreach level,$(LEVELS),place-$(level))
 route: $(foreach level,$(LEVELS),route-$(level))
@@ -280,7 +298,7 @@ handoff: $(BUILD)/handoff/manifest.txt
 # notes, from the hand-off views.
 .PHONY: integration-tables
 integration-tables: $(BUILD)/handoff/manifest.txt
-	$(CHECK_PYTHON) $(ROOT)/scripts/integration_tables.py --def $(BUILD)/srr_top/final.def \
+	$(CHECK_PYTHON) $(ROOT)/scripts/integration_tables.py --def $(handoff_dir_srr_top)/final.def \
 	    --lef $(BUILD)/handoff/srr_top/srr_top.lef --netlist $(BUILD)/handoff/srr_top/srr_top.v \
 	    --block-netlist $(BUILD)/handoff/srr_partition/srr_partition.v --output $(ROOT)/doc
 
@@ -294,7 +312,7 @@ handoff_block_args_srr_partition :=
 handoff_block_args_srr_top := --block-lef $(BUILD)/handoff/srr_partition/srr_partition.lef \
     --block-lib $(BUILD)/handoff/srr_partition/srr_partition_CORNER.lib \
     --block-shift-lib $(BUILD)/handoff/srr_partition/srr_partition_shift_CORNER.lib
-check_handoff_args = --level $(1) --def $(BUILD)/$(1)/final.def \
+check_handoff_args = --level $(1) --def $(handoff_dir_$(1))/final.def \
     $(foreach mode,func shift,$(foreach pin,$(view_free_pins_$(mode)),--free-pin $(mode):$(pin))) \
     --rtl-ports $(HANDOFF_CHECKS)/$(1)_rtl_ports.json \
     --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --tech-views $(TECH_VIEWS) \

@@ -21,20 +21,29 @@ proc figure {key} {
 }
 
 # The overflow is the total of the last congestion report of global routing.
-set handle [open $grt_log]
+# An ECO routes globally only the nets that it touched, with no
+# congestion report; its global overflow is then not measured, and the
+# gate says so. The detailed routing's markers and opens still count.
 set overflow ""
-set in_report 0
-foreach line [split [read $handle] \n] {
-    if {[string match {*Final congestion report*} $line]} { set in_report 1 }
-    if {$in_report && [regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
-        set overflow $total
-        set in_report 0
+set overflow_note ""
+if {[string match none:* $grt_log]} {
+    set overflow_note [string range $grt_log 5 end]
+} else {
+    set handle [open $grt_log]
+    set overflow ""
+    set in_report 0
+    foreach line [split [read $handle] \n] {
+        if {[string match {*Final congestion report*} $line]} { set in_report 1 }
+        if {$in_report && [regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+            set overflow $total
+            set in_report 0
+        }
     }
+    close $handle
 }
-close $handle
 
-set items [list unrouted_nets [figure unrouted_nets] \
-    router_violations [figure router_violations] overflow $overflow]
+set items [list unrouted_nets [figure unrouted_nets] router_violations [figure router_violations]]
+if {$overflow_note eq ""} { lappend items overflow $overflow }
 set scenes 0
 dict for {key value} $summary {
     if {[regexp {^(setup|hold)_wns_(.+)_ns$} $key -> side scene] && $scene ne ""} {
@@ -60,5 +69,6 @@ foreach {item value} $items {
     if {$verdict eq "FAIL"} { incr failed }
     puts [format "%-8s %-40s %s" $verdict $key $value]
 }
+if {$overflow_note ne ""} { puts [format "%-8s %-40s %s" "NOT RUN" route_gate/$level/overflow $overflow_note] }
 puts "route_gate $level: [expr {$failed ? "FAIL, $failed items" : "PASS"}]"
 exit [expr {$failed ? 1 : 0}]
