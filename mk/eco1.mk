@@ -146,3 +146,27 @@ ci-design-srr_top_eco1: $(ECO1_TREE)/.done
 ci-early-srr_top_eco1: $(ECO1_BUILD)/e1_patch.odb
 	$(SIGNOFF) run $(ROOT)/signoff/srr_top_eco1.toml --early $(ECO1_BUILD)/e1_patch.def -j $(SIGNOFF_JOBS) \
 	    --out $(CI_OUT)/srr_top_eco1-early
+
+# [FROZEN] EXCEPTIONS
+# The release cells that the ECO removes, from its patch report, written
+# into signoff/srr_top_eco1.toml; the check target fails on any difference.
+.PHONY: eco1-frozen-except eco1-frozen-except-check
+eco1-frozen-except: $(ECO1_BUILD)/e1_patch.odb
+	$(CHECK_PYTHON) $(ROOT)/flow/eco1/frozen_except.py --report $(ECO1_BUILD)/reports/eco1_patch.txt \
+	    --config $(ROOT)/signoff/srr_top_eco1.toml
+eco1-frozen-except-check: $(ECO1_BUILD)/e1_patch.odb
+	$(CHECK_PYTHON) $(ROOT)/flow/eco1/frozen_except.py --report $(ECO1_BUILD)/reports/eco1_patch.txt \
+	    --config $(ROOT)/signoff/srr_top_eco1.toml --check
+
+# The check must fail on a configuration with one removed cell left out.
+.PHONY: eco1-frozen-except-case
+eco1-frozen-except-case: $(ECO1_BUILD)/e1_patch.odb
+	@mkdir -p $(BUILD)/checks/cases
+	awk '/^except = \[/ { print; getline; next } { print }' $(ROOT)/signoff/srr_top_eco1.toml \
+	    > $(BUILD)/checks/cases/srr_top_eco1_one_less.toml
+	@if $(CHECK_PYTHON) $(ROOT)/flow/eco1/frozen_except.py --report $(ECO1_BUILD)/reports/eco1_patch.txt \
+	    --config $(BUILD)/checks/cases/srr_top_eco1_one_less.toml --check > $(BUILD)/checks/cases/frozen_except.log 2>&1; then \
+	    echo "eco1-frozen-except-case: the check passed a list with one cell left out"; exit 1; fi
+	@grep -q "differ from" $(BUILD)/checks/cases/frozen_except.log || \
+	    { cat $(BUILD)/checks/cases/frozen_except.log; echo "eco1-frozen-except-case: it failed for another reason"; exit 1; }
+	@echo "eco1-frozen-except-case: fails on the list with one cell left out, as it must"

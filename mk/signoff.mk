@@ -3,7 +3,7 @@
 
 SIGNOFF_FULL_JOBS ?= 6
 
-.PHONY: signoff signoff-srr_partition signoff-srr_top
+.PHONY: signoff signoff-srr_partition signoff-srr_top signoff-srr_top_eco1
 
 signoff-srr_partition: route-srr_partition gds-srr_partition views-srr_partition
 	$(SIGNOFF) run $(ROOT)/signoff/srr_partition.toml -j $(SIGNOFF_FULL_JOBS) --record
@@ -15,6 +15,12 @@ signoff-srr_partition: route-srr_partition gds-srr_partition views-srr_partition
 signoff-srr_top: route-srr_top gds-srr_top
 	$(SIGNOFF) run $(ROOT)/signoff/srr_top.toml -j $(SIGNOFF_FULL_JOBS) --record
 	$(call timing_agreement,srr_top)
+
+# ECO 1 on the release 1.2 top, with its own configuration. The top's own
+# sign-off above stays, on the rebuilt release 1.2 top.
+signoff-srr_top_eco1: eco1 eco1-gds eco1-tree
+	$(SIGNOFF) run $(ROOT)/signoff/srr_top_eco1.toml -j $(SIGNOFF_FULL_JOBS) --record
+	$(call timing_agreement,srr_top_eco1)
 
 # FLOW AGAINST SIGN-OFF
 # The flow's final worst slacks beside sign-off's at each mode and corner,
@@ -40,7 +46,7 @@ timing-agreement-case:
 
 signoff:
 	@cd $(ROOT); failed=; \
-	for step in signoff-srr_partition signoff-srr_top signoff-scripts; do \
+	for step in signoff-srr_partition signoff-srr_top signoff-srr_top_eco1 signoff-scripts signoff-scripts-eco1; do \
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -500,6 +500,13 @@ def endpoints(netlist):
         yield ("port", port), port
 
 
+def odb_name(text):
+    """A Verilog name as the layout database keeps it, brackets escaped, so
+    that netlists and parasitics written from the layout name the cell as
+    they name the release's cells."""
+    return text.replace("[", "\\[").replace("]", "\\]")
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -729,7 +736,7 @@ def main():
             master, pins = new.cells[name]
             outs = [(pin, net_ref[new.resolve(net)][1]) for pin, net in sorted(pins.items())
                     if pin in new.output_pins(master) and new.resolve(net) in net_ref]
-            handle.write(f"    {{{tcl_word(name)} {master} {{{' '.join(f'{p} {tcl_word(n)}' for p, n in outs)}}}}}\n")
+            handle.write(f"    {{{tcl_word(odb_name(name))} {master} {{{' '.join(f'{p} {tcl_word(n)}' for p, n in outs)}}}}}\n")
         handle.write("}\n")
         handle.write("set eco_copies {\n")
         for copy in copy_order:
@@ -739,12 +746,12 @@ def main():
         handle.write("}\n")
         handle.write("set eco_connections {\n")
         for kind, name, pin, ref in connections:
-            target = f"port {tcl_word(pin)}" if name == "port" else f"{tcl_word(name)} {pin}"
+            target = f"port {tcl_word(pin)}" if name == "port" else f"{tcl_word(odb_name(name))} {pin}"
             handle.write(f"    {{{kind} {target} {ref_words(ref)}}}\n")
         handle.write("}\n")
         handle.write("set eco_clock_pins {\n")
         for name, pin, source in clock_pins:
-            handle.write(f"    {{{tcl_word(name)} {pin} {tcl_word(source)}}}\n")
+            handle.write(f"    {{{tcl_word(odb_name(name))} {pin} {tcl_word(source)}}}\n")
         handle.write("}\n")
         handle.write(f"set eco_removed_registers {{{' '.join(tcl_word(n) for n in removed_cells)}}}\n")
 

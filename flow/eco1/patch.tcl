@@ -270,28 +270,25 @@ set cluster_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 dict for {name _} $cluster { dict set places $name [list $cluster_x $cluster_y 1] }
 puts "eco1: [dict size $cluster] cells in the frame flag cluster"
 
-# Each clock gate and its flops go together, at the mean of the flops'
-# targets, so that the gated clock's wire stays short (in the first ECO
-# layouts, flops spread along their data reached a clock slew of 0.84 ns).
+# Each clock gate and its flops go together, around the cluster's centre,
+# one group in each of eight directions 25 um out, so that each gated
+# clock's wire stays short. With the groups mixed in one heap, the gated
+# clocks' slew reached 204 ps at the typical corner, over the 150 ps limit
+# (first ECO layouts).
+set group_index 0
+set group_radius [ord::microns_to_dbu 25.0]
 foreach entry $eco_new_cells {
     lassign $entry gate_name master outputs
     if {![string match sg13g2_slgcp_* $master]} continue
-    set members {}
+    set members [list $gate_name]
     foreach iterm [[find_net [lindex $outputs 1]] getITerms] {
         if {[$iterm isInputSignal]} { lappend members [[$iterm getInst] getName] }
     }
-    set xs {}
-    set ys {}
-    foreach member $members {
-        lassign [dict get $places $member] x y
-        if {$x eq ""} continue
-        lappend xs $x
-        lappend ys $y
-    }
-    if {![llength $xs]} continue
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    foreach member [linsert $members 0 $gate_name] { dict set places $member [list $x $y 1] }
+    set angle [expr {$group_index * 3.14159265 / 4.0}]
+    set x [expr {$cluster_x + $group_radius * cos($angle)}]
+    set y [expr {$cluster_y + $group_radius * sin($angle)}]
+    foreach member $members { dict set places $member [list $x $y 1] }
+    incr group_index
 }
 
 # The targets stay in the south strip, below the partitions' halos.
@@ -471,8 +468,44 @@ foreach item $gates {
     lassign $item inst pin
     [$inst findITerm $pin] connect $clock_net
 }
+# Each gate drives its flops through a leaf buffer of its own, as the
+# tree builder left the release's gates. A gate driving its seven or eight
+# flops straight gave them 204 to 273 ps of clock slew at the typical
+# corner, over the 150 ps limit (first ECO layouts).
+set gate_buffers 0
+foreach entry $eco_new_cells {
+    lassign $entry gate_name master outputs
+    if {![string match sg13g2_slgcp_* $master]} continue
+    set gated [find_net [lindex $outputs 1]]
+    $gated setSigType CLOCK
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend pins $iterm
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set buffer [make_cell $leaf_master eco1_clkbuf_gate_$gate_buffers]
+    set net [make_net eco1_clknet_gate_$gate_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $gated
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    touch $net
+    touch $gated
+    incr gate_buffers
+}
 legalize_new
 set clock_report {}
+lappend clock_report "$gate_buffers leaf buffers behind the new clock gates"
 lappend clock_report [format "%-50s %-30s %2d sinks  %7.1f um from its nearest pin" eco1_clkbuf_leaf \
     [[lindex $best 0] getName] [sinks [lindex $best 0]] [microns [lindex $best 1]]]
 lappend clock_report [format "%-50s %-30s %2d sinks" eco1_clkbuf_leaf eco1_clknet_leaf [sinks $clock_net]]
@@ -503,6 +536,11 @@ foreach entry $eco_new_cells {
         lappend clock_report [format "%-50s %-30s %2d sinks" $name $net_name [sinks $net]]
         if {[sinks $net] > $max_fanout} { incr clock_over }
     }
+}
+for {set index 0} {$index < $gate_buffers} {incr index} {
+    set net [find_net eco1_clknet_gate_$index]
+    lappend clock_report [format "%-50s %-30s %2d sinks" eco1_clkbuf_gate_$index eco1_clknet_gate_$index [sinks $net]]
+    if {[sinks $net] > $max_fanout} { incr clock_over }
 }
 
 # SCAN
