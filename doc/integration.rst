@@ -305,6 +305,80 @@ below are traced through the final netlists.
 
 .. include:: srr_top_scan_chains.inc
 
+Switching ``scan_en``
+---------------------
+
+``scan_en`` falls before each capture and rises after it while ``scan_clk``
+runs. It reaches the scan enable (``SCE``) of all 12,012 scan flops and the
+test enable of all 209 clock gates of both levels. Sign-off holds it by case
+analysis in every mode, so ``make flat-timing`` times its switch in a scene
+of its own. The scene reads the shift constraints without their case
+analysis on ``scan_en``, which then takes the shift budget of the other pins
+(input delay 0 to 12 ns against ``scan_clk`` from the mean clock arrival,
+driven by a ``sg13g2_buf_4``). The partitions are timed flat in each
+instance with their own netlists and extractions, with 5% OCV and the shift
+uncertainties. The scene fails on a negative slack, on a scan enable that no
+path reaches, and on a report line or section that it cannot read. ``make
+check-scan-enable-case`` gives ``scan_en`` an input delay of 36 ns at the
+slow corner, where the scene must fail on setup alone.
+
+The worst paths, from flat timing on the release 1.2 layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 68
+
+   * - Corner
+     - Check
+     - Slack (ns)
+     - Endpoint, pin (cell)
+   * - slow
+     - setup
+     - 15.234
+     - ``u_part3/g_lane[0].u_lane.u_divider.g_stage[5].u_gate.u_cell``,
+       ``SCE`` (``sg13g2_slgcp_1``)
+   * - slow
+     - hold
+     - 0.303
+     - ``u_cfg_commit.active[35]$_DFF_PP1_``, ``SCE`` (``sg13g2_sdfrbpq_1``)
+   * - fast
+     - setup
+     - 23.015
+     - ``u_part3/g_lane[0].u_lane.u_divider.g_stage[5].u_gate.u_cell``,
+       ``SCE`` (``sg13g2_slgcp_1``)
+   * - fast
+     - hold
+     - 0.069
+     - ``u_cfg_commit.active[35]$_DFF_PP1_``, ``SCE`` (``sg13g2_sdfrbpq_1``)
+
+At the block's pins these slacks give the setup and hold of ``scan_en``
+against each rising edge of ``scan_clk`` at ``clk`` and ``axi_clk``, from the
+same run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Setup before the edge (ns)
+     - Hold after the edge (ns)
+   * - slow
+     - 10.664
+     - 1.598
+   * - fast
+     - 4.099
+     - 0.733
+
+The chip must therefore hold ``scan_en`` stable at the block's pin from
+10.67 ns before to 1.60 ns after each rising edge of ``scan_clk`` at the
+block's clock pins. Both limits come from the slow corner. Against the port
+budget the margins are 15.23 ns of setup (slow) and 0.07 ns of hold (fast),
+so the input delay of ``scan_en`` may lie between -0.07 ns and 27.23 ns from
+the mean clock arrival. The top's shift view gives 10.46 ns and 1.46 ns
+against ``clk`` at the slow corner (below, at zero clock slew), 0.20 ns and
+0.14 ns less than these figures, so a chip timed with the view alone must
+still keep to the flat figures.
+
 Withdrawn memory
 ================
 
@@ -428,9 +502,9 @@ layouts of runs 020 and 023 the partition's shift views agree with its functiona
 views within 0.0001 ns on every arc that both carry, and differ only by the
 arcs of ``scan_en``. The scan chains' crossings of the partitions' pins are
 also timed flat in ``shift`` by ``make flat-timing``. ``scan_en`` itself
-is held by case analysis in every mode of the sign-off command and of the
-flat timing, so no sign-off step times its switch. Its timing stands only in
-the shift views.
+is held by case analysis in every mode of the sign-off command, so the
+command does not time its switch. ``make flat-timing`` times it in a scene
+of its own, described under "Switching ``scan_en``" above.
 
 Test and reset pins
 -------------------

@@ -1,9 +1,22 @@
 include $(ROOT)/tools/checks.mk
 
 CHECK_PYTHON ?= python3
-CHECKS_BUILD := $(BUILD)/checks
 CHECK_LEVELS := srr_partition srr_top
 PARTITION_INSTANCES := u_part0 u_part1 u_part2 u_part3
+
+# TOP UNDER TEST
+# Every step reads the top's layout from TOP_BUILD and writes to
+# CHECKS_BUILD, so that a second layout of the top, with the same file names
+# but for its extractions (TOP_SPEF_NAME), runs through the same rules. The
+# RTL reset check reads CHECK_RTL_DIR, the package first.
+TOP_BUILD := $(BUILD)/srr_top
+TOP_SPEF_NAME := srr_top
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_RTL_DIR := $(ROOT)/rtl
+CHECK_RTL_FILES = $(CHECK_RTL_DIR)/srr_pkg.sv $(filter-out %/srr_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv)))
+CHECK_RTL_NAME := srr_top RTL
+level_build_srr_partition := $(BUILD)/srr_partition
+level_build_srr_top = $(TOP_BUILD)
 
 # MODELS
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -16,12 +29,12 @@ MACRO_MODELS := $(ROOT)/tb/sram_trace_pkg.sv $(ROOT)/tb/models/RM_IHPSG13_2P_512
 # layout. Each corner is timed on its own extraction, which the flow writes
 # from the final DEF with the technology LEF's cut resistances and the
 # corner's capacitance factor, as sign-off extracts it.
-final_netlist = $(BUILD)/$(1)/final.v
+final_netlist = $(level_build_$(1))/final.v
 TIMING_CORNERS := slow fast
 FINAL_SPEF_srr_partition_slow ?= $(BUILD)/srr_partition/parasitics/srr_partition_slow.spef
 FINAL_SPEF_srr_partition_fast ?= $(BUILD)/srr_partition/parasitics/srr_partition_fast.spef
-FINAL_SPEF_srr_top_slow ?= $(BUILD)/srr_top/parasitics/srr_top_slow.spef
-FINAL_SPEF_srr_top_fast ?= $(BUILD)/srr_top/parasitics/srr_top_fast.spef
+FINAL_SPEF_srr_top_slow ?= $(TOP_BUILD)/parasitics/$(TOP_SPEF_NAME)_slow.spef
+FINAL_SPEF_srr_top_fast ?= $(TOP_BUILD)/parasitics/$(TOP_SPEF_NAME)_fast.spef
 final_spef_files = $(foreach corner,$(TIMING_CORNERS),$(FINAL_SPEF_$(1)_$(corner)))
 final_spefs = $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(TIMING_CORNERS),$(level):$(corner)=$(FINAL_SPEF_$(level)_$(corner))))
 
@@ -38,7 +51,7 @@ block_lef_srr_partition :=
 block_lef_srr_top := $(BUILD)/srr_partition/views/srr_partition.lef
 
 define placed_netlist_rule
-$(CHECKS_BUILD)/netlists/$(1)_3_3_place.v: $(BUILD)/$(1)/3_3_place.def $(ROOT)/scripts/scan_shift_netlist.tcl
+$(CHECKS_BUILD)/netlists/$(1)_3_3_place.v: $(level_build_$(1))/3_3_place.def $(ROOT)/scripts/scan_shift_netlist.tcl
 	@mkdir -p $$(@D)
 	CHECK_VIEWS=$(TECH_VIEWS) CHECK_BLOCK_LEF="$(block_lef_$(1))" CHECK_DEF=$$< CHECK_NETLIST=$$@ \
 	    $(subst {script},$(ROOT)/scripts/scan_shift_netlist.tcl,$(LAYOUT_READER)) \
@@ -50,7 +63,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call placed_netlist_rule,$(level))))
 .PHONY: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) scan-capture-$(level))
 .PHONY: reset-xcheck-rtl reset-xcheck-synthesized reset-xcheck-layout
 .PHONY: check-scan-shift-case check-scan-capture-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case \
-    check-boundary-timing-case
+    check-boundary-timing-case check-scan-enable-case
 
 # SCAN SHIFT
 # At the top every chain that passes a partition instance is as long as its
@@ -62,7 +75,7 @@ scan_shift_block_srr_top := --block-netlist $(call layout_netlist,srr_partition)
 define scan_shift_rule
 scan-shift-$(1): $(call layout_netlist,$(1)) $(if $(scan_shift_block_$(1)),$(call layout_netlist,srr_partition))
 	$(CHECK_PYTHON) $(ROOT)/scripts/scan_shift.py --level $(1) --stage "$(call layout_stage,$(1)) netlist" \
-	    --netlist $(call layout_netlist,$(1)) --chains $(BUILD)/$(1)/reports/scan_chains.txt \
+	    --netlist $(call layout_netlist,$(1)) --chains $(level_build_$(1))/reports/scan_chains.txt \
 	    $(scan_shift_block_$(1)) --models $(CELL_MODELS) $(MACRO_MODELS) \
 	    --bench $(ROOT)/scripts/scan_shift_tb.sv --simulator '$(GATE_SIM)' --work $(CHECKS_BUILD)/scan_shift
 endef
@@ -79,7 +92,7 @@ reset_synchronizers_srr_top := u_core_reset u_axi_reset
 define scan_capture_rule
 scan-capture-$(1): $(call layout_netlist,$(1)) $(if $(scan_shift_block_$(1)),$(call layout_netlist,srr_partition))
 	$(CHECK_PYTHON) $(ROOT)/scripts/scan_shift.py --capture --level $(1) --stage "$(call layout_stage,$(1)) netlist" \
-	    --netlist $(call layout_netlist,$(1)) --chains $(BUILD)/$(1)/reports/scan_chains.txt \
+	    --netlist $(call layout_netlist,$(1)) --chains $(level_build_$(1))/reports/scan_chains.txt \
 	    $(scan_shift_block_$(1)) --synchronizers $(reset_synchronizers_$(1)) --models $(CELL_MODELS) $(MACRO_MODELS) \
 	    --bench $(ROOT)/scripts/scan_capture_tb.sv --simulator '$(GATE_SIM)' --work $(CHECKS_BUILD)/scan_capture
 endef
@@ -92,12 +105,12 @@ reset_xcheck = $(CHECK_PYTHON) $(ROOT)/scripts/reset_xcheck.py --bench $(ROOT)/s
     --work $(CHECKS_BUILD)/reset_xcheck
 
 reset-xcheck-rtl:
-	$(reset_xcheck) --label rtl --simulator '$(RTL_SIM)' --files $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
-	    --inputs "srr_top RTL"
+	$(reset_xcheck) --label rtl --simulator '$(RTL_SIM)' --files $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_RTL_FILES) \
+	    --inputs "$(CHECK_RTL_NAME)"
 
 reset-xcheck-synthesized:
 	$(reset_xcheck) --label synthesized --simulator '$(GATE_SIM)' --files $(CELL_MODELS) $(MACRO_MODELS) \
-	    $(BUILD)/srr_partition/1_synth.v $(BUILD)/srr_top/1_synth.v --inputs "synthesized netlists"
+	    $(BUILD)/srr_partition/1_synth.v $(TOP_BUILD)/1_synth.v --inputs "synthesized netlists"
 
 reset-xcheck-layout: $(foreach level,$(CHECK_LEVELS),$(call layout_netlist,$(level)))
 	$(reset_xcheck) --label layout --simulator '$(GATE_SIM)' --files $(CELL_MODELS) $(MACRO_MODELS) $^ \
@@ -112,9 +125,17 @@ flat_timing = $(CHECK_PYTHON) $(ROOT)/scripts/flat_timing.py --views $(TECH_VIEW
     --layout-stages $(foreach level,$(CHECK_LEVELS),$(level)=$(call layout_stage,$(level))) \
     --instances $(PARTITION_INSTANCES) --timer '$(TIMER)' --script $(ROOT)/scripts/flat_timing.tcl
 
+# Every mode holds scan_en by case analysis, so a scene of its own times its
+# switch: the shift constraints with scan_en free, given the shift-mode input
+# budget of the top's sign-off configuration, to every scan enable of a flop
+# and every test enable of a clock gate. The script writes that copy of the
+# SDC into its work folder.
+scan_enable_scene = --scan-enable $(ROOT)/flow/constraints/srr_top_shift.sdc --port-budgets $(ROOT)/signoff/srr_top.toml
+
 flat-timing: $(foreach level,$(CHECK_LEVELS),$(call layout_netlist,$(level)) $(call routed_spef_files,$(level)))
 	$(flat_timing) --work $(CHECKS_BUILD)/flat_timing \
-	    --sdc func=$(ROOT)/flow/constraints/srr_top_func.sdc shift=$(ROOT)/flow/constraints/srr_top_shift.sdc
+	    --sdc func=$(ROOT)/flow/constraints/srr_top_func.sdc shift=$(ROOT)/flow/constraints/srr_top_shift.sdc \
+	    $(scan_enable_scene)
 
 # CLOCK REPORT
 # Measured on the final layouts only: the partition alone, and the top flat
@@ -170,6 +191,40 @@ signoff-scripts:
 	echo "signoff scripts failed:$${failed:- none}"; \
 	test -z "$$failed"
 
+# SECOND TOP
+# The steps that read the top's sources or layout, run on the top in
+# TOP_BUILD, and the floorplan and scan check on its final DEF. The
+# partitions' own steps stay with the release run, since a second top keeps
+# the release partitions.
+TOP_SCRIPT_STEPS := scan-shift-srr_top scan-capture-srr_top reset-xcheck-rtl reset-xcheck-synthesized \
+    reset-xcheck-layout flat-timing clock-report boundary-timing check-floorplan-top
+
+.PHONY: check-floorplan-top top-scripts signoff-scripts-eco1
+check-floorplan-top:
+	$(CHECK_FLOORPLAN) --level srr_top --def $(TOP_BUILD)/final.def --views $(TECH_VIEWS) --settings $(ROOT)/flow/srr_top/setup.tcl \
+	    --pending $(ROOT)/signoff/pending $(block_args_srr_top)
+
+top-scripts:
+	@failed=; \
+	for step in $(TOP_SCRIPT_STEPS); do \
+	    $(MAKE) --no-print-directory -s $$step || failed="$$failed $$step"; \
+	done; \
+	echo "top scripts on $(TOP_BUILD) failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# ECO 1
+# Its layout keeps the top's file names and module name, and its patched RTL
+# stands in a copy of the tree. Its final stage is the top's own, which names
+# the extractions after the level unless they are renamed after the folder.
+ECO1_BUILD ?= $(BUILD)/srr_top_eco1
+ECO1_RTL_DIR ?= $(BUILD)/eco1/tree/rtl
+ECO1_SPEF_NAME ?= $(if $(wildcard $(ECO1_BUILD)/parasitics/srr_top_eco1_slow.spef),srr_top_eco1,srr_top)
+ECO1_CHECKS_BUILD := $(BUILD)/checks/srr_top_eco1
+
+signoff-scripts-eco1:
+	@$(MAKE) --no-print-directory top-scripts TOP_BUILD=$(ECO1_BUILD) TOP_SPEF_NAME=$(ECO1_SPEF_NAME) \
+	    CHECKS_BUILD=$(ECO1_CHECKS_BUILD) CHECK_RTL_DIR=$(ECO1_RTL_DIR) CHECK_RTL_NAME="srr_top RTL of ECO 1"
+
 # BAD INPUTS
 # Each script must fail on its case under tests/cases, for the case's reason.
 CASES_BUILD := $(CHECKS_BUILD)/cases
@@ -197,7 +252,7 @@ check-scan-capture-case: $(call layout_netlist,srr_top) $(call layout_netlist,sr
 	@cmp -s $< $(CASES_BUILD)/srr_top_shift_bypass.v && { echo "check-scan-capture-case: no bypass was changed"; exit 1; } || true
 	@$(call expect_failure,$(CHECK_PYTHON) $(ROOT)/scripts/scan_shift.py --capture --level srr_top \
 	    --stage "$(call layout_stage,srr_top) netlist with the core reset bypass on scan_en" \
-	    --netlist $(CASES_BUILD)/srr_top_shift_bypass.v --chains $(BUILD)/srr_top/reports/scan_chains.txt \
+	    --netlist $(CASES_BUILD)/srr_top_shift_bypass.v --chains $(TOP_BUILD)/reports/scan_chains.txt \
 	    $(scan_shift_block_srr_top) --synchronizers $(reset_synchronizers_srr_top) --models $(CELL_MODELS) $(MACRO_MODELS) \
 	    --bench $(ROOT)/scripts/scan_capture_tb.sv --simulator '$(GATE_SIM)' \
 	    --work $(CASES_BUILD)/scan_capture,check-scan-capture-case,"reset pin changes away from 1")
@@ -219,6 +274,13 @@ check-flat-timing-case: $(foreach level,$(CHECK_LEVELS),$(call layout_netlist,$(
 	    { echo "check-flat-timing-case: the period was not changed"; exit 1; } || true
 	@$(call expect_failure,$(flat_timing) --work $(CASES_BUILD)/flat_timing --corners slow \
 	    --sdc func=$(CASES_BUILD)/srr_top_func_tight.sdc,check-flat-timing-case,"negative slack in setup func/slow")
+
+# scan_en given an input delay of 36 ns at the slow corner, which leaves 4 ns
+# of the scan period for its tree to every scan enable
+check-scan-enable-case: $(foreach level,$(CHECK_LEVELS),$(call layout_netlist,$(level)) $(call routed_spef_files,$(level)))
+	@mkdir -p $(CASES_BUILD)
+	@$(call expect_failure,$(flat_timing) --work $(CASES_BUILD)/flat_timing_scan_enable --corners slow \
+	    $(scan_enable_scene) --scan-enable-input 0.0 36.0,check-scan-enable-case,"^flat_timing: FAIL. negative slack in scan_en setup/slow;")
 
 # a clock-path slew limit of 20 ps on the partition
 check-clock-report-case: $(call layout_netlist,srr_partition)
@@ -269,12 +331,12 @@ check-abstract-cover-case: $(BUILD)/srr_partition/final.gds
 	    $(abstract_layout),check-abstract-cover-case,"^FAIL  abstract/cover/Metal5")
 
 signoff-scripts-cases: check-scan-shift-case check-scan-capture-case check-reset-xcheck-case check-flat-timing-case check-clock-report-case \
-    check-boundary-timing-case check-abstract-cover-case
+    check-boundary-timing-case check-abstract-cover-case check-scan-enable-case
 
 # DEEP-MODE DRC OF THE TOP
 # The kit's own runner, hierarchical, on the streamed top. It fails on the
 # off-grid pin box of the kit's single-port memory (see signoff/pending).
 .PHONY: top-drc-deep
-top-drc-deep: $(BUILD)/srr_top/final.gds
+top-drc-deep: $(TOP_BUILD)/final.gds
 	$(CHECK_PYTHON) $(ROOT)/scripts/top_drc_deep.py --gds $< --topcell srr_top \
 	    --run-dir $(CHECKS_BUILD)/top_drc_deep --parts 4

@@ -81,3 +81,59 @@ report_check_types -violators -max_delay -min_delay -recovery -removal -max_coun
 set handle [open $report a]
 foreach name $unannotated { puts $handle "unannotated driver with loads: $name" }
 close $handle
+
+# SCAN ENABLE
+# With scan_en free, its paths to the scan enable of every scan flop and
+# clock gate. Each check gives the count of pins reached, up to ten pins
+# that no path reaches and its ten worst paths, with the arrival at the port,
+# all between section lines that count the records.
+if {[info exists ::env(CHECK_SCAN_ENABLE)] && $::env(CHECK_SCAN_ENABLE) ne ""} {
+    proc ns {time} { format %.3f [sta::time_sta_ui $time] }
+
+    set port [get_ports $::env(CHECK_SCAN_ENABLE)]
+    set enables [get_pins -quiet -hierarchical */SCE]
+    set records 0
+    puts "SECTION scan_enable begin"
+    set cells {}
+    foreach pin $enables { dict incr cells [get_property [$pin instance] ref_name] }
+    dict for {cell count} $cells {
+        puts "ENABLE pins $cell $count"
+        incr records
+    }
+    foreach clock [all_clocks] {
+        puts "ENABLE clock [get_name $clock] [ns [$clock period]]"
+        incr records
+    }
+
+    foreach {check delay} {setup max hold min} {
+        set ends {}
+        if {[llength $enables]} {
+            set ends [find_timing_paths -from $port -to $enables -path_delay $delay \
+                -group_path_count [llength $enables] -endpoint_path_count 1 -sort_by_slack]
+        }
+        set reached {}
+        foreach end $ends { dict set reached [get_full_name [$end pin]] 1 }
+        puts "ENABLE reached $check [dict size $reached]"
+        incr records
+        set unreached 0
+        foreach pin $enables {
+            if {$unreached == 10} break
+            if {![dict exists $reached [get_full_name $pin]]} {
+                puts "UNREACHED $check [get_full_name $pin]"
+                incr unreached
+                incr records
+            }
+        }
+        set rank 0
+        foreach end [lrange $ends 0 9] {
+            set start [[$end path] start_path]
+            puts [join [list PATH $check [incr rank] [ns [$end slack]] [ns [$start arrival]] [$end end_transition] \
+                [get_full_name [$end pin]] [get_property [[$end pin] instance] ref_name]] \t]
+            incr records
+        }
+        if {[llength $ends]} {
+            report_checks -from $port -to $enables -path_delay $delay -digits 3 -fields {slew cap fanout} >> $report
+        }
+    }
+    puts "SECTION scan_enable end $records"
+}
