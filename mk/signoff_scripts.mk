@@ -141,11 +141,13 @@ flat-timing: $(foreach level,$(CHECK_LEVELS),$(call layout_netlist,$(level)) $(c
 # Measured on the final layouts only: the partition alone, and the top flat
 # with the partition's netlist and parasitics in every instance, each corner
 # on its own extraction.
+# Sinks reported again as a group of their own, such as an ECO's flops.
+CLOCK_NEW_SINKS ?=
 clock_report = $(CHECK_PYTHON) $(ROOT)/scripts/clock_report.py --views $(TECH_VIEWS) \
     --instances $(PARTITION_INSTANCES) --timer '$(TIMER)' --script $(ROOT)/scripts/clock_report.tcl
 
 clock-report: $(foreach level,$(CHECK_LEVELS),$(call final_spef_files,$(level)))
-	$(clock_report) --work $(CHECKS_BUILD)/clock_report \
+	$(clock_report) --work $(CHECKS_BUILD)/clock_report --new-sinks '$(CLOCK_NEW_SINKS)' \
 	    --netlist $(foreach level,$(CHECK_LEVELS),$(level)=$(call final_netlist,$(level))) --spef $(final_spefs) \
 	    --sdc $(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(level):$(mode)=$(ROOT)/flow/constraints/$(level)_$(mode).sdc))
 
@@ -216,14 +218,14 @@ top-scripts:
 # Its layout keeps the top's file names and module name, and its patched RTL
 # stands in a copy of the tree. Its final stage is the top's own, which names
 # the extractions after the level unless they are renamed after the folder.
-ECO1_BUILD ?= $(BUILD)/srr_top_eco1
-ECO1_RTL_DIR ?= $(BUILD)/eco1/tree/rtl
+# ECO1_BUILD and ECO1_RTL_DIR stand in mk/eco1.mk.
 ECO1_SPEF_NAME ?= $(if $(wildcard $(ECO1_BUILD)/parasitics/srr_top_eco1_slow.spef),srr_top_eco1,srr_top)
 ECO1_CHECKS_BUILD := $(BUILD)/checks/srr_top_eco1
 
 signoff-scripts-eco1:
 	@$(MAKE) --no-print-directory top-scripts TOP_BUILD=$(ECO1_BUILD) TOP_SPEF_NAME=$(ECO1_SPEF_NAME) \
-	    CHECKS_BUILD=$(ECO1_CHECKS_BUILD) CHECK_RTL_DIR=$(ECO1_RTL_DIR) CHECK_RTL_NAME="srr_top RTL of ECO 1"
+	    CHECKS_BUILD=$(ECO1_CHECKS_BUILD) CHECK_RTL_DIR=$(ECO1_RTL_DIR) CHECK_RTL_NAME="srr_top RTL of ECO 1" \
+	    CLOCK_NEW_SINKS='u_frame_flags.*' 
 
 # BAD INPUTS
 # Each script must fail on its case under tests/cases, for the case's reason.

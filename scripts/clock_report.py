@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--timer", required=True, help="command with {script}")
     parser.add_argument("--script", required=True, help="the timer's Tcl script")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--new-sinks", default="",
+                        help="a pattern of sink pins reported again as group 'new', such as an ECO's flops")
     args = parser.parse_args()
     netlists = {key: absolute(path) for key, path in pairs(args.netlist).items()}
     spefs = {key: absolute(path) for key, path in pairs(args.spef).items()}
@@ -86,7 +88,7 @@ def main():
     for level, mode, corner, sdc, files, spef_pairs in runs:
         run_name = f"{level}_{mode}_{corner}"
         environment = dict(os.environ,
-            CHECK_VIEWS=args.views, CHECK_CORNER=corner, CHECK_SDC=sdc, CHECK_TOP=level,
+            CHECK_VIEWS=args.views, CHECK_CORNER=corner, CHECK_SDC=sdc, CHECK_TOP=level, CHECK_NEW_SINKS=args.new_sinks,
             CHECK_NETLISTS=" ".join(files), CHECK_SPEFS=" ".join(spef_pairs),
             CHECK_REPORT=str(work / f"{run_name}.rpt"))
         log = work / f"{run_name}.log"

@@ -60,7 +60,8 @@ foreach pin [get_pins -hierarchical *] {
 # Latency is the late arrival of the rising edge at a sink less the clock's
 # own source latency, and skew the spread of latencies in a group. The groups
 # are the level's own flops, the flops of all partition instances, macros,
-# and all sinks together.
+# and all sinks together, and the sinks that CHECK_NEW_SINKS matches (an
+# ECO's new flops) once more.
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set source [lindex [get_property $clock sources] 0]
@@ -77,6 +78,9 @@ foreach pin $network {
         set latency [expr {[get_property $pin arrival_max_rise] - [dict get $source_late $name]}]
         dict lappend groups "$name $group" [list $latency [get_full_name $pin]]
         dict lappend groups "$name all" [list $latency [get_full_name $pin]]
+        if {$::env(CHECK_NEW_SINKS) ne "" && [string match $::env(CHECK_NEW_SINKS) [get_full_name $pin]]} {
+            dict lappend groups "$name new" [list $latency [get_full_name $pin]]
+        }
     }
 }
 dict for {key sinks} $groups {

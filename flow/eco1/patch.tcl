@@ -373,12 +373,26 @@ proc rehome {iterm} {
     lassign [centre [$iterm getInst]] x y
     set best ""
     foreach candidate [tree_nets $root] {
+        # A port's own net keeps only its port buffer: on the scan_en port
+        # net a new gate's test enable missed hold by 0.07 ns (flat timing
+        # of scan_en, first ECO layouts).
+        if {[llength [$candidate getBTerms]]} continue
         set load [sinks $candidate]
         if {$candidate eq $net} { incr load -1 }
         if {$load >= $::max_fanout} continue
         lassign [driver_centre $candidate] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
+    }
+    if {$best eq "" && [llength [$net getBTerms]]} {
+        # No tree net has spare load: the nearest one takes the pin, and
+        # repair buffers it.
+        foreach candidate [tree_nets $root] {
+            if {[llength [$candidate getBTerms]]} continue
+            lassign [driver_centre $candidate] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
+        }
     }
     if {$best eq "" || [lindex $best 0] eq $net} { return }
     $iterm disconnect
