@@ -8,7 +8,12 @@ and reported only faults they could show. Rows 1 to 26 are the findings of that
 review and rows 27 to 31 those of the second review, held after the
 architecture changed. Rows 32 to 35 were read from the records and reports of
 release 1.0 after it was released, rows 36 to 40 from those of release 1.1, and row 41 from the first release run of 1.2. The fixes are in *Rockrose-SRR specification* and
-*Rockrose-SRR interface*.
+*Rockrose-SRR interface*. Rows 42 to 46 are the findings of the review of
+ECO 1 (frame flag counts) in the architecture, before the ECO's plan was
+written, and rows 47 to 52 those of the review of the ECO's own plan
+(*Rockrose-SRR ECO 1*), by a reader who had no part in it, before its layout
+was signed off. Row 53 was found by the project's own flat timing of
+``scan_en`` on an ECO layout.
 
 Bench runs are named by their plusarg, Murphi models by their name under
 ``make model``, checks by their make target, and layout runs by their number in
@@ -399,6 +404,119 @@ Both levels have passed sign-off, last in the release run of 1.2 (run 026), so
        reset, as in every run. The RTL is unchanged.
      - ``reset_edges`` from random starts 1 to 16 (RTL, Verilator) and 3 and 4
        (the team's simulator), and the release run (run 026)
+   * - 42
+     - FRAME_FLAGS counters cleared when the next frame opens lose most of a
+       frame: the write side opens frame N+1 at zone 0 while rows 92 to 95
+       of frame N are still emitted, and a clear without a point handshake
+       is never clocked behind a handshake-enabled gate.
+     - serious
+     - Point (0, 0) loads its own flags into the counters, and nothing else
+       but the core reset clears them.
+     - ``frame`` (a frame at the shortest exposure with scanned pixels in
+       rows 92 to 95, the next frame's zone 0 opening before the last
+       point; an abandoned frame followed by a whole one), FRAME_FLAGS
+       checked against the model after every frame of ``frame`` and
+       ``workload``; the faulty copy that clears at the frame's opening
+       fails them (ECO 1 bench cases)
+   * - 43
+     - Mapping 0x04C changes more than the read multiplexer: the read and
+       write responses and the core-read hold depend on the address decode,
+       so a read would answer SLVERR, a write SLVERR in place of OKAY, and
+       equivalence would fail.
+     - medium
+     - Every register whose next state differs is carried, found by the cone
+       comparison: ``s_axi_rresp[1]``, ``s_axi_bresp[1]`` and ``read_core_q``
+       beside the read data.
+     - equivalence of the ECO'd netlist with the patched RTL (sign-off's
+       ``equiv`` and ``make equiv-srr_top_eco1``, run 027), and the bench's
+       reads and writes of 0x04C in ``axi``
+   * - 44
+     - New clock sinks over IHP's fanout limit of 8: one gate for the 30 held
+       bits drives 30 clock pins, and the leaves already hold 8.
+     - medium
+     - Eight gates of at most eight flops each, each behind a leaf buffer of
+       its own, on a new leaf buffer; the patch stops on any touched clock
+       net over eight sinks.
+     - the sign-off command's electrical and clock checks on
+       ``srr_top_eco1`` and the clock report of ``make signoff-scripts-eco1``
+       (run 027)
+   * - 45
+     - A tag paired with ``FRAMES`` stops pairing after about 18 minutes,
+       since ``FRAMES`` saturates at 65,535 frames.
+     - minor
+     - Reads are paired by the tag alone.
+     - *Rockrose-SRR interface*, section "Frame flag counts", and the bench's
+       check of the tag over five frames
+   * - 46
+     - A core reset both kept and cleared FRAME_FLAGS.
+     - minor
+     - A core reset clears it, as it clears ``FRAMES``; only an abandoned
+       frame leaves it unchanged.
+     - the bench's core-status reads after each reset (``reset_edges``,
+       ``resets``), which include 0x04C
+   * - 47
+     - The bench change was empty: the release bench still expects SLVERR at
+       0x04C, so ``axi`` fails on the patched RTL (a read of 0x04C answers
+       OKAY at cycle 959), and no run reads FRAME_FLAGS.
+     - serious
+     - The bench and model patch of ECO 1 maps 0x04C, models the counts at
+       the port, and checks the cases of rows 42 to 46.
+     - all twelve runs on the patched tree (``srr_top_eco1`` bench), with
+       the faulty copies of the patched RTL
+   * - 48
+     - The plan's leaf rule ("a tree net that drives no buffer") hangs six
+       new gates on the net that clocks all of ``u_part1``: its clock pin
+       0.19 ns later with 0.32 ns of slew at placement, and hold at its
+       timestamp inputs falls from 0.427 to 0.115 ns.
+     - serious
+     - No net that feeds a partition or a memory takes a new sink. The new
+       gates hang on one new leaf buffer that joins the nearest tree net
+       with spare load.
+     - the first ECO layout (run 027a: ``u_part1``'s clock 0.431 ns later,
+       hold at its timestamp inputs −0.109 ns) and the layout of 027h, where
+       the sign-off timing, clock and port checks pass
+   * - 49
+     - ``[frozen]`` keeps placement but listed no exception, while the ECO
+       removes 186 release cells.
+     - medium
+     - The removed cells are written under ``except`` with a reason, by
+       ``flow/eco1/frozen_except.py`` from the patch report.
+     - the frozen check of ``srr_top_eco1`` (run 027) and
+       ``make eco1-frozen-except-check`` with its fault case
+   * - 50
+     - The patch takes out every filler and places them again, so release
+       fill cells would count as removed and moved if placement counted
+       fill.
+     - medium
+     - None needed: the frozen check's placement item counted only the 186
+       removed logic cells, and fill belongs to ``base_layers``, which the
+       ECO does not keep.
+     - the frozen check of ``srr_top_eco1`` (run 027f: 186 changes, all of
+       them the removed cells)
+   * - 51
+     - The ECO's own targets were not in its sign-off configuration, so a
+       miss would still pass.
+     - medium
+     - ``[[goal]]`` entries for cells added, cells moved and nets rerouted.
+     - the goals check of ``srr_top_eco1``
+   * - 52
+     - The derivation of "cells added at most 450" leaves out repair's hold
+       buffers on the new paths, reset buffers and diodes.
+     - minor
+     - The targets are derived again from the patch's own counts (cells
+       added at most 500, nets rerouted at most 1,300); the first derivation
+       and why it failed stand in the ECO plan.
+     - the goals check of ``srr_top_eco1`` (run 027h: 475 cells added, 0
+       moved, 1,224 nets rerouted)
+   * - 53
+     - A new clock gate's test enable hung on the ``scan_en`` port's own net,
+       beside its port buffer: the switch of ``scan_en`` missed hold there
+       by 0.054 ns (slow) and 0.071 ns (fast).
+     - medium
+     - The ECO's scan enables join only nets of the ``scan_en`` tree behind
+       its buffer, nearest with spare load.
+     - flat timing's ``scan_en`` scene on the ECO'd top
+       (``make signoff-scripts-eco1``: setup +12.730 ns, hold +0.277 ns)
 
 Reset cases
 -----------
