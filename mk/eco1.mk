@@ -170,3 +170,44 @@ eco1-frozen-except-case: $(ECO1_BUILD)/e1_patch.odb
 	@grep -q "differ from" $(BUILD)/checks/cases/frozen_except.log || \
 	    { cat $(BUILD)/checks/cases/frozen_except.log; echo "eco1-frozen-except-case: it failed for another reason"; exit 1; }
 	@echo "eco1-frozen-except-case: fails on the list with one cell left out, as it must"
+
+# BENCH CASES
+# Each faulty copy of the patched RTL under eco/eco1/cases must fail the
+# frame run with the check's own message. Each case builds the bench of a
+# copy of the patched tree in Verilator, about three minutes a case.
+ECO1_CASES_BUILD := $(BUILD)/eco1-cases
+eco1_case_message_eco1_last_point_uncounted := FRAME_FLAGS reads .* after frame 1, expected
+eco1_case_message_eco1_clear_at_frame_open := FRAME_FLAGS reads .* after frame 1, expected
+eco1_case_message_eco1_tag_not_stepping := FRAME_FLAGS reads .* tag 0) after frame 1, expected
+eco1_case_message_eco1_copy_read_new := expected the old value
+eco1_case_message_eco1_write_slverr := AXI write to 0x04c: response 10, expected 00
+eco1_case_message_eco1_abandoned_counts_kept := FRAME_FLAGS reads .* after frame 6, expected
+eco1_case_message_eco1_axi_reset_clears := after axi_rst_n alone, expected the kept
+eco1_case_message_eco1_not_cleared_by_core_reset := FRAME_FLAGS
+ECO1_CASES := $(basename $(notdir $(wildcard $(ROOT)/eco/eco1/cases/*.patch)))
+
+# $(1) case
+define eco1_case_rules
+.PHONY: eco1-bench-case-$(1)
+eco1-bench-case-$(1): $(ECO1_TREE)/.done
+	rm -rf $(ECO1_CASES_BUILD)/$(1)
+	mkdir -p $(ECO1_CASES_BUILD)/$(1)
+	cd $(ECO1_TREE) && cp -r $(ECO1_TREE_PARTS) $(ECO1_CASES_BUILD)/$(1)/
+	cd $(ECO1_CASES_BUILD)/$(1) && patch -p1 -s < $(ROOT)/eco/eco1/cases/$(1).patch
+	@if $(MAKE) --no-print-directory -C $(ECO1_CASES_BUILD)/$(1) BUILD=$(ECO1_CASES_BUILD)/$(1)/build \
+	    bench-verilator BENCH_RUNS=test=frame > $(ECO1_CASES_BUILD)/$(1).log 2>&1; then \
+	    cat $(ECO1_CASES_BUILD)/$(1).log; echo "eco1-bench-case-$(1): the frame run passed"; exit 1; fi
+	@grep -q "^FAIL  test=frame" $(ECO1_CASES_BUILD)/$(1).log || \
+	    { tail -20 $(ECO1_CASES_BUILD)/$(1).log; echo "eco1-bench-case-$(1): the frame run did not run"; exit 1; }
+	@grep -h -m1 "$(eco1_case_message_$(1))" $(ECO1_CASES_BUILD)/$(1)/build/bench/logs/verilator-test_frame.log || \
+	    { echo "eco1-bench-case-$(1): the frame run failed for another reason"; exit 1; }
+	@echo "eco1-bench-case-$(1): fails the frame run on its message, as it must"
+endef
+$(foreach case,$(ECO1_CASES),$(eval $(call eco1_case_rules,$(case))))
+
+# Every case runs, and the last line counts the failures.
+.PHONY: eco1-bench-cases
+eco1-bench-cases:
+	@failed=; for case in $(ECO1_CASES); do \
+	    $(MAKE) --no-print-directory eco1-bench-case-$$case || failed="$$failed $$case"; \
+	done; echo "eco1-bench-cases: cases that did not fail as they must:$${failed:- none}"; test -z "$$failed"
