@@ -211,3 +211,32 @@ eco1-bench-cases:
 	@failed=; for case in $(ECO1_CASES); do \
 	    $(MAKE) --no-print-directory eco1-bench-case-$$case || failed="$$failed $$case"; \
 	done; echo "eco1-bench-cases: cases that did not fail as they must:$${failed:- none}"; test -z "$$failed"
+
+# PICTURES
+# The ECO'd top's cells and macros without the wires, and the west half of
+# its south strip with the new cells highlighted (a highlight needs
+# OpenROAD's GUI, here offscreen, which drew the whole die with none).
+ECO1_STRIP_AREA := 0 0 2000 250
+$(FLOW_BUILD)/images/srr_top_eco1_routed.png: $(ECO1_BUILD)/final.odb $(ROOT)/flow/common/picture.tcl
+	@mkdir -p $(FLOW_BUILD)/images
+	FLOW_VIEWS=$(TECH_VIEWS) FLOW_BLOCK_LEF="$(filter %.lef,$(block_views_srr_top))" \
+	    FLOW_PICTURE_DEF=$(ECO1_BUILD)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=1000 \
+	    FLOW_PICTURE_LAYERS=false QT_QPA_PLATFORM=offscreen \
+	    openroad -exit $(ROOT)/flow/common/picture.tcl > $(ECO1_BUILD)/logs/picture_routed.log 2>&1
+	@test -s $@
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+$(FLOW_BUILD)/images/srr_top_eco1_strip.png: $(ECO1_BUILD)/final.odb $(ROOT)/flow/common/picture.tcl
+	@mkdir -p $(FLOW_BUILD)/images
+	FLOW_VIEWS=$(TECH_VIEWS) FLOW_BLOCK_LEF="$(filter %.lef,$(block_views_srr_top))" \
+	    FLOW_PICTURE_DEF=$(ECO1_BUILD)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=1000 \
+	    FLOW_PICTURE_AREA="$(ECO1_STRIP_AREA)" FLOW_PICTURE_HIGHLIGHT="eco1_* u_frame_flags.*" \
+	    FLOW_PICTURE_LAYERS=false QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit $(ROOT)/flow/common/picture.tcl > $(ECO1_BUILD)/logs/picture_strip.log 2>&1
+	@test -s $@
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+.PHONY: eco1-images
+eco1-images: $(FLOW_BUILD)/images/srr_top_eco1_routed.png $(FLOW_BUILD)/images/srr_top_eco1_strip.png
+	mkdir -p $(ROOT)/doc/images
+	cp $^ $(ROOT)/doc/images/

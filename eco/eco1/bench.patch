@@ -65,7 +65,7 @@
  
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -171,6 +171,62 @@
+@@ -171,6 +171,78 @@
      assert model.unpack_point(points[2 * 120 + 2])["relabeled"] == 0
  
  
@@ -123,6 +123,22 @@
 +    for point in points:
 +        flags.point(point)
 +    assert flags.value == model.frame_flags_word(3, 2, 1)
++
++
++def test_frame_flags_high_bits():
++    frame = model.empty_frame()
++    for row in range(40, 54):
++        for column in range(model.COLUMNS):
++            if column % 3 == 2:
++                frame[row][column] = model.PixelResult(peak1=(256 << 14) | 12, peak2=(416 << 14) | 8, peak2_valid=True)
++            else:
++                frame[row][column] = model.PixelResult(peak1=(256 << 14) | 16383, saturated=True)
++    points = model.frame_points(frame, 4, 32)
++    assert model.frame_flag_counts(points) == (1120, 560)
++    flags = model.FrameFlags()
++    for point in points:
++        flags.point(point)
++    assert flags.value == model.frame_flags_word(1120, 560, 1) == 0x4230_0460
 +
 +
  # PROPERTIES
@@ -419,7 +435,7 @@
          if (zone == 0)
            frame_seen[index] = building_frame;
          if (after_gap)
-@@ -291,4 +293,383 @@
+@@ -291,4 +293,428 @@
        fail("frame run: no relabeled point in the next frame's first rows");
      info($sformatf("frame run: points of %0d zones checked, %0d zones skipped, %0d relabeled in rows 90 to 95, %0d in the next frame",
                     zones_checked, frame_skip_count, relabels_last, relabels_next));
@@ -435,6 +451,10 @@
 +  localparam int FRAME_HOLD_FILL = 120;     // cycles for the skid register and the relabel engine to fill
 +  localparam int FRAME_WAIT_LIMIT = 40000;
 +  localparam int FRAME_CALIBRATION_POINT = ROWS * COLUMNS - 8;
++  localparam int FRAME_BLOCK_FIRST = 300;   // first zone of frame 7's block, row 40
++  localparam int FRAME_BLOCK_ZONES = 100;
++  localparam int FRAME_SATURATED_REACH = 1025;
++  localparam int FRAME_RELABELED_REACH = 513;
 +
 +  bit frame_copy_done = 1'b0;
 +
@@ -520,13 +540,16 @@
 +      frame_copy_read(0);
 +    join_none
 +
-+    // frame 7: a read one AXI cycle after the copy returns the new value
++    // frame 7: a read one AXI cycle after the copy returns the new value,
++    // and rows 40 to 53 set bit 10 of the saturated count and bit 9 of the
++    // relabeled count
 +    frame_patterns_clear();
 +    place_pattern(0, 0, PATTERN_SATURATED, 44);
 +    place_pattern(0, 1, PATTERN_SATURATED, 44);
 +    place_pattern(1, 1, PATTERN_WEAK, 44);
 +    place_pattern(95, 118, PATTERN_SATURATED, 58);
 +    place_pattern(95, 119, PATTERN_WEAK, 58);
++    frame_count_block(FRAME_BLOCK_FIRST, FRAME_BLOCK_FIRST + FRAME_BLOCK_ZONES - 1, 64);
 +    frame_mark_patterns(ROWS - 1);
 +    frame_play(6, 0, ZONES - 1);
 +    frame_copy_wait();
@@ -536,6 +559,7 @@
 +    end_traffic(0);
 +    frame_copy_wait();
 +    axi_wait_idle();
++    frame_count_reach(frame_seen[6]);
 +
 +    // tag over the five frames after the core reset
 +    tags = "";
@@ -553,6 +577,43 @@
 +
 +    frame_flags_both_resets();
 +  endtask
++
++  // HIGH COUNT BITS
++  // Every pixel of the zones from first to last is saturated but those in
++  // every third column, which are weak at the same code and are relabeled by
++  // their saturated neighbors. A count bit stuck at 0 shows only once the
++  // count passes its weight, so frame 7 takes the saturated count past 1,024
++  // and the relabeled count past 512.
++  function automatic void frame_count_block(int first, int last, int code);
++    for (int zone = first; zone <= last; zone++)
++      for (int partition = 0; partition < PARTITIONS; partition++)
++        for (int slot = 0; slot < 4; slot++) begin
++          int row;
++          int column;
++          row = (zone / 15) * 2 + slot / 2;
++          column = partition * 30 + (zone % 15) * 2 + slot % 2;
++          place_pattern(row, column, (column % 3 == 2) ? PATTERN_WEAK : PATTERN_SATURATED, code);
++        end
++  endfunction
++
++  function automatic void frame_count_reach(frame_record frame);
++    int saturated;
++    int relabeled;
++    if (frame == null || frame.done_edge < 0) begin
++      fail("frame run: frame 7 did not complete");
++      return;
++    end
++    saturated = 0;
++    relabeled = 0;
++    foreach (frame.received[row, column]) begin
++      saturated += frame.received[row][column][49];
++      relabeled += frame.received[row][column][47];
++    end
++    if (saturated < FRAME_SATURATED_REACH || relabeled < FRAME_RELABELED_REACH)
++      fail($sformatf("frame run: frame 7 has %0d saturated and %0d relabeled points, expected at least %0d and %0d",
++                     saturated, relabeled, FRAME_SATURATED_REACH, FRAME_RELABELED_REACH));
++    info($sformatf("frame run: frame 7 has %0d saturated and %0d relabeled points", saturated, relabeled));
++  endfunction
 +
 +  // A write to FRAME_FLAGS answers OKAY and changes nothing.
 +  task automatic frame_flags_write(logic [31:0] data, logic [3:0] strobe);
