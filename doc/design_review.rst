@@ -20,8 +20,9 @@ Bench runs are named by their plusarg, Murphi models by their name under
 the run records. ``make checks`` holds the floorplan and scan check with its
 cases and the withdrawn-macro check case, and ``make signoff-scripts`` the
 scan shift, the four-state reset check, flat timing and the clock report.
-Both levels have passed sign-off, last in the release run of 1.2 (run 026), so
-``make signoff`` in this table stands for checks that pass at both levels. A case that no test covers yet is said so in its row.
+Both levels and the ECO'd top have passed sign-off, last in the release run
+of 1.3 (run 028), so ``make signoff`` in this table stands for checks that
+pass at both levels and on the ECO'd top (``srr_top_eco1``). A case that no test covers yet is said so in its row.
 
 .. list-table::
    :header-rows: 1

@@ -300,8 +300,11 @@ so the tester holds ``rst_n`` and ``axi_rst_n`` high through shift and
 capture. Sixteen chains run through one partition chain each and on through
 83 or 84 of the top's own flops. The other four hold the rest of the top's
 flops, two for the AXI domain and two for the core. The longest chain has 732
-flops, so a full load takes 732 shift cycles (29.3 us at 25 MHz). The chains
-below are traced through the final netlists.
+flops, so a full load takes 732 shift cycles (29.3 us at 25 MHz). From
+release 1.3 the core chain of ``scan_in[19]`` also holds the 58 flops of
+ECO 1 (``u_frame_flags``), between two flops of ``u_result_collect``, and is
+142 flops long. The chains below are traced through the final netlists of
+the hand-off, the ECO'd top's at the top (``make integration-tables``).
 
 .. include:: srr_top_scan_chains.inc
 
@@ -369,15 +372,44 @@ same run:
      - 4.099
      - 0.733
 
-The chip must therefore hold ``scan_en`` stable at the block's pin from
-10.67 ns before to 1.60 ns after each rising edge of ``scan_clk`` at the
-block's clock pins. Both limits come from the slow corner. Against the port
+On the release 1.2 layouts the chip had to hold ``scan_en`` stable at the
+block's pin from 10.67 ns before to 1.60 ns after each rising edge of
+``scan_clk`` at the block's clock pins. Both limits come from the slow corner. Against the port
 budget the margins are 15.23 ns of setup (slow) and 0.07 ns of hold (fast),
 so the input delay of ``scan_en`` may lie between -0.07 ns and 27.23 ns from
 the mean clock arrival. The top's shift view gives 10.46 ns and 1.46 ns
 against ``clk`` at the slow corner (below, at zero clock slew), 0.20 ns and
 0.14 ns less than these figures, so a chip timed with the view alone must
 still keep to the flat figures.
+
+The hand-off of release 1.3 is the ECO'd top (ECO 1), whose scene gives,
+from flat timing on its final layout (``make signoff-scripts-eco1``, run
+028):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 68
+
+   * - Corner
+     - Check
+     - Slack (ns)
+     - Endpoint, pin (cell)
+   * - slow
+     - setup
+     - 12.730
+     - ``u_part3/g_lane[0].u_lane.u_divider.g_stage[5].u_gate.u_cell``,
+       ``SCE`` (``sg13g2_slgcp_1``)
+   * - fast
+     - hold
+     - 0.277
+     - ``u_frame_flags.u_held_gate2.u_cell``, ``SCE`` (``sg13g2_slgcp_1``)
+
+At the pins, ``scan_en`` may change from 0.908 ns after a ``scan_clk`` edge
+at the clock pins until 13.155 ns before the next at the slow corner, and
+from 0.530 ns after until 4.848 ns before at the fast corner. A chip with
+the release 1.3 top must therefore hold ``scan_en`` stable from 13.16 ns
+before to 0.91 ns after each rising edge of ``scan_clk`` at the block's
+clock pins; both limits come from the slow corner.
 
 Withdrawn memory
 ================

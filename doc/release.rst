@@ -2,6 +2,189 @@
 Rockrose-SRR release notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 is commit cfb852d, as one ``make signoff`` built and signed it
+off from a clean checkout with an empty ``build/`` and an empty HOME, in
+2 h 50 min (169 min 58 s, beside other work on the machine) (run 028). ``make handoff`` and ``make handoff-check`` ran in the same
+checkout. It adds ``FRAME_FLAGS`` by ECO 1 (*Rockrose-SRR ECO 1*), a
+functional ECO on the routed top of release 1.2. The RTL under ``rtl/``, the
+constraints and the release's layout scripts are those of release 1.2, and
+``make`` rebuilt the release 1.2 partition and top bit for bit. The top's
+hand-off is the ECO'd top.
+
+What changed
+------------
+
+- ``FRAME_FLAGS`` at 0x04C (*Rockrose-SRR interface*, section "Frame flag
+  counts"): per-frame counts of saturated and relabeled points with a
+  two-bit tag, read under the core-reset rule. The RTL change
+  (``eco/eco1/rtl.patch``: the new module ``frame_flags`` and the mapping of
+  0x04C in ``axi_regs``) and the bench and model change
+  (``eco/eco1/bench.patch``) go onto a copy of the tree (``make eco1-tree``).
+- The ECO (``flow/eco1/``, ``make eco1``): the patched RTL synthesized with
+  the same script; a cone comparison that finds 33 release pins whose next
+  state changes, with the solver deciding 315 restructured ones; 327 cells
+  made from the new netlist and 186 dead release cells removed; placement
+  in the south strip with every release cell locked; eight clock gates,
+  each behind its own leaf buffer on one new leaf buffer; reset buffers of
+  their own; the 58 new scan flops in chain 19; repair of the new logic
+  alone; incremental global routing, detailed routing with antenna repair,
+  and the top's final stage. Run 027 records the eight layouts that led to
+  it.
+- Sign-off configuration ``srr_top_eco1`` with the top's limits, modes,
+  port budgets and exceptions, a ``[frozen]`` table from the release top's
+  final DEF (ports, pins, pin order, outline, placement, with the removed
+  cells listed by ``flow/eco1/frozen_except.py``) and the ECO's own targets.
+  The top's configuration ``srr_top`` stays and signs off the rebuilt
+  release 1.2 top.
+- ``make flat-timing`` times the switch of ``scan_en`` in shift at the slow
+  and fast corners, to every scan enable and clock-gate test enable, with
+  its fault case; *Rockrose-SRR integration notes*, section "Switching
+  ``scan_en``", says what a chip must hold ``scan_en`` to.
+- The project's top scripts run on a second top (``make
+  signoff-scripts-eco1``); the clock report gives an ECO's new sinks as a
+  group of their own.
+- CI runs the ECO through its final stage, its route gate, equivalence,
+  early sign-off and removed-cell check, and the sign-off command's lock,
+  design, bench, coverage and mutant checks of ``srr_top_eco1``.
+
+Sign-off (run 028)
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Configuration
+     - Verdict
+     - Func setup / hold (ns)
+     - Shift setup / hold (ns)
+   * - ``srr_partition``
+     - SIGNOFF PASS, 28 passed
+     - +1.395 / +0.092
+     - +22.122 / +0.092
+   * - ``srr_top`` (release 1.2 top, rebuilt)
+     - SIGNOFF PASS, 30 passed
+     - +0.953 / +0.100
+     - +20.092 / +0.100
+   * - ``srr_top_eco1``
+     - SIGNOFF PASS, 31 passed
+     - +0.225 / +0.065
+     - +19.650 / +0.114
+
+``[frozen]`` figures of ``srr_top_eco1`` against the ECO's own targets:
+475 cells added (at most 500), 186 removed (all of them listed), 0
+resized, 0 moved (0), 1,228 nets rerouted (at most 1,300). The partition's
+DEF (``9585b93c…``) and GDS (``5fbe0d0e…``) and the release top's DEF
+(``d8de6a07…``) and GDS (``02e2a5c6…``) are those of release 1.2; the ECO'd
+top's DEF is ``e412bea6…`` and its GDS ``6b445fe9…``, the same as the ECO
+layout 027i of the main checkout. Not applicable at the ECO: lock,
+faults and record; the command wrote the ECO's 19 figures to
+``runs/signoff.csv``. Coverage on the patched RTL: 99.63% of lines and
+99.60% of branches; mutants 27 of 30 (90%) and control 19 of 20 (95%), the
+survivors 5, 14 and 19 and control 95; power 55.2 mW with the partitions and
+0.60 mV of drop. Survivor 14 is in the new logic (below).
+
+The project's scripts (run 028, in the same target) on the release tops
+and on the ECO'd top: on the release levels, scan shift and
+capture of every chain, the four-state reset check on the RTL, the
+synthesized and the final netlists, flat timing (setup +0.953 ns, hold
++0.090 ns, ``scan_en`` setup +15.234 ns and hold +0.069 ns), the clock
+report (largest skew 0.293 ns), the boundary comparison (240 paths, none
+tighter flat by over 0.05 ns) and the partition abstract's checks all
+passed.
+
+On the ECO'd top (``make signoff-scripts-eco1`` in run 028): scan shift
+through all 20 chains with 12,070 flops, chain 19 now 142 flops long; scan
+capture; the four-state reset check on the patched RTL, the synthesized
+netlists and the final netlists; flat timing (setup +0.225 ns, hold +0.065 ns, ``scan_en`` setup +12.730 ns at the slow corner and hold +0.277 ns at the fast one); the boundary
+comparison, 240 paths in 4 scenes, none where flat timing is tighter by
+over 0.05 ns; the clock report, whose 58 new sinks arrive 2.72 to 2.95 ns into the tree at the slow corner, against a mean of 2.13 ns for the top's own flops; the
+floorplan and scan check, 46 items passed and the 2 pending rows.
+
+Switch of ``scan_en``, timed flat in shift (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layout
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - release 1.2 tops
+     - +15.234
+     - +0.069
+   * - ECO'd top
+     - +12.730
+     - +0.277
+
+Hand-off
+--------
+
+``make handoff`` wrote 38 files and a manifest in 18 min 19 s, the top's
+from the ECO'd top, and ``make handoff-check`` passed 92 of 92 items at
+each level in 6 min 27 s, both in the release checkout, beside the last
+checks of ``make signoff``.
+
+What closed
+-----------
+
+- ``FRAME_FLAGS`` is specified, built by ECO 1 and signed off
+  (``srr_top_eco1``), with its cases in the bench and eight faulty copies
+  of the patched RTL that fail them (``make eco1-bench-cases``).
+- The switch of ``scan_en`` is timed, at both corners and on both tops.
+
+What stays open
+---------------
+
+The rows of ``signoff/pending``: the top's utilization (14.9%) and the
+flat utilization (42.5%) against 62%, and ``top_drc_deep`` (512 off-grid markers inside the kit's single-port memory on the ECO'd top as on the tops before it, and nothing else).
+No row has a ``tool:`` reason. No locked limit was found to misstate the
+requirements.
+
+Not done in this release: CI alone on a clean clone was not timed for
+release 1.3 (the landing's own CI run gives the next figure).
+
+Known weaknesses
+----------------
+
+- The ECO'd top's worst setup (+0.225 ns at the slow corner,
+  against +0.953 ns for the release top) is the new saturated counter's
+  incrementer, a ripple of about twelve gates at the slow corner, inside
+  the cluster.
+- The new flops' clocks arrive 2.72 to 2.95 ns into the tree at the slow
+  corner, about 0.68 ns after the mean of the top's own flops (a new leaf
+  buffer, a gate and a leaf buffer behind it), so the spread of all the
+  top's core sinks grew from 0.293 ns to 1.060 ns in the clock report, and
+  hold into the new flops took most of repair's 139 buffers. The sign-off
+  command's clock checks (registers on port paths near the mean) pass.
+- Mutant survivors 5, 19 and control 95 are lost resets in release logic
+  (``u_part2.u_ingress.zone_next``, the AXI side's core-reset synchronizer
+  output, a lane's ``res_valid``) that no run shows.
+- The bench's twelve runs take about 41 s together under load on the
+  patched tree (sign-off notes over 40 s), against about 36 s on a quiet
+  machine: the frame run plays seven whole frames.
+- A core reset during a read of 0x04C is tried at one offset only.
+- Leaving 0x04C out of the core-read decode (``read_core``) is caught by
+  no bench check: where that decode acts the specification allows either
+  outcome. The equivalence proof holds the ECO'd netlist to the patched
+  RTL's decode.
+- The eight faulty copies were run in Verilator only, not in the team's
+  simulator.
+- At release, mutant 14 on the saturated count's bit 9 survived (no frame
+  had 512 saturated points); the bench after the release (commit 2fb07da)
+  fills part of frame 7 with 1,075 saturated and 531 relabeled points and
+  kills it, and was seen to pass the sign-off command's bench check. Bits 11
+  to 13 of the counts need 2,048 flagged points in one frame and are
+  reached by no run.
+- The ECO's own targets were derived twice: the first derivation missed
+  the reset and clock buffers, repair's nets and the removed cells' nets
+  (design review, rows 51 and 52).
+- The release 1.2 weaknesses stand, but for the switch of ``scan_en``,
+  which is now timed.
+
 Release 1.2
 ===========
 

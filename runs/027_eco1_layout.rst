@@ -87,9 +87,28 @@ Layouts
      - +0.335 ns
      - +0.053 ns
      - sign-off layout and timing checks pass (below)
+   * - 027i
+     - the new cells' scan enables never on the ``scan_en`` port's own net
+     - +0.227 ns
+     - +0.052 ns
+     - the top's scripts on the ECO'd top pass (below); the layout of
+       release 1.3
 
 027h against the release top
 ----------------------------
+
+027h is the layout on which the sign-off checks below ran. Flat timing of
+the switch of ``scan_en`` (``make signoff-scripts-eco1``) then found a new
+gate's test enable on the ``scan_en`` port's own net, 0.054 ns (slow) and
+0.071 ns (fast) short of hold (design review, row 53), which 027i mends.
+On 027i the top's scripts passed in the main checkout (16.6 minutes): scan
+shift through all 20 chains with 12,070 flops, scan capture, the four-state
+reset check on the patched RTL, the synthesized and the final netlists,
+flat timing (setup +0.225 ns, hold +0.065 ns, ``scan_en`` setup +12.730 ns
+at the slow corner and hold +0.277 ns at the fast one), the clock report,
+the boundary comparison and the floorplan and scan check. The team's
+equivalence checker proved 027i's netlist equal to the patched RTL
+(``make equiv-srr_top_eco1``).
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +139,7 @@ into its own bits and the held count, inside the cluster. Sign-off on 027h
 (clock slew 146 ps). On 027f the logic checks had passed as well:
 structure, equivalence with the patched RTL's netlist, crossings,
 placement, antenna, grid, routing, macros, corners, constrained, exceptions
-and sdc. The team's equivalence checker proved 027h's netlist equal to the
-patched RTL (``make equiv-srr_top_eco1``).
+and sdc.
 
 Not run here: the bench, coverage and mutants on the patched tree, gate
 simulation, power, drop, DRC and LVS; the sign-off run of release 1.3

@@ -45,3 +45,7 @@ run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 018d,srr_top,routed,0.951,0.000,0.069,0,0,162385,14.9,"output buffers kept as placed; sign-off slack +0.956 ns, hand-off outputs -0.012 ns"
 018e,srr_top,routed,0.952,0.000,0.062,0,0,163136,14.9,"top output buffers buf_8; sign-off slack +0.953 ns, hand-off check 68 of 68"
 023,srr_top,routed,0.951,0.000,0.058,0,0,163144,14.9,"shift reset pins timed as tester inputs; sign-off slack +0.953 ns, hold +0.100 ns (partial run), hand-off check 92 of 92"
+027a,srr_top_eco1,routed,0.350,0.000,-0.109,-,0,-,15.4,"ECO 1, first layout: gates on the nearest tree nets, one of them u_part1's clock leaf (+0.431 ns there)"
+027h,srr_top_eco1,routed,0.335,0.000,0.053,-,0,-,15.4,"ECO 1 with the frame flag cluster, a new leaf buffer and one leaf buffer behind each gate; sign-off layout and timing checks pass"
+027i,srr_top_eco1,routed,0.227,0.000,0.052,-,0,169015,15.5,"ECO 1 final layout: scan enables off the scan_en port's own net; flat timing of scan_en passes"
+028,srr_top_eco1,routed,0.227,0.000,0.052,-,0,169015,15.5,"release run 1.3: ECO'd top rebuilt bit for bit from 027i; SIGNOFF PASS, setup +0.225 ns, hold +0.065 ns"
