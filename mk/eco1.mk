@@ -183,7 +183,7 @@ eco1_case_message_eco1_copy_read_new := expected the old value
 eco1_case_message_eco1_write_slverr := AXI write to 0x04c: response 10, expected 00
 eco1_case_message_eco1_abandoned_counts_kept := FRAME_FLAGS reads .* after frame 6, expected
 eco1_case_message_eco1_axi_reset_clears := after axi_rst_n alone, expected the kept
-eco1_case_message_eco1_not_cleared_by_core_reset := FRAME_FLAGS
+eco1_case_message_eco1_not_cleared_by_core_reset := expected 0x00000000 under the core-reset rule
 ECO1_CASES := $(basename $(notdir $(wildcard $(ROOT)/eco/eco1/cases/*.patch)))
 
 # $(1) case

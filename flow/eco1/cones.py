@@ -399,59 +399,54 @@ class Logic:
         inputs = {p: self.netlist.resolve(n) for p, n in pins.items() if p not in self.netlist.output_pins(master)}
         return function, inputs
 
-    def signature(self, net):
+    def walk(self, net, memo, at_leaf, at_gate):
+        """Each net of a cone in post-order: at_leaf(leaf) and
+        at_gate(function, inputs) give a net's value into memo."""
         net = self.netlist.resolve(net)
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.bits:
+            if current in memo:
                 stack.pop()
                 continue
             leaf = self.leaf(current)
             if leaf is not None:
-                self.bits[current] = (MASK if leaf[1] else 0) if leaf[0] == "const" else leaf_bits(leaf)
+                memo[current] = at_leaf(leaf)
                 stack.pop()
                 continue
             function, inputs = self.gate(current)
-            pending = [n for n in inputs.values() if n not in self.bits]
+            pending = [n for n in inputs.values() if n not in memo]
             if pending:
                 stack.extend(pending)
                 continue
-            self.bits[current] = evaluate(function, {p: self.bits[n] for p, n in inputs.items()}, MASK)
+            memo[current] = at_gate(function, inputs)
             stack.pop()
-        return self.bits[net]
+        return memo[net]
+
+    def signature(self, net):
+        return self.walk(
+            net, self.bits,
+            lambda leaf: (MASK if leaf[1] else 0) if leaf[0] == "const" else leaf_bits(leaf),
+            lambda function, inputs: evaluate(function, {p: self.bits[n] for p, n in inputs.items()}, MASK))
 
     def term(self, net, lines, leaves, cache):
         """The solver term of a net; definitions of its cone go to lines."""
-        self.terms = cache.setdefault(self.tag, {})
-        net = self.netlist.resolve(net)
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.terms:
-                stack.pop()
-                continue
-            leaf = self.leaf(current)
-            if leaf is not None:
-                if leaf[0] == "const":
-                    self.terms[current] = "true" if leaf[1] else "false"
-                else:
-                    if leaf not in leaves:
-                        leaves[leaf] = f"l{len(leaves)}"
-                        lines.append(f"(declare-const {leaves[leaf]} Bool)")
-                    self.terms[current] = leaves[leaf]
-                stack.pop()
-                continue
-            function, inputs = self.gate(current)
-            pending = [n for n in inputs.values() if n not in self.terms]
-            if pending:
-                stack.extend(pending)
-                continue
+        terms = cache.setdefault(self.tag, {})
+
+        def at_leaf(leaf):
+            if leaf[0] == "const":
+                return "true" if leaf[1] else "false"
+            if leaf not in leaves:
+                leaves[leaf] = f"l{len(leaves)}"
+                lines.append(f"(declare-const {leaves[leaf]} Bool)")
+            return leaves[leaf]
+
+        def at_gate(function, inputs):
             name = f"{self.tag}{len(lines)}"
-            lines.append(f"(define-fun {name} () Bool {smt(function, {p: self.terms[n] for p, n in inputs.items()})})")
-            self.terms[current] = name
-            stack.pop()
-        return self.terms[net]
+            lines.append(f"(define-fun {name} () Bool {smt(function, {p: terms[n] for p, n in inputs.items()})})")
+            return name
+
+        return self.walk(net, terms, at_leaf, at_gate)
 
 
 class Solver:
