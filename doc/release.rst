@@ -139,8 +139,8 @@ What closed
 What stays open
 ---------------
 
-The rows of ``signoff/pending``: the top's utilization (14.9%) and the
-flat utilization (42.5%) against 62%, and ``top_drc_deep`` (512 off-grid markers inside the kit's single-port memory on the ECO'd top as on the tops before it, and nothing else).
+The rows of ``signoff/pending``: the top's utilization (15.5% on the ECO'd
+top) and the flat utilization (43.1%) against 62%, and ``top_drc_deep`` (512 off-grid markers inside the kit's single-port memory on the ECO'd top as on the tops before it, and nothing else).
 No row has a ``tool:`` reason. No locked limit was found to misstate the
 requirements.
 
