@@ -144,8 +144,11 @@ top) and the flat utilization (43.1%) against 62%, and ``top_drc_deep`` (512 off
 No row has a ``tool:`` reason. No locked limit was found to misstate the
 requirements.
 
-Not done in this release: CI alone on a clean clone was not timed for
-release 1.3 (the landing's own CI run gives the next figure).
+CI on a fresh clone of commit bf23584 with an empty HOME passed 23 of 23
+steps in 2,031 s (34 min), over the aim of 30 minutes; the ECO's bench,
+coverage and mutant checks are the longest step (2,030 s). The run was not
+quite alone (a rerun of the ECO in the main checkout shared its first 15
+minutes).
 
 Known weaknesses
 ----------------
