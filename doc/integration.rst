@@ -273,8 +273,9 @@ to corner, so a chip flow must read the SDC of the corner that it times.
 The readout must present ``tc_subphase`` aligned with the timestamps as they
 reach the block's pins, and zones in order (0 to 719, then 0 again), at least
 2,500 cycles apart. ``ts_ready`` is high in normal operation. On average the
-point receiver must take 16 points per zone, and the block absorbs a hold on
-``pt_ready`` of about 12 to 15 zones. The AXI4-Lite slave (12-bit address,
+point receiver must take 16 points per zone, and the hold on ``pt_ready``
+that the block absorbs is given in *Rockrose-SRR interface*, section "Point
+stream". The AXI4-Lite slave (12-bit address,
 32-bit data, no ``AWPROT`` or ``ARPROT``) takes one write and one read at a
 time, and settings take effect at the next zone start.
 

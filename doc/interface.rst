@@ -71,7 +71,8 @@ Top ports
      - rising
      - north
      - pixel of bus N: row in [11:5] (0 to 95), column within partition N in
-       [4:0] (0 to 29)
+       [4:0] (0 to 29). Rows 96 to 127 and columns 30 and 31 lie in no tile,
+       so such a timestamp is dropped and counted in ``DROPPED_p``
    * - ``tsN_code``
      - in
      - 7
@@ -642,9 +643,22 @@ until the point transfers, except when the core reset asserts, which lowers
 ``pt_valid`` at once and loses the point. ``pt_valid`` does not depend on
 ``pt_ready`` in the same cycle. With ``pt_ready`` held high, the relabel engine
 delivers a point every 5 cycles, or every 33 when it scans the neighbors.
-``pt_ready`` may be low for any number of cycles. A hold longer than about 12
-to 15 zones leads to skipped zones, whose pixels still leave as no-data
-points.
+``pt_ready`` may be low for any number of cycles. With two lanes, a hold is
+absorbed wherever it begins if it lasts at most 18 zones less about 10,000
+cycles (14 zones of 2,500 cycles), with every point of the pair being
+emitted scanned. A hold that begins just after the last point of a pair
+transfers can last up to 33 zones less about 4,500 cycles (31 zones of 2,500
+cycles), with no point of that pair or the next scanned. A longer hold leads
+to skipped zones, whose pixels still leave as no-data points. Until a pair
+has been emitted the pair before it stays valid, so the writer fills the
+next two tile rows, up to 15 zones after the pair is final, and stalls
+there; the result buffer then takes one zone and the two banks one each
+before a zone start finds no bank drained. The hold also pays for the
+completion of the tile row that makes the pair final (about 1,050 cycles),
+the pair's emission (up to 240 points of 33 cycles) and, once it ends, one
+bank's drain (about 1,050 cycles). A hold that begins after the pair's last
+point releases the pair before it, so the writer fills one more tile row
+(15 zones), less the next pair's emission.
 
 Point format
 ------------
@@ -702,9 +716,12 @@ row 0, column 0.
   before it are discarded without an event.
 - If a zone is not the next one in sequence, the frame in progress is
   abandoned. Its remaining points are not emitted, ``EVENTS[4]`` is set, and a
-  zone 0 then opens a new frame at once. An early zone 0 therefore also drops
-  the rest of an earlier frame whose points are still being output. With
-  zones in order this does not happen.
+  zone 0 then opens a new frame at once. Any break of the sequence, an early
+  zone 0 included, also drops the rest of an earlier frame whose points are
+  still being output. With zones in order this does not happen.
+- A zone other than 0 that follows zone 719 or an abandoned frame opens no
+  frame. It and the zones up to the next zone 0 are discarded without an
+  event, and a complete frame still leaving is not affected.
 - The relabel tolerance and fraction are latched when point (0, 0) is loaded.
 - ``FRAMES`` counts a frame when its last point (row 95, column 119) enters the
   point stage, up to two points ahead of its transfer at the pins.

@@ -346,6 +346,7 @@ first peak is a candidate and becomes the second peak (lane case
 - A peak's range is its bin address (9 bits) and its intensity is ``P[a]``
   (14 bits).
 - With no candidate at all both peaks are zero and ``peak2_valid`` is 0.
+- Without a second candidate the second peak is zero and ``peak2_valid`` is 0.
 
 A streaming lane keeps the last ``2W + 1`` values of ``P`` (up to 17 x 14 bits)
 and registers for the best and second candidates. The lane's latency from bin
@@ -461,8 +462,9 @@ The top follows the zone sequence at the first result of each zone:
   discarded.
 - A zone that is not the next one in sequence abandons the open frame. Its
   remaining points are not emitted, ``EVENTS[4]`` is set, and the result is
-  then looked at again, so a zone 0 opens a new frame at once. An early zone 0
-  therefore also drops the rest of an earlier frame still being output.
+  then looked at again, so a zone 0 opens a new frame at once. Any break of
+  the sequence, an early zone 0 included, also drops the rest of an earlier
+  frame whose points are still being output.
 - This happens only when the timing controller breaks the zone order.
 
 Relabel window and rule
@@ -1006,9 +1008,9 @@ engine (see "Relabel window and rule"), well within 156. Final rows come in
 pairs, 240 points per tile row of 15 zones (37,500 cycles at the shortest
 exposure), and the writer runs one tile row ahead of the pair being emitted.
 
-A hold on ``pt_ready`` is absorbed for about 12 to 15 zones, depending on where
-in the frame it begins. A longer hold leads to skipped zones, which leave as
-no-data points, and not to wrong points.
+How long a hold on ``pt_ready`` is absorbed is given in *Rockrose-SRR
+interface*, section "Point stream". A longer hold leads to skipped zones,
+which leave as no-data points, and not to wrong points.
 
 Sizing parameter
 ================
