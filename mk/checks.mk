@@ -122,7 +122,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 CI_LAYOUT_STEPS := route $(foreach level,$(LEVELS),route-gate-$(level) equiv-$(level) ci-early-$(level) ci-layout-$(level)) \
-    eco1 route-gate-srr_top_eco1 equiv-srr_top_eco1 ci-early-srr_top_eco1 eco1-frozen-except-check eco1-frozen-except-case \
+    eco1 route-gate-srr_top_eco1 equiv-srr_top_eco1 ci-early-srr_top_eco1 eco1-frozen-except-check eco1-frozen-except-case eco1-rectify-case \
     checks check-route-gate-case timing-agreement-case
 CI_GROUPS := $(foreach level,$(LEVELS),ci-design-$(level)) ci-design-srr_top_eco1
 CI_LOW_GROUPS := bench-one-lane,bench-lane $(subst $(space),$(comma),$(CI_LAYOUT_STEPS))

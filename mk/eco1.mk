@@ -65,17 +65,35 @@ eco1-synth: $(ECO1_BUILD)/1_synth.v
 # CONES
 # The release's synthesized and routed netlists against the patched RTL's.
 $(ECO1_BUILD)/eco1_edits.inputs: $(ECO1_BUILD)/1_synth.v $(ECO1_RELEASE)/1_synth.v $(ECO1_RELEASE)/final.v \
-        $(ROOT)/flow/eco1/cones.py FORCE
+        $(ROOT)/flow/eco1/cones.py $(ROOT)/eco/eco1/rectify.v FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(ECO1_BUILD)/eco1_edits.tcl: $(ECO1_BUILD)/eco1_edits.inputs
 	@mkdir -p $(ECO1_BUILD)/reports $(ECO1_BUILD)/logs
 	$(CHECK_PYTHON) $(ROOT)/flow/eco1/cones.py --old $(ECO1_RELEASE)/1_synth.v --new $(ECO1_BUILD)/1_synth.v \
 	    --routed $(ECO1_RELEASE)/final.v --lef $(ECO1_LEF) --liberty $(ECO1_CELL_LIB) \
-	    --edits $@ --report $(ECO1_BUILD)/reports/eco1_cones.txt > $(ECO1_BUILD)/logs/cones.log 2>&1 \
+	    --rectify $(ROOT)/eco/eco1/rectify.v --edits $@ --report $(ECO1_BUILD)/reports/eco1_cones.txt > $(ECO1_BUILD)/logs/cones.log 2>&1 \
 	    || { tail -20 $(ECO1_BUILD)/logs/cones.log; exit 1; }
 	@cat $(ECO1_BUILD)/logs/cones.log
 eco1-cones: $(ECO1_BUILD)/eco1_edits.tcl
+
+# The cone comparison must stop on a patch netlist whose bit 5 of the read
+# data takes bit 6 of the saturated count.
+.PHONY: eco1-rectify-case
+eco1-rectify-case: $(ECO1_BUILD)/1_synth.v $(ECO1_RELEASE)/1_synth.v $(ECO1_RELEASE)/final.v
+	@mkdir -p $(BUILD)/checks/cases/rectify
+	sed 's/\.A2(\\q:u_frame_flags\.saturated_held\[5\]/.A2(\\q:u_frame_flags.saturated_held[6]/' \
+	    $(ROOT)/eco/eco1/rectify.v > $(BUILD)/checks/cases/rectify/rectify_bit5.v
+	@! cmp -s $(ROOT)/eco/eco1/rectify.v $(BUILD)/checks/cases/rectify/rectify_bit5.v || \
+	    { echo "eco1-rectify-case: the faulty patch netlist was not written"; exit 1; }
+	@if $(CHECK_PYTHON) $(ROOT)/flow/eco1/cones.py --old $(ECO1_RELEASE)/1_synth.v --new $(ECO1_BUILD)/1_synth.v \
+	    --routed $(ECO1_RELEASE)/final.v --lef $(ECO1_LEF) --liberty $(ECO1_CELL_LIB) \
+	    --rectify $(BUILD)/checks/cases/rectify/rectify_bit5.v --edits $(BUILD)/checks/cases/rectify/edits.tcl \
+	    --report $(BUILD)/checks/cases/rectify/report.txt > $(BUILD)/checks/cases/rectify/cones.log 2>&1; then \
+	    echo "eco1-rectify-case: the cone comparison took the faulty patch"; exit 1; fi
+	@grep -q "s_axi_rdata\[5\].*/D: differs from the patched RTL's netlist" $(BUILD)/checks/cases/rectify/cones.log || \
+	    { cat $(BUILD)/checks/cases/rectify/cones.log; echo "eco1-rectify-case: it stopped for another reason"; exit 1; }
+	@echo "eco1-rectify-case: the faulty patch netlist stops the cone comparison, as it must"
 
 # LAYOUT STAGES
 # e0_start is the release top's final database, copied.
@@ -158,18 +176,21 @@ eco1-frozen-except-check: $(ECO1_BUILD)/e1_patch.odb
 	$(CHECK_PYTHON) $(ROOT)/flow/eco1/frozen_except.py --report $(ECO1_BUILD)/reports/eco1_patch.txt \
 	    --config $(ROOT)/signoff/srr_top_eco1.toml --check
 
-# The check must fail on a configuration with one removed cell left out.
+# The check must fail on a configuration that lists one cell more than the
+# patch removed.
 .PHONY: eco1-frozen-except-case
 eco1-frozen-except-case: $(ECO1_BUILD)/e1_patch.odb
 	@mkdir -p $(BUILD)/checks/cases
-	awk '/^except = \[/ { print; getline; next } { print }' $(ROOT)/signoff/srr_top_eco1.toml \
-	    > $(BUILD)/checks/cases/srr_top_eco1_one_less.toml
+	awk '{ print } /^except = \[/ { print "    \"eco1_case_not_removed\"," }' $(ROOT)/signoff/srr_top_eco1.toml \
+	    > $(BUILD)/checks/cases/srr_top_eco1_one_more.toml
+	@grep -q '"eco1_case_not_removed",' $(BUILD)/checks/cases/srr_top_eco1_one_more.toml || \
+	    { echo "eco1-frozen-except-case: the case's list was not written"; exit 1; }
 	@if $(CHECK_PYTHON) $(ROOT)/flow/eco1/frozen_except.py --report $(ECO1_BUILD)/reports/eco1_patch.txt \
-	    --config $(BUILD)/checks/cases/srr_top_eco1_one_less.toml --check > $(BUILD)/checks/cases/frozen_except.log 2>&1; then \
-	    echo "eco1-frozen-except-case: the check passed a list with one cell left out"; exit 1; fi
+	    --config $(BUILD)/checks/cases/srr_top_eco1_one_more.toml --check > $(BUILD)/checks/cases/frozen_except.log 2>&1; then \
+	    echo "eco1-frozen-except-case: the check passed a list with one cell more"; exit 1; fi
 	@grep -q "differ from" $(BUILD)/checks/cases/frozen_except.log || \
 	    { cat $(BUILD)/checks/cases/frozen_except.log; echo "eco1-frozen-except-case: it failed for another reason"; exit 1; }
-	@echo "eco1-frozen-except-case: fails on the list with one cell left out, as it must"
+	@echo "eco1-frozen-except-case: fails on a list with one cell more than the patch removed, as it must"
 
 # BENCH CASES
 # Each faulty copy of the patched RTL under eco/eco1/cases must fail the

@@ -7,8 +7,11 @@ whose next state differs: the pin's cone differs in structure. The routed
 netlist of the release gives the nets that already carry each function.
 Every changed pin is tied to a routed net of the same function where one
 exists, or to a copy of the new netlist's gates, and the copies reach down
-to such nets. The result is a Tcl file of edits for the layout session and
-a plain report.
+to such nets. A patch netlist (--rectify) may give a changed pin its new
+function as a correction around the release's net at that pin: its cells
+are copied as written, and each of its outputs must be proved equal to the
+patched RTL's function at the pin. The result is a Tcl file of edits for
+the layout session and a plain report.
 
 Structure is compared with buffers and delay cells taken as wires and drive
 strengths ignored, so the routed netlist's repair buffers and resized gates
@@ -424,9 +427,13 @@ class Logic:
         return memo[net]
 
     def signature(self, net):
+        def at_leaf(leaf):
+            if leaf[0] == "alias":
+                return leaf[1].signature(leaf[2])
+            return (MASK if leaf[1] else 0) if leaf[0] == "const" else leaf_bits(leaf)
+
         return self.walk(
-            net, self.bits,
-            lambda leaf: (MASK if leaf[1] else 0) if leaf[0] == "const" else leaf_bits(leaf),
+            net, self.bits, at_leaf,
             lambda function, inputs: evaluate(function, {p: self.bits[n] for p, n in inputs.items()}, MASK))
 
     def term(self, net, lines, leaves, cache):
@@ -434,6 +441,8 @@ class Logic:
         terms = cache.setdefault(self.tag, {})
 
         def at_leaf(leaf):
+            if leaf[0] == "alias":
+                return leaf[1].term(leaf[2], lines, leaves, cache)
             if leaf[0] == "const":
                 return "true" if leaf[1] else "false"
             if leaf not in leaves:
@@ -447,6 +456,46 @@ class Logic:
             return name
 
         return self.walk(net, terms, at_leaf, at_gate)
+
+
+class PatchLogic(Logic):
+    """The patch netlist's nets over the two syntheses' leaves: a port net
+    or a register output is the leaf of that name, and an old pin's net is
+    the release netlist's net at that pin."""
+
+    def __init__(self, netlist, functions, tag, old_logic, old):
+        super().__init__(netlist, functions, tag)
+        self.old_logic = old_logic
+        self.old = old
+
+    def leaf(self, net):
+        kind, name = patch_input(net)
+        if kind in (None, "d"):
+            if net not in self.netlist.driver:
+                die(f"patch net {net} has no driver and names no input")
+            return None
+        if kind == "port":
+            return ("port", name)
+        cell, pin = name
+        if kind == "q":
+            return ("leaf", cell, pin)
+        if cell not in self.old.cells or pin not in self.old.cells[cell][1]:
+            die(f"patch input {net}: the release netlist has no pin {cell}/{pin}")
+        return ("alias", self.old_logic, self.old.resolve(self.old.cells[cell][1][pin]))
+
+
+def patch_input(net):
+    """The kind and target of a patch netlist's net: (port, NAME),
+    (q, (CELL, PIN)), (old, (CELL, PIN)), (d, (CELL, PIN)) or (None, None)."""
+    match = re.match(r"^(port|q|old|d):(.+)$", net)
+    if not match:
+        return None, None
+    if match.group(1) == "port":
+        return "port", match.group(2)
+    cell, _, pin = match.group(2).rpartition("/")
+    if not cell or not pin:
+        die(f"patch net {net} names no CELL/PIN")
+    return match.group(1), (cell, pin)
 
 
 class Solver:
@@ -515,6 +564,7 @@ def main():
     parser.add_argument("--liberty", required=True, help="the cells' Liberty, for their functions")
     parser.add_argument("--solver", default="z3", help="an SMT-LIB 2 solver that reads its script on stdin")
     parser.add_argument("--prefix", default="eco1_", help="prefix of copied gate and net names")
+    parser.add_argument("--rectify", help="a patch netlist that gives changed pins their new function around the old")
     parser.add_argument("--edits", required=True, help="Tcl file of edits to write")
     parser.add_argument("--report", required=True, help="plain report to write")
     args = parser.parse_args()
@@ -572,6 +622,48 @@ def main():
             if verdicts[index] is None:
                 undecided.append(item)
     changed.sort()
+
+    # PATCH NETLIST
+    # Each output gives a changed pin its new function around the release's
+    # net at that pin. The solver must prove every output equal to the
+    # patched RTL's function at its pin; anything else stops the ECO.
+    patched = {}
+    patch = None
+    if args.rectify:
+        patch = Netlist(args.rectify, outputs, widths)
+        for net in set(patch.loads) | set(patch.driver):
+            kind, target = patch_input(net)
+            if kind == "d":
+                if net not in patch.driver:
+                    die(f"patch output {net} has no driver")
+                if net in patch.loads:
+                    die(f"patch output {net} is also read inside the patch")
+                patch.outputs.add(net)
+            elif kind is not None:
+                if net in patch.driver:
+                    die(f"patch input {net} is driven inside the patch")
+                patch.inputs.add(net)
+            elif net not in patch.driver:
+                die(f"patch net {net} has no driver and names no input")
+        for name, (master, _) in patch.cells.items():
+            if is_boundary(master) or master in TIE:
+                die(f"patch cell {name} is a {master}: the patch holds combinational gates only")
+        patch_logic = PatchLogic(patch, functions, "p", old_logic, old)
+        changed_at = {(name, pin): net for name, pin, net in changed}
+        patch_queries = []
+        for net in sorted(patch.outputs):
+            target = patch_input(net)[1]
+            if target not in changed_at:
+                die(f"patch output {net}: {target[0]}/{target[1]} is not a changed pin")
+            patch_queries.append((target, net, solver.ask(patch_logic, net, new_logic, changed_at[target])))
+        verdicts = solver.run()
+        for target, net, index in patch_queries:
+            if verdicts[index] is not True:
+                outcome = "undecided" if verdicts[index] is None else "differs"
+                die(f"patch output {net}: {outcome} from the patched RTL's netlist at {target[0]}/{target[1]}")
+            patched[target] = net
+        print(f"cones.py: {len(patched)} patch outputs proved equal to the patched RTL's netlist")
+
     removed_cells = sorted(name for name, (master, _) in old.cells.items()
                            if is_boundary(master) and name not in new.cells)
     for name in new_cells:
@@ -606,7 +698,7 @@ def main():
     proved = {}
     cone = []
     seen = set()
-    stack = [new.resolve(net) for _, _, net in changed]
+    stack = [new.resolve(net) for name, pin, net in changed if (name, pin) not in patched]
     for name in new_cells:
         master, pins = new.cells[name]
         stack += [new.resolve(n) for p, n in pins.items() if p not in new.output_pins(master)]
@@ -692,11 +784,53 @@ def main():
             stack.pop()
         return net_ref[net]
 
+    # The patch's cells are copied as written. Its inputs are the routed
+    # net at the old pin, a routed net of the port or register output, or
+    # a new flop's output.
+    patch_ref = {}
+    patch_cells = []
+
+    def patch_reference(net):
+        net = patch.resolve(net)
+        if net in patch_ref:
+            return patch_ref[net]
+        kind, target = patch_input(net)
+        if kind == "old":
+            cell, pin = target
+            if cell not in routed.cells or pin not in routed.cells[cell][1]:
+                die(f"patch input {net}: the routed netlist has no pin {cell}/{pin}")
+            patch_ref[net] = ("routed", routed.resolve(routed.cells[cell][1][pin]))
+        elif kind == "q" and target[0] in new_cells:
+            cell, pin = target
+            if pin not in new.cells[cell][1]:
+                die(f"patch input {net}: the new cell {cell} has no pin {pin}")
+            patch_ref[net] = reference(new.cells[cell][1][pin])
+        elif kind in ("q", "port"):
+            key = ("port", target) if kind == "port" else ("leaf", target[0], target[1])
+            nets = by_function.get(table.get(key), [])
+            if not nets:
+                die(f"patch input {net}: no routed net carries it")
+            patch_ref[net] = ("routed", nets[0])
+        else:
+            name, pin = patch.driver[net]
+            master, pins = patch.cells[name]
+            copy = args.prefix + name
+            if copy not in copies:
+                ins = [(p, patch_reference(n)) for p, n in sorted(pins.items()) if p not in patch.output_pins(master)]
+                copies[copy] = (master, pin, ins)
+                copy_order.append(copy)
+                patch_cells.append(copy)
+            patch_ref[net] = ("copy", args.prefix + "net_" + name, (copy, pin))
+        return patch_ref[net]
+
     connections = []
     for name, pin, net in changed:
         if pin in CLOCK_PINS:
             die(f"clock pin {name}/{pin} changed: the ECO moves no existing clock pin")
-        connections.append(("reconnect", name, pin, reference(net)))
+        if (name, pin) in patched:
+            connections.append(("reconnect", name, pin, patch_reference(patched[(name, pin)])))
+        else:
+            connections.append(("reconnect", name, pin, reference(net)))
     for name in new_cells:
         master, pins = new.cells[name]
         for pin, net in sorted(pins.items()):
@@ -736,7 +870,8 @@ def main():
         handle.write("set eco_copies {\n")
         for copy in copy_order:
             master, pin, ins = copies[copy]
-            out_net = next(ref[1] for ref in net_ref.values() if ref[0] == "copy" and ref[2] == (copy, pin))
+            out_net = next(ref[1] for ref in list(net_ref.values()) + list(patch_ref.values())
+                           if ref[0] == "copy" and ref[2] == (copy, pin))
             handle.write(f"    {{{copy} {master} {pin} {tcl_word(out_net)} {{{' '.join(f'{{{p} {ref_words(r)}}}' for p, r in ins)}}}}}\n")
         handle.write("}\n")
         handle.write("set eco_connections {\n")
@@ -749,6 +884,7 @@ def main():
             handle.write(f"    {{{tcl_word(odb_name(name))} {pin} {tcl_word(source)}}}\n")
         handle.write("}\n")
         handle.write(f"set eco_removed_registers {{{' '.join(tcl_word(n) for n in removed_cells)}}}\n")
+        handle.write(f"set eco_patch_cells {{{' '.join(tcl_word(n) for n in patch_cells)}}}\n")
 
     # REPORT
     with open(args.report, "w") as handle:
@@ -773,6 +909,13 @@ def main():
             out(f"  {name}/{pin}")
         out(f"new nets matched to routed nets by the solver: {len(proved)}")
         out()
+        if patch is not None:
+            out(f"patch netlist {args.rectify}: {len(patch.cells)} cells, {len(patched)} changed pins")
+            out(f"  each output proved equal to the patched RTL's netlist at its pin by the solver")
+            for name, pin in sorted(patched):
+                out(f"  {name}/{pin}")
+            out(f"changed pins copied from the patched RTL's netlist: {len(changed) - len(patched)}")
+            out()
         out(f"new cells: {len(new_cells)}")
         for name in new_cells:
             out(f"  {name}  {new.cells[name][0]}")
@@ -781,7 +924,7 @@ def main():
         out(f"copied gates: {len(copy_order)}")
         for master, count in sorted(counts.items()):
             out(f"  {count:5d}  {master}")
-        routed_refs = sorted({ref[1] for ref in net_ref.values() if ref[0] == "routed"})
+        routed_refs = sorted({ref[1] for ref in list(net_ref.values()) + list(patch_ref.values()) if ref[0] == "routed"})
         out()
         out(f"routed nets that the new logic reads: {len(routed_refs)}")
         out(f"new clock sinks on the core clock: {len(clock_pins)}")
@@ -790,7 +933,8 @@ def main():
         out(f"release registers gone after the patch: {len(removed_cells)}")
         for name in removed_cells:
             out(f"  {name}")
-    print(f"cones.py: {len(changed)} changed pins, {len(new_cells)} new cells, {len(copy_order)} copied gates, "
+    print(f"cones.py: {len(changed)} changed pins ({len(patched)} by the patch netlist), {len(new_cells)} new cells, "
+          f"{len(copy_order)} copied gates ({len(patch_cells)} of the patch), "
           f"{len(clock_pins)} new clock sinks")
 
 

@@ -224,20 +224,49 @@ for {set round 0} {$round < 10} {incr round} {
         }
     }
 }
-# The counters, the held counts, their gates and the logic that feeds only
-# them form one cluster at the mean of their placed connections, near the
-# relabel engine's point stage; only the read multiplexer's copies stay
-# near axi_regs. Spread along their data, the incrementer's gates and the
-# two groups of flops lay up to 1.5 mm apart (first ECO layouts).
+# The counters, the held counts, their gates and the logic that reads them
+# form one cluster beside the register file, which reads the held counts
+# through the patch cells. Only the few signals of the point stage then
+# cross the south strip: with the cluster beside the point stage, the held
+# counts' 30 wires ran 1.65 mm to the register file and took about 60 of
+# repair's 139 buffers (the ECO layout of release 1.3). Logic of
+# release signals alone (the decode of the first point, the handshake)
+# stays by those signals. Spread along their data, the incrementer's gates
+# and the two groups of flops lay up to 1.5 mm apart (first ECO layouts).
+set patch_cells {}
+foreach name $eco_patch_cells { dict set patch_cells $name 1 }
 set cluster {}
 dict for {name inst} $new_insts {
     if {[string match u_frame_flags.* $name]} { dict set cluster $name 1 }
+}
+# Logic of release signals alone: new gates whose inputs all come from
+# release cells, ports or such gates.
+set release_only {}
+set grown 1
+while {$grown} {
+    set grown 0
+    dict for {name inst} $new_insts {
+        if {[dict exists $cluster $name] || [dict exists $patch_cells $name] || [dict exists $release_only $name]} continue
+        set alone 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [[$driver getInst] getName]
+                if {[dict exists $new_insts $source] && ![dict exists $release_only $source]} { set alone 0 }
+            }
+        }
+        if {$alone} {
+            dict set release_only $name 1
+            set grown 1
+        }
+    }
 }
 set grown 1
 while {$grown} {
     set grown 0
     dict for {name inst} $new_insts {
-        if {[dict exists $cluster $name]} continue
+        if {[dict exists $cluster $name] || [dict exists $patch_cells $name] || [dict exists $release_only $name]} continue
         set loads 0
         set inside 1
         foreach iterm [$inst getITerms] {
@@ -254,9 +283,11 @@ while {$grown} {
         }
     }
 }
+puts "eco1: [dict size $release_only] new gates of release signals alone stay by those signals"
 set xs {}
 set ys {}
-dict for {name _} $cluster {
+dict for {name _} $patch_cells {
+    if {![dict exists $new_insts $name]} { fail "patch cell $name was not made" }
     foreach other [neighbours [dict get $new_insts $name]] {
         if {[dict exists $new_insts [$other getName]]} continue
         lassign [centre $other] x y
@@ -264,7 +295,7 @@ dict for {name _} $cluster {
         lappend ys $y
     }
 }
-if {![llength $xs]} { fail "the frame flag cluster reaches no placed cell" }
+if {![llength $xs]} { fail "the patch cells reach no placed cell, so the frame flag cluster has no place" }
 set cluster_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 set cluster_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 dict for {name _} $cluster { dict set places $name [list $cluster_x $cluster_y 1] }
@@ -591,11 +622,20 @@ set reset_buffers 0
 foreach entry $eco_new_cells {
     lassign $entry gate_name master outputs
     if {![string match sg13g2_slgcp_* $master]} continue
+    # The gate's flops hang on its leaf buffer.
     set flops {}
     foreach iterm [[find_net [lindex $outputs 1]] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { lappend flops [$iterm getInst] }
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match eco1_clkbuf_gate_* [$load getName]]} {
+            foreach sink [[[$load findITerm X] getNet] getITerms] {
+                if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK"} { lappend flops [$sink getInst] }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend flops $load
+        }
     }
-    if {![llength $flops]} continue
+    if {![llength $flops]} { fail "clock gate $gate_name clocks no flop" }
     set source [[[lindex $flops 0] findITerm RESET_B] getNet]
     set buffer [make_cell sg13g2_buf_1 eco1_reset_$reset_buffers]
     set net [make_net eco1_reset_net_$reset_buffers]
