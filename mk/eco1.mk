@@ -64,6 +64,15 @@ eco1-synth: $(ECO1_BUILD)/1_synth.v
 
 # CONES
 # The release's synthesized and routed netlists against the patched RTL's.
+# The release top's final stage writes its routed netlist beside its
+# database.
+$(ECO1_RELEASE)/final.v: $(ECO1_RELEASE)/final.odb
+	@test -s $@ || { echo "eco1: the top's final stage wrote no $@"; exit 1; }
+
+# The release top's chain table, which its scan stitch stage wrote.
+$(ECO1_RELEASE)/reports/scan_chains.txt: $(ECO1_RELEASE)/3_2_stitch.odb
+	@test -s $@ || { echo "eco1: the top's scan stitch stage wrote no $@"; exit 1; }
+
 $(ECO1_BUILD)/eco1_edits.inputs: $(ECO1_BUILD)/1_synth.v $(ECO1_RELEASE)/1_synth.v $(ECO1_RELEASE)/final.v \
         $(ROOT)/flow/eco1/cones.py $(ROOT)/eco/eco1/rectify.v FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
