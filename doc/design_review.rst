@@ -20,9 +20,10 @@ Bench runs are named by their plusarg, Murphi models by their name under
 the run records. ``make checks`` holds the floorplan and scan check with its
 cases and the withdrawn-macro check case, and ``make signoff-scripts`` the
 scan shift, the four-state reset check, flat timing and the clock report.
-Both levels and the ECO'd top have passed sign-off, last in the release run
-of 1.3 (run 028), so ``make signoff`` in this table stands for checks that
-pass at both levels and on the ECO'd top (``srr_top_eco1``). A case that no test covers yet is said so in its row.
+Both levels and the ECO'd top have passed sign-off, the release 1.2 top last
+in the release run of 1.3 (run 028) and the partition and the ECO'd top in
+run 029, so ``make signoff`` in this table stands for checks that pass at
+both levels and on the ECO'd top (``srr_top_eco1``). A case that no test covers yet is said so in its row.
 
 .. list-table::
    :header-rows: 1
@@ -504,11 +505,15 @@ pass at both levels and on the ECO'd top (``srr_top_eco1``). A case that no test
      - The derivation of "cells added at most 450" leaves out repair's hold
        buffers on the new paths, reset buffers and diodes.
      - minor
-     - The targets are derived again from the patch's own counts (cells
-       added at most 500, nets rerouted at most 1,300); the first derivation
-       and why it failed stand in the ECO plan.
-     - the goals check of ``srr_top_eco1`` (run 027h: 475 cells added, 0
-       moved, 1,224 nets rerouted)
+     - The targets stay at most 450 cells added and at most 1,000 nets
+       rerouted, with the reset and clock buffers and repair's buffers
+       counted under cells added, and the ECO is laid out to meet them: a
+       patch netlist around the release's read path in place of a copy of
+       the whole read multiplexer (*Rockrose-SRR ECO 1*, section "The ECO's
+       own targets").
+     - the goals check of ``srr_top_eco1`` (run 029: 264 cells added, 0
+       moved, 413 nets rerouted; on release 1.3's ECO'd top, 475 and 1,228,
+       it fails, run 029a)
    * - 53
      - A new clock gate's test enable hung on the ``scan_en`` port's own net,
        beside its port buffer: the switch of ``scan_en`` missed hold there

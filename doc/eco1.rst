@@ -8,8 +8,8 @@ functional ECO. The function is specified in *Rockrose-SRR interface*,
 section "Frame flag counts", and in *Rockrose-SRR specification*, section
 "Point stream". This document is the ECO's plan: what changes, where the new
 cells go, how they are clocked and scanned, what the layout keeps, and the
-ECO's own targets. It was written from the cone comparison below before the
-layout was patched.
+ECO's own targets. Its counts come from the cone comparison and the patch
+report of ``make eco1``.
 
 .. contents::
    :local:
@@ -27,8 +27,11 @@ Rules of the ECO
   of release 1.2.
 - The patched RTL is synthesized with the same synthesis script and
   constraints as the top (``build/srr_top_eco1/1_synth.v``). No tool computes
-  a functional patch, so the changed cones are copied into a copy of the
-  release top's final database by script (``flow/eco1/``).
+  a functional patch, so the new logic is copied into a copy of the release
+  top's final database by script (``flow/eco1/``): the changed pins take a
+  hand-written patch netlist around the release's nets
+  (``eco/eco1/rectify.v``), and the new module's cone comes from the
+  patched RTL's netlist.
 - The ECO has its own sign-off configuration, ``srr_top_eco1``, with the
   top's limits, modes, port budgets and exceptions, a ``[frozen]`` table and
   its own targets. The top's release 1.2 configuration stays and still
@@ -91,42 +94,57 @@ both syntheses; gate names do not matter. Its report is
 
 315 further pins have cones that synthesis built differently (the address
 decode was factored anew) and that the solver proved equal in function; they
-are not touched. Every other pin's cone is equal in structure. The outputs
-of the changed cones reuse routed nets of the release wherever a net of the
-same function exists (by structure, with buffers and drive strengths
-ignored, or by the solver); the rest of each cone is copied from the patched
-RTL's netlist under names that begin with ``eco1_``.
+are not touched. Every other pin's cone is equal in structure.
+
+The 33 changed pins take their new function from the patch netlist
+``eco/eco1/rectify.v`` (44 cells), written around the release's net at
+each pin: a read of word 0x013 at the address handshake (``s_axi_araddr``,
+``s_axi_arvalid`` and ``s_axi_arready``) with no core reset seen ORs the
+held count into ``s_axi_rdata``; the same read without the reset term sets
+``read_core_q`` and clears ``s_axi_rresp[1]``; a write of word 0x013
+(``write_word`` with ``aw_full``, ``w_full`` and no ``s_axi_bvalid``) clears
+``s_axi_bresp[1]``. Word 0x013 read 0 with ``SLVERR`` in release 1.2, so
+the release's net at each pin stays the other input. ``cones.py --rectify``
+proves every output of the patch equal, by the solver, to the patched RTL's
+netlist at its pin, and stops on any other answer (``make
+eco1-rectify-case`` plants a patch whose bit 5 reads the wrong count). The
+release's read multiplexer stays as it is, and no release cell dies.
+
+The new module's inputs reuse routed nets of the release wherever a net of
+the same function exists (by structure, with buffers and drive strengths
+ignored, or by the solver); the rest of its cone is copied from the patched
+RTL's netlist. New and copied cells have names that begin with ``eco1_``.
 
 Figures from the cone comparison of ``make eco1-cones`` on the release 1.2
-top: 33 changed pins on 33 release registers, 66 new cells (58 flops and 8
-clock gates), 261 copied gates, 218 routed nets read by the new logic. The
-release gates that fed only the old cones (the old multiplexer, and the hold
-buffers on its paths) are dead after the changed pins are reconnected, and
-are removed.
+top: 33 changed pins on 33 release registers, all given by the patch; 66 new
+cells (58 flops and 8 clock gates); 137 copied gates, 44 of the patch and 93
+of the new module's cone; 81 routed nets read by the new logic; no release
+register or gate removed.
 
 Where the new cells go
 ======================
 
 - The counters, the held counts, their clock gates and the copied logic
-  that feeds only them (159 cells) form one cluster at the mean position of
-  the release cells that they connect to, which is beside the relabel
-  engine's point stage and ``point_out``.
-- The read multiplexer's copies each start at the mean position of the
-  placed cells that they connect to (clock, reset and scan pins aside), and
-  cells that reach only new cells take the mean of their neighbors, ten
-  times over. They land beside ``axi_regs`` and the status registers that
-  they select.
+  that feeds only them (148 cells) form one cluster at the mean position of
+  the placed cells that the patch cells connect to, which is beside
+  ``axi_regs``. Only the few point-stage signals then cross the south
+  strip, not the 30 held bits.
+- Copied gates of release signals alone (the decode of point (0, 0) and the
+  handshake, 11 gates) and the patch cells each start at the mean position
+  of the placed cells that they connect to (clock, reset and scan pins
+  aside), and cells that reach only new cells take the mean of their
+  neighbors, ten times over.
 - Every target is held below the partitions' halos, in the south strip,
   where the top's utilization is about 15%.
 - The fillers are taken out, the release cells are locked, the new cells are
   legalized, the release cells are unlocked and the fillers go back in. No
   release cell moves.
 
-The first ECO layouts placed every cell at the mean of its connections
-alone. The incrementer's gates and the two groups of flops then lay up to
-1.5 mm apart, and the gated clocks of the counters and of the held counts
-arrived up to 0.95 ns apart, which left the counter-to-held path 0.30 ns
-short at the slow corner. The cluster mends both.
+With every cell at the mean of its connections alone, the incrementer's
+gates and the two groups of flops lay up to 1.5 mm apart, and the gated
+clocks of the counters and of the held counts arrived up to 0.95 ns apart,
+which left the counter-to-held path 0.30 ns short at the slow corner. The
+cluster mends both.
 
 Clocks
 ======
@@ -160,8 +178,8 @@ Scan
   Their scan enable comes from the ``scan_en`` tree net nearest to them, and
   the clock gates' test enables the same way.
 - All 58 join one existing top chain of core flops, the one of chains 18 and
-  19 that passes nearest to them, between two of its flops, in a path from
-  the flop nearest the insertion point. The chain table in
+  19 that passes nearest to them (chain 18), between two of its flops, in a
+  path from the flop nearest the insertion point. The chain table in
   *Rockrose-SRR integration notes* gives the ECO'd top's chains.
 - The scan enables of the new cells move to the nearest net of the
   ``scan_en`` tree with spare load; repair then buffers any net over the
@@ -213,10 +231,9 @@ final DEF and keeps:
    * - outline
      - the die and core do not change
    * - placement
-     - no release cell moves. The exceptions are the release cells that the
-       ECO removes: the dead gates of the old read multiplexer, the hold
-       buffers on its paths and the antenna diodes on their nets, listed by
-       name in the configuration, since each is gone from the start
+     - no release cell moves, and none is removed, so the configuration
+       lists no exception. A removed cell would be listed by name by
+       ``flow/eco1/frozen_except.py``, since it is gone from the start
        database and not moved.
 
 Not kept: the netlist and logic (the ECO changes function), the clock tree
@@ -226,7 +243,7 @@ strip).
 The ECO's own targets
 =====================
 
-Derived from the counts above, before layout:
+The patch's counts against the ECO's own targets:
 
 .. list-table::
    :header-rows: 1
@@ -234,25 +251,18 @@ Derived from the counts above, before layout:
 
    * - Figure
      - Target
-     - Derivation
+     - What it covers
    * - cells added
-     - at most 500
-     - 66 new cells, 261 copied gates, 8 reset buffers, the new leaf buffer
-       and the 8 buffers behind the gates, plus repair's buffers at up to
-       half of the copied logic
+     - at most 450
+     - 66 new cells, 137 copied gates, 8 reset buffers, the new leaf buffer
+       and the 8 buffers behind the gates (220 made by the patch), and
+       repair's buffers
    * - cells moved
      - 0
      - every release cell is locked while the new ones are legalized
    * - nets rerouted
-     - at most 1,300
-     - the net of each added cell (up to 500, the target above), the nets of
-       the removed release cells (186), the release nets that gain or lose
-       a pin (about 300 in the patch), and as many again for neighbors that
-       the router rips up
-
-The first derivation of these targets (cells added at most 450, nets
-rerouted at most 1,000) left out the reset and clock buffers, the nets of
-repair's buffers and of the removed cells, and the router's rip-up of
-neighbors; the plan's review showed the first of these, and the second ECO
-layouts measured 475 cells added and 1,224 nets rerouted. The targets above
-replace it, derived from the patch's own counts.
+     - at most 1,000
+     - the net of each added cell, the release nets that gain or lose a pin
+       (81 read by the new logic, the 33 changed pins' nets, the clock,
+       reset, scan-enable and scan-chain nets that the patch joins), and
+       the neighbors that the router rips up

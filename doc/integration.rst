@@ -302,9 +302,10 @@ capture. Sixteen chains run through one partition chain each and on through
 83 or 84 of the top's own flops. The other four hold the rest of the top's
 flops, two for the AXI domain and two for the core. The longest chain has 732
 flops, so a full load takes 732 shift cycles (29.3 us at 25 MHz). From
-release 1.3 the core chain of ``scan_in[19]`` also holds the 58 flops of
-ECO 1 (``u_frame_flags``), between two flops of ``u_result_collect``, and is
-142 flops long. The chains below are traced through the final netlists of
+release 1.3 a core chain also holds the 58 flops of ECO 1
+(``u_frame_flags``), between two flops of ``u_result_collect``: on the
+ECO'd top of the hand-off it is the chain of ``scan_in[18]``, 142 flops
+long. The chains below are traced through the final netlists of
 the hand-off, the ECO'd top's at the top (``make integration-tables``).
 
 .. include:: srr_top_scan_chains.inc
@@ -383,9 +384,8 @@ against ``clk`` at the slow corner (below, at zero clock slew), 0.20 ns and
 0.14 ns less than these figures, so a chip timed with the view alone must
 still keep to the flat figures.
 
-The hand-off of release 1.3 is the ECO'd top (ECO 1), whose scene gives,
-from flat timing on its final layout (``make signoff-scripts-eco1``, run
-028):
+The top's hand-off is the ECO'd top (ECO 1), whose scene gives, from flat
+timing on its final layout (``make signoff-scripts-eco1``, run 029):
 
 .. list-table::
    :header-rows: 1
@@ -397,20 +397,21 @@ from flat timing on its final layout (``make signoff-scripts-eco1``, run
      - Endpoint, pin (cell)
    * - slow
      - setup
-     - 12.730
+     - 14.141
      - ``u_part3/g_lane[0].u_lane.u_divider.g_stage[5].u_gate.u_cell``,
        ``SCE`` (``sg13g2_slgcp_1``)
    * - fast
      - hold
-     - 0.277
-     - ``u_frame_flags.u_held_gate2.u_cell``, ``SCE`` (``sg13g2_slgcp_1``)
+     - 0.038
+     - ``u_frame_flags.u_saturated_high_gate.u_cell``, ``SCE``
+       (``sg13g2_slgcp_1``)
 
-At the pins, ``scan_en`` may change from 0.908 ns after a ``scan_clk`` edge
-at the clock pins until 13.155 ns before the next at the slow corner, and
-from 0.530 ns after until 4.848 ns before at the fast corner. A chip with
-the release 1.3 top must therefore hold ``scan_en`` stable from 13.16 ns
-before to 0.91 ns after each rising edge of ``scan_clk`` at the block's
-clock pins; both limits come from the slow corner.
+At the pins, ``scan_en`` may change from 1.616 ns after a ``scan_clk`` edge
+at the clock pins until 11.752 ns before the next at the slow corner, and
+from 0.766 ns after until 4.446 ns before at the fast corner. A chip with
+the ECO'd top must therefore hold ``scan_en`` stable from 11.76 ns before
+to 1.62 ns after each rising edge of ``scan_clk`` at the block's clock
+pins; both limits come from the slow corner.
 
 Withdrawn memory
 ================

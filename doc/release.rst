@@ -2,12 +2,94 @@
 Rockrose-SRR release notes
 ==========================
 
+After release 1.3: ECO 1 within its own targets
+===============================================
+
+Not a release. Main signs off a new ECO'd top that keeps the ECO's own
+targets, which release 1.3's did not (run 029, commit a00bfd4, a fresh
+clone with an empty ``build/`` and an empty HOME, 63 minutes). The RTL, the
+ECO's RTL and bench patches, the partition and the release 1.2 top are
+unchanged.
+
+What changed
+------------
+
+- The ECO's own targets in ``srr_top_eco1`` are those of its plan: at most
+  450 cells added, none moved, at most 1,000 nets rerouted. Release 1.3's
+  ECO'd top misses two of them (475 added, 1,228 rerouted), and the
+  command's goals check fails on it.
+- The 33 changed pins take the patch netlist ``eco/eco1/rectify.v`` (44
+  cells) around the release's nets at the pins, each output proved equal to
+  the patched RTL's netlist at its pin by the solver (``cones.py
+  --rectify``, with its fault case ``make eco1-rectify-case`` in CI). The
+  release's read multiplexer stays, and no release cell is removed.
+- The frame flag cluster stands beside the register file that reads it;
+  gates of release signals alone stay by those signals. The new flops' own
+  reset buffers are made again (release 1.3's ECO made none).
+- ``make eco1`` builds from a clean tree on its own.
+
+Sign-off (run 029)
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Configuration
+     - Verdict
+     - Func setup / hold (ns)
+     - Shift setup / hold (ns)
+   * - ``srr_partition``
+     - SIGNOFF PASS, 28 passed
+     - +1.395 / +0.092
+     - +22.122 / +0.092
+   * - ``srr_top_eco1``
+     - SIGNOFF PASS, 31 passed
+     - +0.953 / +0.100
+     - +20.028 / +0.100
+
+``[frozen]``: 264 cells added (at most 450), 0 removed, 0 resized, 0 moved,
+413 nets rerouted (at most 1,000). ECO'd top DEF ``a3964f93…``, GDS
+``5837a9d4…``. Coverage 99.63% of lines and 99.60% of branches on the
+patched RTL; mutants 28 of 30 (93%) and control 19 of 20, survivors 5 and
+19 and control 95 (lost resets in release logic); power 55.1 mW with the
+partitions, 0.60 mV of drop. The project's scripts passed on the ECO'd top
+(flat timing setup +0.953 ns, hold +0.091 ns; ``scan_en`` setup +14.141 ns
+and hold +0.038 ns; clock report largest skew 0.847 ns), ``make handoff``
+wrote 38 files and ``make handoff-check`` passed 92 of 92 items at each
+level. The release 1.2 top was not signed off again in this run; its
+layout was rebuilt bit for bit.
+
+Known weaknesses
+----------------
+
+- The ECO'd top's ``scan_en`` hold at the fast corner is +0.038 ns, at the
+  test enable of a new clock gate (release 1.2 top +0.069 ns): a chip must
+  hold ``scan_en`` from 11.76 ns before to 1.62 ns after each ``scan_clk``
+  edge (*Rockrose-SRR integration notes*, section "Switching ``scan_en``").
+- The new flops' clocks arrive about 0.57 ns after the mean of the top's own
+  flops at the slow corner (2.636 to 2.731 ns), and the spread of the top's
+  core sinks is 0.847 ns (0.293 ns on the release 1.2 top). The clock slew
+  at the new gates' clock pins is 0.229 ns at the slow corner, from one
+  leaf buffer 332 um from the tree net that feeds it.
+- The flow's final report reads five worst slacks of the ECO'd top worse
+  than sign-off by over 0.05 ns (up to 0.205 ns, shift setup at the slow
+  corner, on port-budget paths); the flow picks the port budgets' reference
+  register once for all corners, and the cause was not traced further.
+- The deep-mode DRC of the new GDS: see the ``top_drc_deep`` row of
+  ``signoff/pending``.
+- Release 1.3's other weaknesses stand, but for the ECO's worst setup path
+  (now the release top's own, +0.953 ns), the new sinks' lateness and the
+  mutant 14 survivor, which the bench now kills.
+
 Release 1.3
 ===========
 
-Release 1.3 is commit cfb852d, as one ``make signoff`` built and signed it
-off from a clean checkout with an empty ``build/`` and an empty HOME, in
-2 h 50 min (169 min 58 s, beside other work on the machine) (run 028). ``make handoff`` and ``make handoff-check`` ran in the same
+Release 1.3 is commit cfb852d, as one ``make signoff`` built it and ran the
+sign-off command on it from a clean checkout with an empty ``build/`` and
+an empty HOME, in 2 h 50 min (169 min 58 s, beside other work on the
+machine) (run 028). The partition and the release 1.2 top are signed off;
+the ECO'd top misses the ECO's own targets and is not (below). ``make handoff`` and ``make handoff-check`` ran in the same
 checkout. It adds ``FRAME_FLAGS`` by ECO 1 (*Rockrose-SRR ECO 1*), a
 functional ECO on the routed top of release 1.2. The RTL under ``rtl/``, the
 constraints and the release's layout scripts are those of release 1.2, and
@@ -70,13 +152,16 @@ Sign-off (run 028)
      - +0.953 / +0.100
      - +20.092 / +0.100
    * - ``srr_top_eco1``
-     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed, against targets of 500 and 1,300 in the
+       configuration of cfb852d; not signed off against the ECO's own
      - +0.225 / +0.065
      - +19.650 / +0.114
 
-``[frozen]`` figures of ``srr_top_eco1`` against the ECO's own targets:
-475 cells added (at most 500), 186 removed (all of them listed), 0
-resized, 0 moved (0), 1,228 nets rerouted (at most 1,300). The partition's
+``[frozen]`` figures of ``srr_top_eco1``: 475 cells added, 186 removed (all
+of them listed), 0 resized, 0 moved, 1,228 nets rerouted. Against the ECO's
+own targets (at most 450 added, none moved, at most 1,000 rerouted) this
+layout misses two, and the command's goals check fails on it (run 029a):
+release 1.3's ``srr_top_eco1`` is not signed off. The partition's
 DEF (``9585b93c…``) and GDS (``5fbe0d0e…``) and the release top's DEF
 (``d8de6a07…``) and GDS (``02e2a5c6…``) are those of release 1.2; the ECO'd
 top's DEF is ``e412bea6…`` and its GDS ``6b445fe9…``, the same as the ECO
@@ -131,9 +216,9 @@ checks of ``make signoff``.
 What closed
 -----------
 
-- ``FRAME_FLAGS`` is specified, built by ECO 1 and signed off
-  (``srr_top_eco1``), with its cases in the bench and eight faulty copies
-  of the patched RTL that fail them (``make eco1-bench-cases``).
+- ``FRAME_FLAGS`` is specified and built by ECO 1, with its cases in the
+  bench and eight faulty copies of the patched RTL that fail them (``make
+  eco1-bench-cases``). Its layout misses the ECO's own targets (above).
 - The switch of ``scan_en`` is timed, at both corners and on both tops.
 
 What stays open
@@ -188,9 +273,9 @@ Known weaknesses
   kills it, and was seen to pass the sign-off command's bench check. Bits 11
   to 13 of the counts need 2,048 flagged points in one frame and are
   reached by no run.
-- The ECO's own targets were derived twice: the first derivation missed
-  the reset and clock buffers, repair's nets and the removed cells' nets
-  (design review, rows 51 and 52).
+- The ECO'd top misses the ECO's own targets: 475 cells added against at
+  most 450, 1,228 nets rerouted against at most 1,000. The plan's reset
+  buffers for the new flops were not made.
 - The release 1.2 weaknesses stand, but for the switch of ``scan_en``,
   which is now timed.
 

@@ -506,8 +506,8 @@ Point stream
 come from flops and ``pt_ready`` goes only to flops. Points leave in raster
 order, 11,520 per frame, including the no-data points of skipped zones.
 
-From release 1.3, ECO 1 adds ``frame_flags`` beside ``point_out``, for the
-receiver's exposure control. On the handshake at which a point enters the
+From release 1.3, ECO 1 adds ``frame_flags``, for the receiver's exposure
+control. On the handshake at which a point enters the
 point stage, the event at which ``FRAMES`` counts, two 14-bit counters add
 the point's saturated flag (bit 49) and its relabeled flag (bit 47). Point
 (0, 0) loads its own flags in place of adding them, and nothing else but the

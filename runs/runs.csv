@@ -49,3 +49,7 @@ run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 027h,srr_top_eco1,routed,0.335,0.000,0.053,-,0,-,15.4,"ECO 1 with the frame flag cluster, a new leaf buffer and one leaf buffer behind each gate; sign-off layout and timing checks pass"
 027i,srr_top_eco1,routed,0.227,0.000,0.052,-,0,169015,15.5,"ECO 1 final layout: scan enables off the scan_en port's own net; flat timing of scan_en passes"
 028,srr_top_eco1,routed,0.227,0.000,0.052,-,0,169015,15.5,"release run 1.3: ECO'd top rebuilt bit for bit from 027i; SIGNOFF PASS, setup +0.225 ns, hold +0.065 ns"
+029a,srr_top_eco1,routed,0.227,0.000,0.052,-,0,169015,15.5,"release 1.3 ECO'd top rebuilt bit for bit; with the ECO's own targets of 450 and 1000 restored the command's goals check fails: cells_added 475, nets_rerouted 1228"
+029b,srr_top_eco1,routed,0.951,0.000,0.058,-,0,-,15.5,"ECO 1 by a patch netlist of 44 cells around the release's read path, cluster beside the register file; 330 cells added, the incrementer left outside the cluster"
+029c,srr_top_eco1,routed,0.951,0.000,0.060,-,0,169006,15.5,"logic of release signals alone stays by them, 148 cells in the cluster; 264 cells added, 413 nets rerouted, none removed"
+029,srr_top_eco1,routed,0.951,0.000,0.060,-,0,169006,15.5,"fresh clone of a00bfd4: ECO'd top rebuilt bit for bit from 029c; SIGNOFF PASS, setup +0.953 ns, hold +0.100 ns; partition SIGNOFF PASS"

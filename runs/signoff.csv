@@ -41,17 +41,17 @@ srr_top_eco1,bench_lanes,2
 srr_top_eco1,bench_skipped_zones,0
 srr_top_eco1,bench_ts_stall_cycles,0
 srr_top_eco1,bench_update_latency_cycles,5
-srr_top_eco1,cell_area_um2,169015
+srr_top_eco1,cell_area_um2,169006
 srr_top_eco1,core_area_um2,5.80981e+06
 srr_top_eco1,die_area_um2,5.84002e+06
 srr_top_eco1,drain_lane_cycles,2048
 srr_top_eco1,excepted_endpoints,16
 srr_top_eco1,exceptions,6
-srr_top_eco1,hold_slack_ns,0.065282
+srr_top_eco1,hold_slack_ns,0.100228
 srr_top_eco1,max_delays_ns,5
 srr_top_eco1,period_ns,9.259
-srr_top_eco1,power_mw,55.1559
-srr_top_eco1,setup_slack_ns,0.224905
+srr_top_eco1,power_mw,55.1486
+srr_top_eco1,setup_slack_ns,0.952783
 srr_top_eco1,synth_cells,4607
 srr_top_eco1,timed_endpoints,11320
-srr_top_eco1,wire_length_um,1.33641e+06
+srr_top_eco1,wire_length_um,1.29251e+06

@@ -152,8 +152,7 @@ except = [
 # END OF REMOVED CELLS
 
 # THE ECO'S OWN TARGETS
-# Derived in the ECO plan from the cone comparison before the layout was
-# patched (Rockrose-SRR ECO 1 plan, section The ECO's own targets).
+# Rockrose-SRR ECO 1 plan, section The ECO's own targets.
 [[goal]]
 figure = "cells_added"
 max = 450
