@@ -75,8 +75,10 @@ Known weaknesses
   than sign-off by over 0.05 ns (up to 0.205 ns, shift setup at the slow
   corner, on port-budget paths); the flow picks the port budgets' reference
   register once for all corners, and the cause was not traced further.
-- The deep-mode DRC of the new GDS: see the ``top_drc_deep`` row of
-  ``signoff/pending``.
+- The deep-mode DRC of the new GDS (``make top-drc-deep``, 1 h 42 min)
+  gives the same 512 ``metal1_pin_Offgrid`` markers inside the kit's
+  single-port memory as on the tops before, and nothing else; the
+  ``top_drc_deep`` row of ``signoff/pending`` stays open.
 - Release 1.3's other weaknesses stand, but for the ECO's worst setup path
   (now the release top's own, +0.953 ns), the new sinks' lateness and the
   mutant 14 survivor, which the bench now kills.

@@ -170,6 +170,15 @@ ECO'd top, and ``make handoff-check`` passed 92 of 92 items at each level
 (250 s). ``make integration-tables`` changed the top's chain table (the 58
 new flops now in chain 18) and the top's obstruction counts.
 
+The deep-mode DRC of the ECO'd GDS (``make top-drc-deep
+TOP_BUILD=build/srr_top_eco1`` in the clone, beside CI) ran to completion in
+1 h 42 min: 512 ``metal1_pin_Offgrid`` markers, all in the cell
+``RM_IHPSG13_1P_1024x32_c2_bm_bist``, and nothing else, as on the tops
+before it (the ``top_drc_deep`` row of ``signoff/pending``).
+
+CI on a fresh clone of 26d85d0 with an empty HOME passed 24 of 24 steps
+(``make ci`` 1,793 s, ``.ci/run`` 29 min 58 s) beside that DRC.
+
 Before and after
 ----------------
 
