@@ -113,6 +113,16 @@ took 3,799 s (63 min)::
     SIGNOFF PASS srr_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF PASS srr_top_eco1: 31 passed; not applicable: lock, faults, record
 
+From the log of ``make signoff-srr_top_eco1``::
+
+    PASS  frozen       5 of 5 items passed, 86 s
+    PASS  equiv        6 of 6 items passed, 455 s
+    PASS  lvs          11 of 11 items passed, 599 s
+    PASS  slack        48 of 48 items passed, 1587 s
+    PASS  mutants      2 of 2 items passed, 2539 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... setup_slack_ns=0.95278 hold_slack_ns=0.10023 ...
+
 The layouts were the same files as in the main checkout: partition
 ``9585b93c…`` / ``5fbe0d0e…``, ECO'd top DEF ``a3964f93…``, GDS
 ``5837a9d4…``.
